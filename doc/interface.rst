@@ -1,0 +1,249 @@
+Skardu-ELF interface
+====================
+
+Skardu-ELF joins two local emulation dies (die ports A and B) and two SerDes link adapters (A and B) through a 4x4 crossbar. This page gives what you can see at the ports and registers, fully enough to build a testbench from. The parameter ``NUM_DIES`` (16 to 96) is the number of tracked emulation dies, and die numbers run from 0 to ``NUM_DIES`` - 1.
+
+Ports
+-----
+
+===================  =====  ==========  =======================================================
+Port                 Dir    Clock       Use
+===================  =====  ==========  =======================================================
+``core_clk``         in                 core clock, 1.35 GHz
+``core_rst_n``       in     async       core reset, active low
+``rxa_clk``          in                 forwarded receive clock of die A
+``rxa_rst_n``        in     async       receive reset of die port A, active low
+``rxa_data[63:0]``   in     rxa_clk     receive data lanes of die A
+``rxa_frame``        in     rxa_clk     receive frame lane of die A
+``txa_clk``          out                forwarded transmit clock, ``core_clk`` inverted
+``txa_data[63:0]``   out    txa_clk     transmit data lanes of die A
+``txa_frame``        out    txa_clk     transmit frame lane of die A
+``rxb_*``, ``txb_*``                    die port B, as for A
+``adpa_in_flit``     in     core_clk    flit from adapter A, 288 bits
+``adpa_in_valid``    in     core_clk    flit valid
+``adpa_in_ready``    out    core_clk    the slice takes the flit at this edge if valid is high
+``adpa_out_flit``    out    core_clk    flit to adapter A, 288 bits
+``adpa_out_valid``   out    core_clk    flit valid
+``adpa_out_ready``   in     core_clk    adapter takes the flit at this edge if valid is high
+``adpb_*``                              adapter B, as for A
+``scan_clk``         in                 scan shift clock, 100 MHz
+``scan_en``          in     scan_clk    shift enable
+``scan_mode``        in     static      selects ``scan_clk`` for every register
+``scan_in[15:0]``    in     scan_clk    chain inputs
+``scan_out[15:0]``   out    scan_clk    chain outputs
+===================  =====  ==========  =======================================================
+
+Every port is sampled or driven on the rising edge of its clock. Hold ``scan_mode`` and ``scan_en`` low in functional operation.
+
+Flits
+-----
+
+A flit is 288 bits: bits 31:0 are the header and bits 287:32 the payload. Payload word *k* (0 to 3) is ``flit[32+64k +: 64]``.
+
+=========  ======  ====================================================================
+Bits       Field   Meaning
+=========  ======  ====================================================================
+31:30      type    0 data, 1 end-of-cycle marker, 2 credit, 3 configuration
+29:23      dest    destination die
+22:16      src     source die
+15         parity  emulated cycle parity
+14:6       field   data: frame offset (0 to 255); marker: number of data flits the source
+                   sent to ``dest`` in this cycle (0 to 256); credit: credit amount;
+                   configuration: register address
+5          write   configuration: 1 write, 0 read; 0 in other flits
+4:0        (zero)  sent as 0, ignored on receipt
+=========  ======  ====================================================================
+
+Routing
+-------
+
+Every data, marker and credit flit is routed by its ``dest`` through the routing table (``ROUTE`` registers) to one of the four crossbar outputs: 0 frame assembler A, 1 frame assembler B, 2 adapter A, 3 adapter B. The crossbar inputs are 0 die A, 1 die B, 2 adapter A and 3 adapter B. Any input can reach any output.
+
+At outputs 0 and 1, data and marker flits enter the frame assembler and the barrier. A credit flit there is taken off, applied to that die's credit counters and repeated to the die as a credit word. A configuration flit that reaches a crossbar output is discarded and sets ``STATUS.stray_config``.
+
+Configuration flits from a die port never enter the crossbar: they act on this slice's registers and are answered on the same die's transmit lanes.
+
+Receive lanes
+-------------
+
+A die sends words on ``rx*_data`` and ``rx*_frame``, one per receive clock cycle.
+
+==================================  =========================================================
+Word                                Meaning
+==================================  =========================================================
+frame high, ``data[63:60]`` = 0     flit header word: ``data[31:0]`` is the flit header, and
+                                    the next four words with the frame lane low are payload
+                                    words 0 to 3
+frame high, ``data[63:60]`` = 1     link acknowledgment, no payload words
+frame low, outside a flit           idle, never stored
+==================================  =========================================================
+
+A flit header word with the frame lane high in the middle of a flit ends the partial flit, which is dropped, and sets ``STATUS.rx_framing``. Other values of ``data[63:60]`` with the frame lane high are reserved: the word is dropped and sets ``STATUS.rx_framing``.
+
+Link credits
+~~~~~~~~~~~~
+
+Each die port has a receive buffer of ``LINK_CREDITS`` = 6 flits. After a link restart (below) the die holds 6 link credits. It spends one on each flit header word it sends and gets one back for each credit pulse or link-credit count on its transmit lanes. A die that sends a flit with no link credit left may have words dropped: every dropped word sets ``STATUS.rx_overflow`` for that port. Link credits are returned as flits leave the buffer: into the crossbar, to the configuration registers, or dropped.
+
+End-to-end credits
+~~~~~~~~~~~~~~~~~~
+
+Each die port's packer holds, for every destination die *d* and parity *p*, a credit count ``credit[d][p]`` (0 to 256) and an open flag ``open[d][p]``. The head flit of the packer's queue is sent to the crossbar when its rule allows, and stalls the queue otherwise:
+
+============  ===========================================  ================================
+Flit          Sent when                                    Then
+============  ===========================================  ================================
+data          ``open[d][p]`` and ``credit[d][p]`` > 0       ``credit[d][p]`` - 1
+marker        ``open[d][p]``                               ``credit[d][p]`` = 0,
+                                                           ``open[d][p]`` = 0
+credit        always                                       none
+config        always (to the registers)                    answer word on the transmit lanes
+============  ===========================================  ================================
+
+A credit flit for this die with source *s*, parity *p* and amount *a* sets ``credit[s][p]`` = *a* and ``open[s][p]`` = 1. After a core reset and after a write of ``CONTROL.load_credit``, every destination has ``credit[d][0]`` = ``CREDIT_INIT``, ``open[d][0]`` = 1, ``credit[d][1]`` = 0 and ``open[d][1]`` = 0. Only parity 0 starts with credit, so that the slot of parity 1 is first granted by the release of cycle 0.
+
+Transmit lanes
+--------------
+
+``tx*_data`` and ``tx*_frame`` come from registers on the rising edge of ``core_clk``, which is the falling edge of ``tx*_clk``. The die samples them on the rising edge of ``tx*_clk``, in the middle of the word. Each word is one of:
+
+==============================  ======================================================================
+Word                            Contents
+==============================  ======================================================================
+idle                            frame lane low outside a frame; data zero
+frame header                    frame high; ``[63:60]`` = 1, ``[56:48]`` frame length *L* in flits
+                                (1 to 256), ``[47]`` parity, ``[6:0]`` local die number; followed by
+                                exactly 4 *L* payload words
+frame payload                   4 *L* words, in order: flit 0 words 0 to 3, flit 1 words 0 to 3, ...;
+                                the frame lane is high on a payload word to return one link credit
+credit                          frame high; ``[63:60]`` = 2, ``[31:0]`` the header of a credit flit
+                                for this die
+link credit                     frame high; ``[63:60]`` = 3, ``[3:0]`` number of link credits
+                                returned (1 to 15)
+configuration answer            frame high; ``[63:60]`` = 4, ``[56:48]`` address, ``[31:0]`` the
+                                register's value after the access
+restart                         frame high; ``[63:60]`` = 5
+==============================  ======================================================================
+
+The die tells payload from header words by counting: after a frame header word it takes 4 *L* words as payload. Outside a frame every word with the frame lane high is one of the single-word kinds above. A frame's payload words are sent on consecutive cycles, with no gap. Credit, link-credit, configuration-answer and restart words go between frames. When several are waiting, they are sent in the order restart, configuration answer, credit, link credit, one word per cycle, and a waiting frame takes its turn after at most one of them.
+
+Link restart
+~~~~~~~~~~~~
+
+A reset loses the words in a receive buffer, and with them their link credits, so both ends restart the link. After a core reset the transmit lanes stay idle for ``RESTART_IDLE_CYCLES`` = 1,040 cycles, longer than any frame's payload, so that a die cut in the middle of a frame ends its count. The slice then sends a restart word. After a reset of a receive domain alone the restart word is sent between frames, as soon as the receive buffer behind the port is empty. Link credits not yet returned are discarded when the restart word is sent.
+
+On a restart word the die drops any frame it was receiving, stops sending flits, sets its link credits to 6 and sends a link acknowledgment. The slice drops every received word from the restart until it sees the acknowledgment, and accepts flits from the next word on.
+
+Adapter ports
+-------------
+
+Each direction is valid/ready: a flit moves at a rising edge of ``core_clk`` at which valid and ready are both high. Valid does not wait for ready. ``adp*_in_ready`` and ``adp*_out_flit``/``adp*_out_valid`` come straight from registers. ``adp*_out_ready`` is used in the same cycle, so the slice offers the next flit at the edge after a transfer, and runs at one flit per cycle while ready stays high. Once ``adp*_out_valid`` is high it stays high, and the flit unchanged, until it is taken.
+
+At each adapter output, crossbar traffic and the barrier's credit flits share the port by round-robin: when both wait, they alternate, so neither waits more than one transfer.
+
+Frames
+------
+
+Each local die has two frame slots, one for each parity. A data flit for a local die with offset *i* stores its payload at entry *i* of the slot of its parity. A frame is released when it is complete: every source in the die's mask (``MASK``) has sent its marker of that parity, each source's count of data flits equals its marker's count, no flit of the frame is still in the crossbar, and the previous frame of that die has finished draining.
+
+Release sends the frame header word and then the payload of entries 0 to *L* - 1 on the die's transmit lanes, one word per cycle, with *L* the die's ``FRAME_LENGTH``. Entries that no flit wrote in this cycle hold older data. A full 256-flit frame drains in 1,024 cycles. Release also sends one credit flit to every source in the mask, with ``src`` the local die number, ``dest`` the source, parity (*p* + 1) mod 2, and amount ``SHARE``. Frames of one die alternate in parity starting at 0 after a core reset.
+
+A source may be at most one emulated cycle ahead of a die's frames: its credits for a parity are restored only by the release of the frame before it.
+
+Registers
+---------
+
+A configuration flit from a die port reads or writes one 32-bit register at the address in its ``field``. Payload bits 63:32 of word 0 (flit bits 95:64) are ignored, and bits 31:0 (flit bits 63:32) are the write data. Every configuration flit is answered with a configuration-answer word on the same die's transmit lanes, giving the register's value after the access. Unlisted addresses read as zero and ignore writes.
+
+=============  ===================  ======  ===========  ==============================================
+Address        Name                 Access  Reset        Bits
+=============  ===================  ======  ===========  ==============================================
+0x000          ``ID``               RO      see bits     [31:16] 0x5E1F, [7:0] ``NUM_DIES``
+0x001          ``STATUS``           W1C     0            [0] rx_overflow A, [1] rx_overflow B,
+                                                         [2] rx_framing A, [3] rx_framing B,
+                                                         [4] stray_config
+0x002          ``LOCAL_DIE``        RW      0x0000_0100  [6:0] die A's number, [14:8] die B's number
+0x003          ``FRAME_LENGTH``     RW      0x0100_0100  [8:0] die A, [24:16] die B; 1 to 256, other
+                                                         values act as 256
+0x004          ``SHARE``            RW      0x0004_0004  [8:0] die A, [24:16] die B: credit amount
+                                                         of the credit flits that the die's releases send
+0x005          ``CREDIT_INIT``      RW      0x0004_0004  [8:0] die A, [24:16] die B: parity-0 credit
+                                                         of every destination after a reset or load
+0x006          ``CONTROL``          WO      0            [0] load_credit A, [1] load_credit B; read 0
+0x010 to 0x012 ``MASK_A``           RW      0            source mask of die A, dies 0 to 95, 32 a word
+0x018 to 0x01A ``MASK_B``           RW      0            source mask of die B
+0x100 + *d*    ``ROUTE[d]``         RW      see below    [1:0] crossbar output of die *d*
+=============  ===================  ======  ===========  ==============================================
+
+``ROUTE[d]`` resets to 0 for die 0, 1 for die 1, 2 for other even dies and 3 for other odd dies. Mask bits at or above ``NUM_DIES`` read as zero.
+
+Where requests meet
+-------------------
+
+================================================  ==================================================================
+Case                                              Outcome
+================================================  ==================================================================
+Up to four flits for one source counted in one    All are counted in that cycle: the barrier adds them and updates
+cycle                                             the table entry once.
+Updates of one table entry in consecutive cycles  Each cycle's update sees the previous one; none is lost.
+Marker and data of one source in one cycle        Both count. The frame is complete only when the count equals the
+                                                  marker's count, in any order of arrival.
+Several inputs to one crossbar output             Round-robin among the waiting inputs, one flit per cycle. Flits of
+                                                  one input keep their order at every output.
+Credit flits and crossbar traffic at an adapter   They alternate when both wait.
+output
+Local credit from the barrier and a credit flit   The crossbar's credit goes first; the barrier's waits one cycle.
+at a frame assembler output
+Configuration write during traffic                A ``ROUTE`` write acts on flits looked up from the second cycle
+                                                  after the flit reaches the registers; flits looked up earlier keep
+                                                  their route. ``MASK``, ``FRAME_LENGTH`` and ``SHARE`` are read at
+                                                  each release: change them only while the die's frames are idle,
+                                                  or the frame in progress may use either value.
+Configuration answer and a frame on one port      The answer waits for the end of the frame.
+Two configuration flits from both dies in one     Die A's acts first, then die B's.
+cycle
+Flit for a die whose credit is zero               It waits at the head of its packer's queue and holds back the flits
+                                                  behind it.
+================================================  ==================================================================
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a synchronizer and two register stages in that domain. Its clock must run while it is asserted.
+
+=====================  ==========================================================================
+Reset                  Outcome
+=====================  ==========================================================================
+``core_rst_n``         Core logic, queues, credits, the barrier table and the registers return to
+                       their reset values. Both receive FIFOs close and drop incoming words. The
+                       adapter ready outputs go low at the first edge that takes the reset and rise
+                       no earlier than one edge after the logic behind them leaves reset.
+                       ``adp*_out_valid`` goes low. The transmit lanes go idle, and each die port
+                       restarts its link as above.
+``rxa_rst_n``          Die port A's receive domain is reset. Its FIFO closes on both sides, drops
+                       a partly received flit and reopens empty; complete flits in the packer
+                       keep going. Die port A then restarts its link.
+``rxb_rst_n``          As for A.
+=====================  ==========================================================================
+
+A reset must last at least 3 cycles of its own clock. The receive FIFO reopens within 12 cycles of the slower clock after the later of the two resets ends.
+
+Sustained rates
+---------------
+
+=================================  =========================================
+Port                               Rate
+=================================  =========================================
+adapter input, adapter output      1 flit per cycle
+crossbar input and output          1 flit per cycle
+frame assembler write              1 flit per cycle
+die receive port                   1 flit per 5 receive clock cycles
+die transmit drain                 1 word per cycle, 1 flit per 4 cycles
+=================================  =========================================
+
+With credit flits present, an adapter output gives at least half of its cycles to crossbar traffic.
+
+Barrier latency
+---------------
+
+From the edge at which an adapter input register takes the last flit of a die's emulated cycle to the first word of that frame's release on the die's transmit lanes, and to the first credit flit in the adapter output register, there are at most 11 core cycles when nothing else competes.

@@ -1,0 +1,2 @@
+include = "signoff/skardu_elf.limits.toml"
+design = "design.json"
