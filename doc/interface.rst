@@ -18,7 +18,8 @@ Port                 Dir    Clock       Use
 ``txa_clk``          out                forwarded transmit clock, ``core_clk`` inverted
 ``txa_data[63:0]``   out    txa_clk     transmit data lanes of die A
 ``txa_frame``        out    txa_clk     transmit frame lane of die A
-``rxb_*``, ``txb_*``                    die port B, as for A
+``rxb_*``             in                 die port B receive, as for A
+``txb_*``             out                die port B transmit, as for A
 ``adpa_in_flit``     in     core_clk    flit from adapter A, 288 bits
 ``adpa_in_valid``    in     core_clk    flit valid
 ``adpa_in_ready``    out    core_clk    the slice takes the flit at this edge if valid is high
@@ -83,7 +84,7 @@ A flit header word with the frame lane high in the middle of a flit ends the par
 Link credits
 ~~~~~~~~~~~~
 
-Each die port has a receive buffer of ``LINK_CREDITS`` = 6 flits. After a link restart (below) the die holds 6 link credits. It spends one on each flit header word it sends and gets one back for each credit pulse or link-credit count on its transmit lanes. A die that sends a flit with no link credit left may have words dropped: every dropped word sets ``STATUS.rx_overflow`` for that port. Link credits are returned as flits leave the buffer: into the crossbar, to the configuration registers, or dropped.
+Each die port has a receive buffer of ``LINK_CREDITS`` = 6 flits. After a link restart (below) the die holds 6 link credits. It spends one on each flit header word it sends and gets one back for each credit pulse or link-credit count on its transmit lanes. A die that sends a flit with no link credit left may have words dropped: every word dropped because the receive FIFO is full sets ``STATUS.rx_overflow`` for that port. Words dropped while the FIFO is closed by a reset, or while the link waits for an acknowledgment after a restart, set no status bit. Link credits are returned as flits leave the buffer: into the crossbar, to the configuration registers, or dropped.
 
 End-to-end credits
 ~~~~~~~~~~~~~~~~~~
@@ -155,25 +156,25 @@ Registers
 
 A configuration flit from a die port reads or writes one 32-bit register at the address in its ``field``. Payload bits 63:32 of word 0 (flit bits 95:64) are ignored, and bits 31:0 (flit bits 63:32) are the write data. Every configuration flit is answered with a configuration-answer word on the same die's transmit lanes, giving the register's value after the access. Unlisted addresses read as zero and ignore writes.
 
-=============  ===================  ======  ===========  ==============================================
-Address        Name                 Access  Reset        Bits
-=============  ===================  ======  ===========  ==============================================
-0x000          ``ID``               RO      see bits     [31:16] 0x5E1F, [7:0] ``NUM_DIES``
-0x001          ``STATUS``           W1C     0            [0] rx_overflow A, [1] rx_overflow B,
-                                                         [2] rx_framing A, [3] rx_framing B,
-                                                         [4] stray_config
-0x002          ``LOCAL_DIE``        RW      0x0000_0100  [6:0] die A's number, [14:8] die B's number
-0x003          ``FRAME_LENGTH``     RW      0x0100_0100  [8:0] die A, [24:16] die B; 1 to 256, other
-                                                         values act as 256
-0x004          ``SHARE``            RW      0x0004_0004  [8:0] die A, [24:16] die B: credit amount
-                                                         of the credit flits that the die's releases send
-0x005          ``CREDIT_INIT``      RW      0x0004_0004  [8:0] die A, [24:16] die B: parity-0 credit
-                                                         of every destination after a reset or load
-0x006          ``CONTROL``          WO      0            [0] load_credit A, [1] load_credit B; read 0
-0x010 to 0x012 ``MASK_A``           RW      0            source mask of die A, dies 0 to 95, 32 a word
-0x018 to 0x01A ``MASK_B``           RW      0            source mask of die B
-0x100 + *d*    ``ROUTE[d]``         RW      see below    [1:0] crossbar output of die *d*
-=============  ===================  ======  ===========  ==============================================
+==================  ===================  ======  ===========  ==============================================
+Address             Name                 Access  Reset        Bits
+==================  ===================  ======  ===========  ==============================================
+0x000               ``ID``               RO      see bits     [31:16] 0x5E1F, [7:0] ``NUM_DIES``
+0x001               ``STATUS``           W1C     0            [0] rx_overflow A, [1] rx_overflow B,
+                                                              [2] rx_framing A, [3] rx_framing B,
+                                                              [4] stray_config
+0x002               ``LOCAL_DIE``        RW      0x0000_0100  [6:0] die A's number, [14:8] die B's number
+0x003               ``FRAME_LENGTH``     RW      0x0100_0100  [8:0] die A, [24:16] die B; 1 to 256, other
+                                                              values act as 256
+0x004               ``SHARE``            RW      0x0004_0004  [8:0] die A, [24:16] die B: credit amount
+                                                              of the credit flits that the die's releases send
+0x005               ``CREDIT_INIT``      RW      0x0004_0004  [8:0] die A, [24:16] die B: parity-0 credit
+                                                              of every destination after a reset or load
+0x006               ``CONTROL``          WO      0            [0] load_credit A, [1] load_credit B; read 0
+0x010 to 0x012      ``MASK_A``           RW      0            source mask of die A, dies 0 to 95, 32 a word
+0x018 to 0x01A      ``MASK_B``           RW      0            source mask of die B
+0x100 + *d*         ``ROUTE[d]``         RW      see below    [1:0] crossbar output of die *d*
+==================  ===================  ======  ===========  ==============================================
 
 ``ROUTE[d]`` resets to 0 for die 0, 1 for die 1, 2 for other even dies and 3 for other odd dies. Mask bits at or above ``NUM_DIES`` read as zero.
 
