@@ -145,7 +145,7 @@ At each adapter output, crossbar traffic and the barrier's credit flits share th
 Frames
 ------
 
-Each local die has two frame slots, one for each parity. A data flit for a local die with offset *i* stores its payload at entry *i* of the slot of its parity. A frame is released when it is complete: every source in the die's mask (``MASK``) has sent its marker of that parity, each source's count of data flits equals its marker's count, no flit of the frame is still in the crossbar, and the previous frame of that die has finished draining.
+Each local die has two frame slots, one for each parity. A data flit for a local die with offset *i* stores its payload at entry *i* of the slot of its parity. A frame is released when it is complete: every source in the die's mask (``MASK``) has sent its marker of that parity, each source's count of data flits equals its marker's count, no flit of the frame is still in the crossbar, and the previous frame of that die has finished draining. A die whose mask is zero, as after reset, has no frames and releases nothing.
 
 Release sends the frame header word and then the payload of entries 0 to *L* - 1 on the die's transmit lanes, one word per cycle, with *L* the die's ``FRAME_LENGTH``. Entries that no flit wrote in this cycle hold older data. A full 256-flit frame drains in 1,024 cycles. Release also sends one credit flit to every source in the mask, with ``src`` the local die number, ``dest`` the source, parity (*p* + 1) mod 2, and amount ``SHARE``. Frames of one die alternate in parity starting at 0 after a core reset.
 
