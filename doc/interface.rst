@@ -151,6 +151,11 @@ Release sends the frame header word and then the payload of entries 0 to *L* - 1
 
 A source may be at most one emulated cycle ahead of a die's frames: its credits for a parity are restored only by the release of the frame before it.
 
+Two rules bind the dies, because the packer keeps one queue for all destinations:
+
+* A die sends every marker of cycle *c*, to every destination, before any flit of cycle *c* + 1. Otherwise two dies that each queue a flit of *c* + 1 ahead of their marker of *c* for the other can hold each other's queues for good.
+* ``CONTROL.load_credit`` is written only after a core reset and before the die sends its first data or marker flit. Written later, it can reopen a parity whose slot is still draining, or take away a credit that the destination will never return.
+
 Registers
 ---------
 
@@ -247,4 +252,4 @@ With credit flits present, an adapter output gives at least half of its cycles t
 Barrier latency
 ---------------
 
-From the edge at which an adapter input register takes the last flit of a die's emulated cycle to the first word of that frame's release on the die's transmit lanes, and to the first credit flit in the adapter output register, there are at most 11 core cycles when nothing else competes.
+From the edge at which an adapter input register takes the last flit of a die's emulated cycle to the first word of that frame's release on the die's transmit lanes, and to the first credit flit in the adapter output register, there are at most 11 core cycles when nothing else competes. Flits of the same frame that reach the frame assembler in the same cycle as the last one compete for its write port, and each one beyond the second adds a cycle.
