@@ -7,4 +7,11 @@ module clock_gate (
   output logic gated_clk
 );
 
+  ICGx2_ASAP7_75t_R u_icg (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk)
+  );
+
 endmodule

@@ -7,4 +7,7 @@ module clock_mux (
   output logic clk_out
 );
 
+  // Select is held static in each mode, so a plain mux is glitch free here
+  assign clk_out = select_test ? test_clk : functional_clk;
+
 endmodule

@@ -8,4 +8,18 @@ module domain_reset (
   output logic rst
 );
 
+  logic synced_n;
+
+  reset_sync u_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n_in),
+    .rst_n_out (synced_n)
+  );
+
+  // Retime both edges of the reset in the domain
+  always_ff @(posedge clk) begin
+    rst_early <= !synced_n;
+    rst <= rst_early;
+  end
+
 endmodule

@@ -6,4 +6,20 @@ module reset_sync (
   output logic rst_n_out
 );
 
+  logic first_stage;
+  logic second_stage;
+
+  // Assert at once, release after two edges
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign rst_n_out = second_stage;
+
 endmodule

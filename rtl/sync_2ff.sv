@@ -8,4 +8,11 @@ module sync_2ff #(
   output logic [WIDTH-1:0] q
 );
 
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q <= first_stage;
+  end
+
 endmodule
