@@ -3,7 +3,7 @@
 module skardu_elf
   import skardu_pkg::*;
 #(
-  parameter int NUM_DIES = 64
+  parameter int NUM_DIES = 32
 ) (
   // Core clock and reset, east edge
   input  logic         core_clk,
