@@ -49,7 +49,7 @@ Each clock domain has its own active-low reset: ``core_rst_n`` for ``core_clk`` 
 - Keep that clock running while the reset is low.
 - Assert and release the three resets in any order. Each can also be asserted alone during traffic.
 
-While ``core_rst_n`` is low, ``adpa_in_ready`` and ``adpb_in_ready`` are low and ``adp*_out_valid`` goes low, so no adapter transfer takes place. Both receive FIFOs close and drop incoming words. A receive FIFO reopens within 22 cycles of the slower clock after the later of its two resets ends. The outcome of each reset alone is given in *Skardu-ELF interface*, section "Resets".
+While ``core_rst_n`` is low, ``adpa_in_ready`` and ``adpb_in_ready`` are low and ``adp*_out_valid`` goes low, so no adapter transfer takes place. Both receive FIFOs close and drop incoming words. A receive FIFO reopens within 24 cycles of the slower clock after the later of its two resets ends. The outcome of each reset alone is given in *Skardu-ELF interface*, section "Resets".
 
 Link restart
 ------------

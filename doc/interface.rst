@@ -232,7 +232,7 @@ Reset                  Outcome
 ``rxb_rst_n``          As for A.
 =====================  ==========================================================================
 
-A reset must last at least 3 cycles of its own clock. The receive FIFO reopens within 22 cycles of the slower clock after the later of the two resets ends.
+A reset must last at least 3 cycles of its own clock. The receive FIFO reopens within 24 cycles of the slower clock after the later of the two resets ends.
 
 Sustained rates
 ---------------

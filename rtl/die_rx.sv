@@ -189,11 +189,10 @@ module die_rx
     end
   end
 
-  // Count settle time from the edge that closes the write side. The count runs
-  // on through rx_rst, so a long reset also serves as settle time. Both counts
-  // shift ones in, so they become known after power-up without a reset.
+  // Count settle time from the end of rx_rst. The count restarts in reset so that
+  // it is known after a reset of any length, even from power-up.
   always_ff @(posedge rx_clk) begin
-    if (!write_closed || reopen_write) begin
+    if (rx_rst || !write_closed || reopen_write) begin
       closed_cycles <= '0;
     end else begin
       closed_cycles <= {closed_cycles[CLOSED_SETTLE_CYCLES-2:0], 1'b1};
@@ -201,7 +200,7 @@ module die_rx
   end
 
   always_ff @(posedge rx_clk) begin
-    if (!clear_write || write_binary != '0) begin
+    if (rx_rst || !clear_write || write_binary != '0) begin
       zero_cycles <= '0;
     end else begin
       zero_cycles <= {zero_cycles[ZERO_SETTLE_CYCLES-2:0], 1'b1};
