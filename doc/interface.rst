@@ -215,16 +215,16 @@ Flit for a die whose credit is zero               It waits at the head of its pa
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released through a synchronizer and two register stages in that domain. Its clock must run while it is asserted.
+Each domain has its own reset, asserted asynchronously into a synchronizer and passed through two register stages in that domain, so that both of its edges reach the logic in step with the clock. Its clock must run while it is asserted. Counting the first rising edge after the reset input falls as edge 1, the first register stage takes the reset at edge 1, the adapter ready registers at edge 2 (so ready is low at edge 3) and the rest of the domain's logic at edge 3. A flit accepted at edge 1 or 2 is lost with the rest of the core's state. On a die port, the receive logic holds each word one edge longer than the reset takes, so that no word sent after the reset input falls completes a partly received flit.
 
 =====================  ==========================================================================
 Reset                  Outcome
 =====================  ==========================================================================
 ``core_rst_n``         Core logic, queues, credits, the barrier table and the registers return to
-                       their reset values. Both receive FIFOs close and drop incoming words. The
-                       adapter ready outputs go low at the first edge that takes the reset and rise
-                       no earlier than one edge after the logic behind them leaves reset.
-                       ``adp*_out_valid`` goes low. The transmit lanes go idle, and each die port
+                       their reset values. Both receive FIFOs close and drop incoming words.
+                       ``adp*_in_ready`` is low from the third edge on and rises no earlier than
+                       one edge after the logic behind it leaves reset. ``adp*_out_valid`` is low
+                       from the fourth edge on. The transmit lanes go idle, and each die port
                        restarts its link as above.
 ``rxa_rst_n``          Die port A's receive domain is reset. Its FIFO closes on both sides, drops
                        a partly received flit and reopens empty; complete flits in the packer

@@ -60,6 +60,8 @@ module die_rx
 
   // Receive domain
 
+  logic [63:0]             pin_data;
+  logic                    pin_frame;
   logic [63:0]             capture_data;
   logic                    capture_frame;
 
@@ -89,11 +91,24 @@ module die_rx
   // Capture the lanes at the pins
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
+      pin_data <= '0;
+      pin_frame <= 1'b0;
+    end else begin
+      pin_data <= rx_data;
+      pin_frame <= rx_frame;
+    end
+  end
+
+  // Hold each word one more edge. rx_rst reaches the logic two edges after
+  // rx*_rst_n falls, so this stage keeps the first word sent after the reset
+  // from completing a partly received flit.
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
       capture_data <= '0;
       capture_frame <= 1'b0;
     end else begin
-      capture_data <= rx_data;
-      capture_frame <= rx_frame;
+      capture_data <= pin_data;
+      capture_frame <= pin_frame;
     end
   end
 
