@@ -32,12 +32,22 @@
     {"port": "rxa_rst_n", "active": "low", "sync": false},
     {"port": "rxb_rst_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "skardu_elf_tb",
+    "files": ["model/skardu_model_pkg.sv", "tb/skardu_tb_pkg.sv", "tb/die_port_model.sv",
+              "tb/adapter_model.sv", "tb/skardu_tests.sv", "tb/skardu_elf_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 3,
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_rx", "+test=ready_random",
+                 "+test=ready_hold", "+test=clock_offset", "+test=credits", "+test=collisions",
+                 "+test=link_faults"]
+  },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/skardu_model_pkg.sv",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,965 @@
+// Skardu-ELF test sequences
+
+module skardu_tests
+  import skardu_pkg::*;
+  import skardu_model_pkg::*;
+  import skardu_tb_pkg::*;
+(
+  input  logic core_clk,
+  input  logic rxa_clk,
+  input  logic rxb_clk,
+  output logic core_rst_n,
+  output logic rxa_rst_n,
+  output logic rxb_rst_n
+);
+
+  string test_name;
+  int    seed;
+
+  // Emulated-cycle traffic plan
+  int    sources[2][$];
+  int    share_of[2];
+  int    remote_dests[2][$];
+  int    remote_flits;
+  int    credit_limit;
+
+  // Figures
+  int    barrier_cycles;
+
+  initial begin
+    core_rst_n = 1'b1;
+    rxa_rst_n  = 1'b1;
+    rxb_rst_n  = 1'b1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+
+    // Receive clocks 200 ppm either side of the core clock
+    if (test_name == "clock_offset") begin
+      rx_period_ns[0] = 0.74055;
+      rx_period_ns[1] = 0.74085;
+    end
+
+    void'($value$plusargs("rxa_period_ns=%f", rx_period_ns[0]));
+    void'($value$plusargs("rxb_period_ns=%f", rx_period_ns[1]));
+
+    wait (model != null && dies[1] != null && adapters[1] != null && remote != null);
+    $display("test %s: rxa_clk %.5f ns, rxb_clk %.5f ns", test_name, rx_period_ns[0],
+             rx_period_ns[1]);
+
+    case (test_name)
+      "workload":     test_workload();
+      "reset_core":   test_reset_core();
+      "reset_rx":     test_reset_rx();
+      "ready_random": test_ready_random();
+      "ready_hold":   test_ready_hold();
+      "clock_offset": test_clock_offset();
+      "credits":      test_credits();
+      "collisions":   test_collisions();
+      "link_faults":  test_link_faults();
+      default:        model.error($sformatf("no test named %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  // Time
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic rx_edge(int port);
+    if (port == 0)
+      @(posedge rxa_clk);
+    else
+      @(posedge rxb_clk);
+  endtask
+
+  task automatic phase(string text);
+    $display("[%0d] %s", cycle, text);
+  endtask
+
+  // Resets
+
+  task automatic power_on();
+    #0.2;
+    core_rst_n = 1'b0;
+    rxa_rst_n  = 1'b0;
+    rxb_rst_n  = 1'b0;
+    core_in_reset    = 1;
+    core_reset_start = cycle;
+    for (int p = 0; p < 2; p++)
+      dies[p].core_reset_begin();
+    cycles(8);
+    judging = 1;
+    cycles(16);
+    #0.1;
+    rxa_rst_n = 1'b1;
+    rxb_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    core_in_reset  = 0;
+    core_reset_end = cycle;
+    model.reset_core();
+    phase("resets released");
+  endtask
+
+  // Core reset in mid-traffic: planned traffic is dropped, and the given flits are offered
+  // in the first cycle after the reset ends
+  task automatic core_reset(int length, flit_t die_access[2], flit_t adapter_access[2]);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    core_in_reset    = 1;
+    core_reset_start = cycle;
+    model.core_reset_begin();
+    for (int p = 0; p < 2; p++) begin
+      dies[p].queue.delete();
+      dies[p].core_reset_begin();
+      dies[p].link_up = 0;
+      dies[p].loose   = 1;
+      adapters[p].queue.delete();
+      adapters[p].queue_optional.delete();
+      adapters[p].send(adapter_access[p]);
+    end
+    remote.reset(4);
+    phase($sformatf("core reset asserted for %0d cycles", length));
+    cycles(length - 1);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    core_in_reset  = 0;
+    core_reset_end = cycle;
+    model.reset_core();
+    remote.reset(4);
+    for (int p = 0; p < 2; p++) begin
+      dies[p].configs_queued = model.answers[p];
+      dies[p].queue.push_back(die_access[p]);
+      dies[p].blind_once = 1;
+    end
+    phase("core reset released");
+  endtask
+
+  // Receive reset of one die port, with a flit sent blind in the first cycle after it. The
+  // die stops at its next falling edge, after the reset is asserted, and may cut a flit there.
+  task automatic rx_reset(int port, int length, bit access, bit align = 1);
+    if (align)
+      rx_edge(port);
+    #0.1;
+    if (port == 0)
+      rxa_rst_n = 1'b0;
+    else
+      rxb_rst_n = 1'b0;
+    dies[port].halted = 1;
+    dies[port].mark_outstanding_optional();
+    dies[port].loose          = 1;
+    dies[port].link_up        = 0;
+    dies[port].expect_restart = 1;
+    phase($sformatf("receive reset of die port %s asserted", dies[port].name));
+    repeat (length) rx_edge(port);
+    #0.1;
+    if (port == 0)
+      rxa_rst_n = 1'b1;
+    else
+      rxb_rst_n = 1'b1;
+    dies[port].halted     = 0;
+    dies[port].blind_once = access;
+    phase($sformatf("receive reset of die port %s released", dies[port].name));
+  endtask
+
+  task automatic wait_link_up(int port, int limit);
+    longint start;
+    start = cycle;
+    while (!dies[port].link_up) begin
+      if (cycle - start > limit) begin
+        model.error($sformatf("die port %s link not up %0d cycles after the reset",
+                              dies[port].name, limit));
+        abort_test();
+      end
+      cycles(1);
+    end
+    phase($sformatf("die port %s link up", dies[port].name));
+  endtask
+
+  task automatic wait_links_up();
+    wait_link_up(0, 3000);
+    wait_link_up(1, 3000);
+    if (model.learn_num_dies) begin
+      read_register(0, ADDR_ID);
+      config_wait(0);
+    end
+  endtask
+
+  // Registers
+
+  task automatic write_register(int port, int address, logic [31:0] value);
+    dies[port].send(config_flit(address, 1, value));
+  endtask
+
+  task automatic read_register(int port, int address);
+    dies[port].send(config_flit(address, 0, '0));
+  endtask
+
+  task automatic config_wait(int port);
+    longint start;
+    start = cycle;
+    while (model.answers[port] < dies[port].configs_queued) begin
+      if (cycle - start > 6000) begin
+        model.error($sformatf("die port %s: %0d of %0d configuration answers received",
+                              dies[port].name, model.answers[port], dies[port].configs_queued));
+        abort_test();
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic setup(int length_a, int length_b, int share, int initial_credit,
+                       logic [31:0] mask_a, logic [31:0] mask_b);
+    write_register(0, ADDR_FRAME_LENGTH, {7'b0, length_b[8:0], 7'b0, length_a[8:0]});
+    write_register(0, ADDR_SHARE, {7'b0, share[8:0], 7'b0, share[8:0]});
+    write_register(0, ADDR_CREDIT_INIT, {7'b0, initial_credit[8:0], 7'b0, initial_credit[8:0]});
+    write_register(0, ADDR_CONTROL, 32'h3);
+    write_register(1, ADDR_MASK_A, mask_a);
+    write_register(1, ADDR_MASK_B, mask_b);
+    config_wait(0);
+    config_wait(1);
+    share_of[0]  = share;
+    share_of[1]  = share;
+    credit_limit = share < initial_credit ? share : initial_credit;
+    remote.reset(initial_credit);
+    remote.return_amount = initial_credit;
+    phase($sformatf("configured: frame lengths %0d and %0d, share %0d, masks %h and %h",
+                    length_a, length_b, share, mask_a, mask_b));
+  endtask
+
+  // Traffic
+
+  function automatic int source_index(int x, int s);
+    foreach (sources[x][i])
+      if (sources[x][i] == s)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int flit_count(int x, int s, int c);
+    int n;
+    n = share_of[x] - ((c * 7 + s * 3 + x) % 5);
+    return n < 0 ? 0 : n;
+  endfunction
+
+  // Queue one emulated cycle: every source sends its flits for each local die, then markers
+  task automatic plan_cycle(int c);
+    int p;
+    p = c % 2;
+    for (int port = 0; port < 2; port++) begin
+      flit_t remote_data[$];
+      flit_t local_data[$];
+      flit_t markers[$];
+      int    me;
+      me = model.local_die[port];
+      foreach (remote_dests[port][i]) begin
+        int r;
+        int m;
+        r = remote_dests[port][i];
+        m = remote_flits - ((c + i) % 3);
+        if (m > credit_limit)
+          m = credit_limit;
+        for (int k = 0; k < m; k++)
+          remote_data.push_back(data_flit(r, me, p, (k * 37 + c * 11 + i) % 256, 8'h10 + port));
+        markers.push_back(marker_flit(r, me, p, m, 8'h18 + port));
+      end
+      for (int x = 0; x < 2; x++) begin
+        int index;
+        int n;
+        index = source_index(x, me);
+        if (index < 0)
+          continue;
+        n = flit_count(x, me, c);
+        for (int k = 0; k < n; k++)
+          local_data.push_back(data_flit(model.local_die[x], me, p, index * share_of[x] + k,
+                                         8'h20 + port));
+        markers.push_back(marker_flit(model.local_die[x], me, p, n, 8'h28 + port));
+      end
+      foreach (remote_data[i])
+        dies[port].send(remote_data[i]);
+      foreach (local_data[i])
+        dies[port].send(local_data[i]);
+      foreach (markers[i])
+        dies[port].send(markers[i]);
+    end
+    for (int x = 0; x < 2; x++)
+      foreach (sources[x][i]) begin
+        int s;
+        int n;
+        s = sources[x][i];
+        if (model.port_of_die(s) >= 0)
+          continue;
+        n = flit_count(x, s, c);
+        for (int k = 0; k < n; k++)
+          remote.plan[s][x].push_back(data_flit(model.local_die[x], s, p, i * share_of[x] + k,
+                                                8'h30));
+        remote.plan[s][x].push_back(marker_flit(model.local_die[x], s, p, n, 8'h38));
+      end
+  endtask
+
+  task automatic transit(int percent, int count);
+    for (int a = 0; a < 2; a++) begin
+      remote.transit_percent[a] = percent;
+      remote.transit_left[a]    = count;
+    end
+  endtask
+
+  function automatic bit quiet();
+    string text;
+    for (int p = 0; p < 2; p++) begin
+      if (dies[p].queue.size() > 0 || dies[p].raw.size() > 0 || dies[p].mid_flit ||
+          dies[p].in_frame || dies[p].ack_pending)
+        return 0;
+      if (adapters[p].queue.size() > 0 || adapters[p].busy)
+        return 0;
+    end
+    if (!remote.idle())
+      return 0;
+    return model.pending_mandatory(text) == 0;
+  endfunction
+
+  task automatic wait_quiet(int limit, string what);
+    longint start;
+    string  text;
+    start = cycle;
+    while (!quiet()) begin
+      if (cycle - start > limit) begin
+        int pending;
+        pending = model.pending_mandatory(text);
+        model.error($sformatf("%s: not finished after %0d cycles, %0d items missing:%s", what,
+                              limit, pending, text));
+        for (int p = 0; p < 2; p++)
+          $display("  die port %s: %0d flits queued, link up %0b, %0d link credits",
+                   dies[p].name, dies[p].queue.size(), dies[p].link_up, dies[p].credits);
+        abort_test();
+      end
+      cycles(8);
+    end
+    phase($sformatf("%s: all expected outputs seen", what));
+  endtask
+
+  // Run the planned cycles and stop transit once every frame has gone out
+  task automatic wait_frames(int limit, string what);
+    longint start;
+    start = cycle;
+    while (dies[0].queue.size() > 0 || dies[1].queue.size() > 0 || !plans_empty() ||
+           model.frame_expect[0].size() > 0 || model.frame_expect[1].size() > 0 ||
+           dies[0].in_frame || dies[1].in_frame) begin
+      if (cycle - start > limit)
+        break;
+      cycles(8);
+    end
+    transit(0, 0);
+    wait_quiet(limit, what);
+  endtask
+
+  function automatic bit plans_empty();
+    for (int r = 0; r < MAX_DIES; r++)
+      for (int x = 0; x < 2; x++)
+        if (remote.plan[r][x].size() > 0)
+          return 0;
+    return 1;
+  endfunction
+
+  // End of a run
+
+  task automatic finish_test();
+    string text;
+    wait_quiet(8000, "end of test");
+    cycles(200);
+    for (int p = 0; p < 2; p++) begin
+      if (dies[p].link_up && dies[p].credits != LINK_CREDITS)
+        model.error($sformatf("die port %s holds %0d link credits at the end, expected %0d",
+                              dies[p].name, dies[p].credits, LINK_CREDITS));
+      if (dies[p].link_up) begin
+        read_register(p, ADDR_STATUS);
+        config_wait(p);
+      end
+    end
+    cycles(50);
+    if (model.pending_mandatory(text) > 0)
+      model.error($sformatf("items still expected at the end:%s", text));
+    $display("summary: adapter outputs %0d and %0d flits, frames %0d and %0d, credit words %0d and %0d",
+             model.delivered_adapter[0], model.delivered_adapter[1], model.delivered_frames[0],
+             model.delivered_frames[1], model.delivered_credits[0], model.delivered_credits[1]);
+    $display("summary: %0d configuration answers, %0d optional flits not delivered, %0d cycles",
+             model.answers[0] + model.answers[1], model.lost_optional, cycle);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // A phase that cannot finish ends the run at once, so that a stuck design fails fast
+  task automatic abort_test();
+    $display("summary: %0d errors, run stopped at cycle %0d", model.errors, cycle);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic check(bit condition, string text);
+    if (!condition)
+      model.error(text);
+  endtask
+
+  // Run 1: sustained workload, rates and figures
+
+  task automatic test_workload();
+    real    rate_in[2];
+    real    rate_out[2];
+    real    rate_rx[2];
+    int     latency[2][2];
+    int     drain;
+
+    power_on();
+    wait_links_up();
+    setup(256, 256, 40, 40, 32'h3F, 32'h3F);
+
+    phase("adapter and crossbar rates: transit both ways, back to back");
+    for (int a = 0; a < 2; a++) begin
+      adapters[a].accepted        = 0;
+      adapters[a].delivered       = 0;
+      adapters[a].first_in_cycle  = -1;
+      adapters[a].first_out_cycle = -1;
+    end
+    transit(100, 600);
+    wait_quiet(3000, "transit burst");
+    for (int a = 0; a < 2; a++) begin
+      rate_in[a]  = real'(adapters[a].accepted - 1) /
+                    real'(adapters[a].last_in_cycle - adapters[a].first_in_cycle);
+      rate_out[a] = real'(adapters[a].delivered - 1) /
+                    real'(adapters[a].last_out_cycle - adapters[a].first_out_cycle);
+    end
+
+    phase("workload: 4 emulated cycles, both dies and both adapters, transit at 80%");
+    sources[0]      = '{0, 1, 2, 3, 4, 5};
+    sources[1]      = '{0, 1, 2, 3, 4, 5};
+    remote_dests[0] = '{6, 7, 8, 9};
+    remote_dests[1] = '{10, 11, 12, 13};
+    remote_flits    = 30;
+    for (int p = 0; p < 2; p++) begin
+      dies[p].header_log.delete();
+      dies[p].rate_open = 1;
+    end
+    for (int c = 0; c < 4; c++)
+      plan_cycle(c);
+    transit(80, 1000000);
+    wait_frames(9000, "workload");
+    for (int p = 0; p < 2; p++) begin
+      dies[p].rate_open = 0;
+      if (dies[p].header_log.size() > 100)
+        rate_rx[p] = 100.0 / real'(dies[p].header_log[100] - dies[p].header_log[0]);
+      else
+        rate_rx[p] = 0.0;
+    end
+
+    phase("barrier latency, one remote source, nothing else competing");
+    measure_barrier(0, 2, latency[0]);
+    measure_barrier(1, 3, latency[1]);
+    barrier_cycles = 0;
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 2; k++)
+        if (latency[p][k] > barrier_cycles)
+          barrier_cycles = latency[p][k];
+
+    drain = dies[0].drain_cycles_max > dies[1].drain_cycles_max ? dies[0].drain_cycles_max :
+                                                                   dies[1].drain_cycles_max;
+    for (int a = 0; a < 2; a++) begin
+      $display("RATE adapter %s input    %.3f flit/cycle (target 1)", adapters[a].name,
+               rate_in[a]);
+      $display("RATE adapter %s output   %.3f flit/cycle (target 1)", adapters[a].name,
+               rate_out[a]);
+      check(rate_in[a] >= 0.99 && rate_out[a] >= 0.99,
+            $sformatf("adapter %s rate below one flit per cycle", adapters[a].name));
+    end
+    $display("RATE crossbar            %.3f flit/cycle (target 1)",
+             rate_out[0] < rate_out[1] ? rate_out[0] : rate_out[1]);
+    for (int p = 0; p < 2; p++) begin
+      $display("RATE die %s receive      %.3f flit/rx cycle (target 0.2)", dies[p].name,
+               rate_rx[p]);
+      check(rate_rx[p] >= 0.198, $sformatf("die port %s receive rate below 0.2", dies[p].name));
+      $display("RATE die %s drain        %.3f flit/cycle over %0d full frames (target 0.25)",
+               dies[p].name, dies[p].drain_cycles_max > 0 ? 256.0 / dies[p].drain_cycles_max : 0.0,
+               dies[p].full_frames);
+      check(dies[p].full_frames > 0, $sformatf("die port %s drained no full frame", dies[p].name));
+    end
+    $display("barrier latency: die A frame %0d, credit %0d; die B frame %0d, credit %0d cycles",
+             latency[0][0], latency[0][1], latency[1][0], latency[1][1]);
+    $display("FIGURE drain_cycles %0d", drain);
+    $display("FIGURE barrier_cycles %0d", barrier_cycles);
+    check(drain > 0 && drain <= 1024, $sformatf("drain of a full slot took %0d cycles", drain));
+    check(barrier_cycles <= 11, $sformatf("barrier latency %0d cycles, above 11", barrier_cycles));
+  endtask
+
+  // One source alone completes a frame: edges from its marker to the frame header and credit
+  task automatic measure_barrier(int port, int source, output int latency[2]);
+    int     p;
+    int     x;
+    int     a;
+    flit_t  marker;
+    longint header_before;
+    longint start;
+
+    latency = '{99, 99};
+    x = port;
+    a = remote.adapter_of(source);
+    write_register(port, ADDR_FRAME_LENGTH, {7'b0, 9'd4, 7'b0, 9'd4});
+    write_register(port, port ? ADDR_MASK_B : ADDR_MASK_A, 32'h1 << source);
+    config_wait(port);
+    wait_quiet(3000, "mask change");
+    p = model.next_parity[x];
+    check(remote.open[source][x][p], $sformatf("remote source %0d holds no credit for die port %s",
+                                              source, dies[x].name));
+    for (int k = 0; k < 4; k++)
+      remote.plan[source][x].push_back(data_flit(model.local_die[x], source, p, k, 8'h40));
+    marker = marker_flit(model.local_die[x], source, p, 4, 8'h48);
+    remote.plan[source][x].push_back(marker);
+    adapters[a].watch_in_flit    = marker;
+    adapters[a].watch_in         = 1;
+    adapters[a].watch_out_header = make_header(FLIT_CREDIT, source, model.local_die[x], 1 - p,
+                                               model.share[x]);
+    adapters[a].watch_out        = 1;
+    header_before = dies[x].frames_seen;
+    start = cycle;
+    while ((adapters[a].watch_in || adapters[a].watch_out || dies[x].frames_seen == header_before)
+           && cycle - start < 2000)
+      cycles(1);
+    if (adapters[a].watch_in || adapters[a].watch_out || dies[x].frames_seen == header_before) begin
+      model.error($sformatf("die port %s: barrier latency not measured", dies[x].name));
+      return;
+    end
+    latency[0] = int'(dies[x].last_frame_header_cycle - adapters[a].watch_in_edge);
+    latency[1] = int'(adapters[a].watch_out_edge - adapters[a].watch_in_edge);
+    wait_quiet(3000, $sformatf("barrier latency of die port %s", dies[x].name));
+  endtask
+
+  // Run 2: core reset in mid-traffic
+
+  task automatic test_reset_core();
+    flit_t die_access[2];
+    flit_t adapter_access[2];
+    longint start;
+
+    power_on();
+    wait_links_up();
+    setup(256, 256, 24, 24, 32'h0F, 32'h0F);
+    sources[0]      = '{0, 1, 2, 3};
+    sources[1]      = '{0, 1, 2, 3};
+    remote_dests[0] = '{6, 7};
+    remote_dests[1] = '{10, 11};
+    remote_flits    = 20;
+    for (int c = 0; c < 3; c++)
+      plan_cycle(c);
+    transit(60, 1000000);
+
+    phase("waiting for die port A to be in the middle of a frame");
+    start = cycle;
+    while (!(dies[0].in_frame && dies[0].frame_word > 400) && cycle - start < 8000)
+      cycles(1);
+    check(dies[0].in_frame, "die port A never received a frame before the core reset");
+
+    // Hold adapter B's out_ready low from before the reset until after it
+    adapters[1].ready_mode = 2;
+    cycles(6);
+    die_access[0]     = data_flit(6, 0, 0, 1, 8'h50);
+    die_access[1]     = data_flit(7, 1, 0, 2, 8'h51);
+    adapter_access[0] = data_flit(15, 14, 0, 3, 8'h52);
+    adapter_access[1] = data_flit(14, 15, 0, 4, 8'h53);
+    transit(0, 0);
+    core_reset(12, die_access, adapter_access);
+    cycles(40);
+    adapters[1].ready_mode = 0;
+
+    phase("waiting for the link restart after the core reset");
+    wait_link_up(0, 3000);
+    wait_link_up(1, 3000);
+
+    phase("traffic after the core reset");
+    setup(64, 64, 16, 16, 32'h0F, 32'h0F);
+    for (int c = 0; c < 2; c++)
+      plan_cycle(c);
+    transit(50, 1000000);
+    wait_frames(6000, "traffic after the core reset");
+  endtask
+
+  // Run 3: each receive reset alone in mid-traffic
+
+  task automatic test_reset_rx();
+    power_on();
+    wait_links_up();
+    setup(128, 128, 32, 32, 32'h3C, 32'h3C);
+    sources[0]      = '{2, 3, 4, 5};
+    sources[1]      = '{2, 3, 4, 5};
+    remote_dests[0] = '{6, 7, 8, 9};
+    remote_dests[1] = '{10, 11, 12, 13};
+    remote_flits    = 30;
+    for (int c = 0; c < 3; c++)
+      plan_cycle(c);
+    transit(50, 1000000);
+
+    for (int port = 0; port < 2; port++) begin
+      cycles(500);
+      wait_outstanding_data(port);
+      dies[port].queue.push_front(data_flit(14 + port, model.local_die[port], 0, 5, 8'h60));
+      rx_reset(port, 8, 1);
+      wait_link_up(port, 3000);
+    end
+    wait_frames(8000, "traffic around the receive resets");
+  endtask
+
+  // Wait until the flits a reset may lose are all data, so that no marker is lost
+  task automatic wait_outstanding_data(int port);
+    longint start;
+    start = cycle;
+    while (cycle - start < 2000) begin
+      bit markers;
+      markers = 0;
+      foreach (dies[port].outstanding[i])
+        if (dies[port].outstanding[i] != null &&
+            header_type(dies[port].outstanding[i].flit[HEADER_BITS-1:0]) != FLIT_DATA)
+          markers = 1;
+      if (dies[port].queue.size() > 0 &&
+          header_type(dies[port].queue[0][HEADER_BITS-1:0]) != FLIT_DATA)
+        markers = 1;
+      if (!markers && dies[port].outstanding.size() > 0)
+        return;
+      rx_edge(port);
+    end
+  endtask
+
+  // Run 4: both out_ready inputs random every cycle under sustained traffic
+
+  task automatic test_ready_random();
+    power_on();
+    wait_links_up();
+    setup(64, 64, 16, 16, 32'h0F, 32'h0F);
+    sources[0]      = '{0, 1, 2, 3};
+    sources[1]      = '{0, 1, 2, 3};
+    remote_dests[0] = '{6, 7};
+    remote_dests[1] = '{10, 11};
+    remote_flits    = 20;
+    for (int a = 0; a < 2; a++) begin
+      adapters[a].ready_mode    = 1;
+      adapters[a].ready_percent = 50;
+    end
+
+    // Transit alone keeps each output's queue full, so every edge with ready high moves a flit
+    phase("out_ready random, transit saturating both adapter outputs");
+    transit(100, 2000);
+    cycles(100);
+    for (int a = 0; a < 2; a++) begin
+      adapters[a].bubbles          = 0;
+      adapters[a].out_ready_cycles = 0;
+      adapters[a].delivered        = 0;
+      adapters[a].count_bubbles    = 1;
+    end
+    while (remote.transit_left[0] > 150 && remote.transit_left[1] > 150)
+      cycles(1);
+    for (int a = 0; a < 2; a++) begin
+      adapters[a].count_bubbles = 0;
+      $display("adapter %s: %0d flits in %0d cycles with out_ready high, %0d of them without a flit",
+               adapters[a].name, adapters[a].delivered, adapters[a].out_ready_cycles,
+               adapters[a].bubbles);
+      check(adapters[a].bubbles == 0,
+            $sformatf("adapter %s: out_valid low at %0d edges with out_ready high under saturation",
+                      adapters[a].name, adapters[a].bubbles));
+    end
+    wait_quiet(6000, "transit with random out_ready");
+
+    phase("out_ready random under the full mix: frames, remote traffic, credits and transit");
+    for (int c = 0; c < 3; c++)
+      plan_cycle(c);
+    transit(70, 1000000);
+    wait_frames(8000, "random out_ready");
+  endtask
+
+  // Run 5: adapter A's out_ready held low while die A streams to remote dies behind it
+
+  task automatic test_ready_hold();
+    int held_before;
+
+    power_on();
+    wait_links_up();
+    setup(64, 64, 16, 16, 32'h0A, 32'h0A);
+    sources[0]      = '{1, 3};
+    sources[1]      = '{1, 3};
+    remote_dests[0] = '{6, 8, 10};
+    remote_dests[1] = '{7, 9};
+    remote_flits    = 16;
+    for (int c = 0; c < 2; c++)
+      plan_cycle(c);
+    for (int a = 0; a < 2; a++) begin
+      remote.transit_percent[a] = 50;
+    end
+    remote.transit_left[0] = 1000000;
+
+    phase("adapter A out_ready held low for 4000 cycles");
+    adapters[0].ready_mode = 2;
+    cycles(4000);
+    held_before = dies[0].flits_completed;
+    $display("die port A sent %0d flits, %0d still queued, %0d link credits", held_before,
+             dies[0].queue.size(), dies[0].credits);
+    check(dies[0].queue.size() > 0, "die port A was never held back by its link credits");
+    read_register(1, ADDR_STATUS);
+    config_wait(1);
+    adapters[0].ready_mode = 0;
+    phase("adapter A out_ready high again");
+    wait_frames(8000, "held out_ready");
+  endtask
+
+  // Run 6: receive clocks 200 ppm fast and slow with back-to-back flits
+
+  task automatic test_clock_offset();
+    power_on();
+    wait_links_up();
+    setup(64, 64, 16, 16, 32'h0F, 32'h0F);
+    sources[0]      = '{0, 1, 2, 3};
+    sources[1]      = '{0, 1, 2, 3};
+    remote_dests[0] = '{6, 7};
+    remote_dests[1] = '{10, 11};
+    remote_flits    = 16;
+    for (int c = 0; c < 12; c++)
+      plan_cycle(c);
+    transit(50, 1000000);
+    wait_frames(10000, "receive clocks off frequency");
+    for (int p = 0; p < 2; p++) begin
+      read_register(p, ADDR_STATUS);
+      config_wait(p);
+    end
+    $display("die ports sent %0d and %0d flits", dies[0].flits_completed, dies[1].flits_completed);
+  endtask
+
+  // Run 7: credit rules, a full share then a marker, running ahead, and the starting credit
+
+  task automatic test_credits();
+    int counts[4];
+
+    power_on();
+    wait_links_up();
+    setup(16, 128, 8, 8, 32'h0, 32'h5);
+    remote.return_delay = 400;
+
+    phase("die A sends cycles 0 to 3 to die B at once: 8, 3, 8 and 8 flits");
+    counts = '{8, 3, 8, 8};
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < counts[c]; k++)
+        dies[0].send(data_flit(1, 0, c % 2, 120 + k, 8'h70));
+      dies[0].send(marker_flit(1, 0, c % 2, counts[c], 8'h71));
+      for (int k = 0; k < 4; k++)
+        remote.plan[2][1].push_back(data_flit(1, 2, c % 2, k, 8'h72));
+      remote.plan[2][1].push_back(marker_flit(1, 2, c % 2, 4, 8'h73));
+    end
+
+    phase("die B sends cycles 0 to 2 to remote die 6, whose credit returns after 400 cycles");
+    for (int c = 0; c < 3; c++) begin
+      for (int k = 0; k < 4; k++)
+        dies[1].send(data_flit(6, 1, c % 2, k, 8'h74));
+      dies[1].send(marker_flit(6, 1, c % 2, 4, 8'h75));
+    end
+    wait_quiet(12000, "credit rules");
+    check(model.releases[1] == 4, $sformatf("die B released %0d frames, expected 4",
+                                            model.releases[1]));
+  endtask
+
+  // Run 8: same-cycle arrivals, table updates, frame lengths and configuration in traffic
+
+  task automatic test_collisions();
+    power_on();
+    wait_links_up();
+    setup(256, 1, 64, 64, 32'h0, 32'h4);
+    write_register(1, ADDR_MASK_A, 32'h1 << 9);
+    config_wait(1);
+
+    phase("source 9 arrives on all four crossbar inputs for die A");
+    for (int k = 0; k < 40; k++) begin
+      dies[0].send(data_flit(0, 9, 0, k, 8'h80));
+      dies[1].send(data_flit(0, 9, 0, 40 + k, 8'h81));
+    end
+    for (int k = 0; k < 88; k++) begin
+      adapters[0].send(data_flit(0, 9, 0, 80 + k, 8'h82));
+      adapters[1].send(data_flit(0, 9, 0, 168 + k, 8'h83));
+    end
+    adapters[0].send(marker_flit(0, 9, 0, 256, 8'h84));
+    for (int a = 0; a < 2; a++)
+      adapters[a].gap_cycles = 2;
+    wait_quiet(6000, "four inputs for one source");
+    for (int a = 0; a < 2; a++)
+      adapters[a].gap_cycles = 0;
+
+    phase("source 9 updated in back-to-back cycles from both adapters");
+    for (int k = 0; k < 128; k++) begin
+      adapters[0].send(data_flit(0, 9, 1, 2 * k, 8'h85));
+      adapters[1].send(data_flit(0, 9, 1, 2 * k + 1, 8'h86));
+    end
+    adapters[1].send(marker_flit(0, 9, 1, 256, 8'h87));
+    wait_quiet(6000, "back-to-back updates");
+
+    phase("die B frames of length 1, then length register 0, which acts as 256");
+    sources[0]      = '{};
+    sources[1]      = '{2};
+    remote_dests[0] = '{};
+    remote_dests[1] = '{};
+    share_of[1]     = 4;
+    plan_cycle(0);
+    plan_cycle(1);
+    wait_quiet(3000, "frames of length 1");
+    write_register(0, ADDR_FRAME_LENGTH, 32'h0000_0100);
+    config_wait(0);
+    plan_cycle(2);
+    wait_quiet(3000, "frame of length 256");
+
+    phase("route change of die 14 while transit traffic runs");
+    remote.avoid_die = 14;
+    transit(60, 1000000);
+    for (int k = 0; k < 10; k++)
+      dies[0].send(data_flit(14, 0, 0, k, 8'h88));
+    write_register(0, ADDR_ROUTE + 14, 32'h3);
+    for (int k = 0; k < 10; k++)
+      dies[0].send(data_flit(14, 0, 0, 10 + k, 8'h89));
+    config_wait(0);
+    read_register(1, ADDR_ROUTE + 14);
+    config_wait(1);
+    cycles(200);
+    transit(0, 0);
+    wait_quiet(3000, "route change");
+
+    phase("register reads, unlisted addresses and mask bits above NUM_DIES");
+    read_register(0, ADDR_ID);
+    read_register(0, ADDR_LOCAL_DIE);
+    read_register(0, ADDR_FRAME_LENGTH);
+    read_register(0, ADDR_SHARE);
+    read_register(0, ADDR_CREDIT_INIT);
+    read_register(0, ADDR_CONTROL);
+    read_register(0, 'h007);
+    read_register(0, 'h0FF);
+    read_register(0, ADDR_MASK_A);
+    read_register(0, ADDR_MASK_B);
+    for (int d = 0; d < 3; d++)
+      read_register(0, ADDR_ROUTE + d);
+    read_register(0, ADDR_ROUTE + model.num_dies - 1);
+    read_register(0, ADDR_ROUTE + model.num_dies);
+    write_register(1, ADDR_MASK_B + 1, 32'hFFFF_FFFF);
+    write_register(1, ADDR_MASK_B + 2, 32'hFFFF_FFFF);
+    write_register(1, 'h007, 32'h1234_5678);
+    read_register(1, 'h007);
+    read_register(1, ADDR_MASK_B + 1);
+    read_register(1, ADDR_MASK_B + 2);
+    write_register(1, ADDR_MASK_B + 1, 32'h0);
+    write_register(1, ADDR_MASK_B + 2, 32'h0);
+    config_wait(0);
+    config_wait(1);
+
+    // Shift die B's start by whole receive cycles, so that some flits meet die A's in one cycle
+    phase("configuration flits from both dies, die B shifted by 0 to 4 receive cycles");
+    wait_quiet(3000, "before simultaneous configuration");
+    for (int shift = 0; shift < 5; shift++) begin
+      fork
+        for (int k = 0; k < 3; k++)
+          read_register(0, ADDR_SHARE);
+        begin
+          repeat (shift)
+            rx_edge(1);
+          for (int k = 0; k < 3; k++)
+            read_register(1, ADDR_CREDIT_INIT);
+        end
+      join
+      config_wait(0);
+      config_wait(1);
+    end
+
+    phase("configuration flit from an adapter: STATUS.stray_config, then cleared");
+    adapters[0].send(config_flit(ADDR_SHARE, 1, 32'h0));
+    cycles(60);
+    read_register(1, ADDR_STATUS);
+    write_register(1, ADDR_STATUS, 32'h10);
+    read_register(1, ADDR_STATUS);
+    read_register(1, ADDR_SHARE);
+    config_wait(1);
+  endtask
+
+  // Run 9: link faults, overflow, framing, and receive resets inside a flit
+
+  task automatic test_link_faults();
+    power_on();
+    wait_links_up();
+    setup(64, 64, 8, 8, 32'h0, 32'h0);
+
+    phase("die A overruns its link credits behind a stalled flit");
+    dies[0].send(data_flit(7, 0, 1, 0, 8'h90));
+    for (int k = 0; k < 8; k++)
+      dies[0].send(data_flit(6, 0, 0, k, 8'h91));
+    dies[0].ignore_credits = 1;
+    dies[0].allow_negative = 1;
+    while (dies[0].queue.size() > 0 || dies[0].mid_flit)
+      cycles(1);
+    dies[0].mark_outstanding_optional();
+    dies[0].ignore_credits = 0;
+    cycles(200);
+    model.expect_status(STATUS_RX_OVERFLOW);
+    read_register(1, ADDR_STATUS);
+    config_wait(1);
+    rx_reset(0, 6, 0);
+
+    // The restart waits for the packer's queue to empty, so free its stalled head first
+    adapters[1].send(credit_flit(0, 7, 1, 4, 8'h92));
+    wait_link_up(0, 3000);
+    dies[0].allow_negative = 0;
+    cycles(100);
+    write_register(1, ADDR_STATUS, 32'h1);
+    config_wait(1);
+
+    phase("die A framing errors: a header inside a flit and a reserved word");
+    dies[0].raw.push_back({1'b1, RX_WORD_FLIT, 28'b0, make_header(FLIT_DATA, 8, 0, 0, 0)});
+    dies[0].raw.push_back({1'b0, 64'h1111_2222_3333_4444});
+    dies[0].raw.push_back({1'b0, 64'h5555_6666_7777_8888});
+    dies[0].send(data_flit(8, 0, 0, 1, 8'h93));
+    cycles(40);
+    dies[0].raw.push_back({1'b1, 4'h7, 60'h0});
+    cycles(100);
+    model.expect_status(STATUS_RX_FRAMING);
+    read_register(1, ADDR_STATUS);
+    config_wait(1);
+    cycles(100);
+    check(dies[0].credits == LINK_CREDITS,
+          $sformatf("die port A holds %0d link credits after the dropped partial flit, expected %0d",
+                    dies[0].credits, LINK_CREDITS));
+    write_register(1, ADDR_STATUS, 32'h4);
+    config_wait(1);
+
+    phase("receive resets 0 to 4 cycles after the edge that takes the fifth word of a flit");
+    for (int delay = 0; delay < 5; delay++) begin
+      int completed;
+      completed = dies[0].flits_completed;
+      dies[0].send(data_flit(10, 0, 0, delay, 8'h94));
+      while (dies[0].flits_completed == completed)
+        rx_edge(0);
+      repeat (delay) rx_edge(0);
+      rx_reset(0, 6, 0, 0);
+      wait_link_up(0, 3000);
+    end
+
+    phase("receive reset after the fourth word of a flit: the partial flit is never delivered");
+    dies[0].requeue_cut = 0;
+    dies[0].send(data_flit(12, 0, 0, 7, 8'h95));
+    while (!dies[0].mid_flit)
+      rx_edge(0);
+    repeat (2) rx_edge(0);
+    rx_reset(0, 6, 0);
+    wait_link_up(0, 3000);
+    dies[0].requeue_cut = 1;
+    check(dies[0].cut_flits > 0, "the receive reset did not cut the flit");
+    dies[0].send(data_flit(12, 0, 0, 8, 8'h96));
+    read_register(0, ADDR_STATUS);
+    config_wait(0);
+  endtask
+
+endmodule
