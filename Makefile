@@ -25,7 +25,7 @@ place: build/place/place.odb
 # Stage inputs
 # A stage is redone when the content of its inputs changes, whatever their dates. Each stage's
 # inputs.sha256 is rewritten only when the hashes differ, and the stage depends on that file alone.
-INPUTS_synth := design.json $(RTL_FILES) $(TOOL_FILES) constraints/func.sdc
+INPUTS_synth := $(RTL_FILES) $(TOOL_FILES) constraints/func.sdc
 SETTINGS := flow/settings.tcl flow/settings/platform.tcl flow/common.tcl constraints/func.sdc $(TOOL_FILES)
 INPUTS_floorplan := build/synth/$(TOP).v $(SETTINGS) flow/settings/floorplan.tcl flow/floorplan.tcl \
   flow/scan_swap.tcl flow/pins.tcl

@@ -1,0 +1,5 @@
+# Flow settings by stage
+
+foreach stage {platform floorplan pdn place} {
+  source flow/settings/$stage.tcl
+}
