@@ -13,6 +13,6 @@ NUM_DIES   Cells         Registers   Area (um2)       Ideal-clock slack (ps)
 
 Areas include the 16 macros (11,008 um2). Slack is the synthesis tool's own figure with ideal clocks and wires by fan-out, before any repair.
 
-At 64 the design would place well over 100,000 cells once scan, the clock tree and repair are added, so ``NUM_DIES`` is 32. Scan stitching, the clock tree, hold and timing repair typically add 5 to 10% to the synthesized count, which puts 32 nearest 80,000 placed cells. The placed count is checked in the table of runs, and the parameter moves within its range (16 to 96) if the placed count lands far from 80,000.
+At 64 the design would place well over 100,000 cells once scan, the clock tree and repair are added, so ``NUM_DIES`` is 32. Scan stitching, the clock tree, hold and timing repair typically add 5 to 10% to the synthesized count, which puts 32 nearest 80,000 placed cells. The first placement at 32 (run 4 in the table of runs) holds 82,582 placed cells, taps, fill and macros aside, so 32 stays.
 
 The architecture's estimate of 65,000 cells at 64 dies was low mainly because every wide data register carries a synchronous reset and the barrier table updates every entry in place, each with its own adder, so that four same-cycle arrivals finish in one cycle.
