@@ -3,17 +3,17 @@ Runs
 
 Each row is one run of the flow or of a sign-off group that decided something. Timing is setup at SS with 5% derates and the specified uncertainty, in the ``func`` mode, unless the row says otherwise. Cell counts leave out taps, fill and macros. A dash means the stage did not measure that figure.
 
-=====  ==========  ===========  =========  ==========  =========  ========  =====  ===========  ==========================================
-Run    NUM_DIES    Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cells        Notes
-=====  ==========  ===========  =========  ==========  =========  ========  =====  ===========  ==========================================
-1      64, 48, 32  synthesis    -201/-97   -105,359    -          -         -      94,596       sizing study, see *Sizing from the first
-                                                                                   (at 64)      synthesis*
-2      64          placement    -16.3      -206.8      -          -         -      about 90,000 transmit lanes worst
-3      32          placement    -46.3      -4,178      -          -         -      about 83,000 transmit lanes worst, lane flops far
-                                                                                                from their pins
-4      32          placement    +6.3       0           -          -         -      82,582       lane flops placed by their pins, stronger
-                                                                                                repair
-=====  ==========  ===========  =========  ==========  =========  ========  =====  ===========  ==========================================
+=====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
+Run    NUM_DIES    Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cells          Notes
+=====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
+1      64, 48, 32  synthesis    -201/-97   -105,359    -          -         -      94,596 (64)    sizing study, see *Sizing from the first
+                                                                                                  synthesis*
+2      64          placement    -16.3      -206.8      -          -         -      about 90,000   transmit lanes worst
+3      32          placement    -46.3      -4,178      -          -         -      about 83,000   transmit lanes worst, lane flops far
+                                                                                                  from their pins
+4      32          placement    +6.3       0           -          -         -      82,582         lane flops placed by their pins, stronger
+                                                                                                  repair
+=====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
 
 Placement of the transmit lanes
 -------------------------------
