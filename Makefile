@@ -13,7 +13,7 @@ export SDC_FILE := constraints/func.sdc
 TIME = /usr/bin/time -f "%e s wall, %U s user, %M kB peak" -o $(@D)/runtime.txt
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route eco final picture check-floorplan early clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final picture check-floorplan early ci signoff clean FORCE
 
 all: place
 
@@ -62,11 +62,6 @@ build/place/place.odb: build/place/inputs.sha256
 	$(TIME) $(PNR_RUN) flow/place.tcl > build/place/place.log 2>&1
 	@cat build/place/runtime.txt
 
-# Later stages
-cts route eco final:
-	@echo "$@: this stage is not part of the flow yet"
-	@exit 1
-
 # Picture of the placed block
 picture: build/place/place.odb
 	PICTURE_DEF=build/place/place.def PICTURE_PNG=build/place/place.png $(VIEW_RUN) flow/picture.tcl > build/place/picture.log 2>&1
@@ -81,3 +76,20 @@ early: build/place/place.odb
 
 clean:
 	rm -rf build/synth build/floorplan build/pdn build/place build/signoff_early
+
+# Continuous integration, the README's test command
+ci:
+	bash scripts/ci.sh
+
+# Every level from a clean build to GDS, then the whole sign-off and the project's own checks
+signoff:
+	$(MAKE) final gds views lanes
+	signoff run signoff/$(TOP).toml -j 4
+	$(MAKE) checks
+
+# Back end, testbench, own checks, equivalence and protocol models
+include flow/backend.mk
+include tools/sim.mk
+include scripts/checks.mk
+include tools/equiv.mk
+include model/model.mk
