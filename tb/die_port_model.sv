@@ -20,9 +20,18 @@ module die_port_model
   int      word_index;
   packer_entry entry;
 
+  // Word chosen at the falling edge for the next rising edge
+  logic [63:0] word_data;
+  logic        word_frame;
+
+  // Half width of the receive eye around each rising edge
+  localparam realtime EYE_NS = 0.22;
+
   initial begin
     rx_data    = '0;
     rx_frame   = 1'b0;
+    word_data  = '0;
+    word_frame = 1'b0;
     current    = '0;
     word_index = 0;
     wait (dies[PORT] != null);
@@ -33,7 +42,7 @@ module die_port_model
     return flit[HEADER_BITS + 64 * k +: 64];
   endfunction
 
-  // Drive the receive lanes on the falling edge, so they are stable at the rising edge
+  // Choose the next word on the falling edge
   always @(negedge rx_clk) begin
     if (link != null) begin
       link.rx_cycles++;
@@ -49,11 +58,11 @@ module die_port_model
 
       if (word_index > 0)
         drive_payload();
-      else if (link.raw.size() > 0 && !link.halted && link.link_up)
+      else if (link.raw.size() > 0 && !link.halted && (link.link_up || link.raw_blind))
         drive_raw();
       else if (link.ack_pending && !link.halted) begin
-        rx_frame <= 1'b1;
-        rx_data  <= {RX_WORD_LINK_ACK, 60'b0};
+        word_frame = 1'b1;
+        word_data  = {RX_WORD_LINK_ACK, 60'b0};
         link.ack_pending = 0;
         link.link_up     = 1;
         link.loose       = 0;
@@ -64,16 +73,16 @@ module die_port_model
         drive_header();
       else begin
         // Idle words carry junk, which the slice must never store
-        rx_frame <= 1'b0;
-        rx_data  <= {$urandom, $urandom};
+        word_frame = 1'b0;
+        word_data  = {$urandom, $urandom};
       end
       link.mid_flit = word_index > 0;
     end
   end
 
   task automatic drive_payload();
-    rx_frame <= 1'b0;
-    rx_data  <= payload_word(current, word_index - 1);
+    word_frame = 1'b0;
+    word_data  = payload_word(current, word_index - 1);
     word_index++;
     if (word_index == 5) begin
       word_index = 0;
@@ -86,8 +95,8 @@ module die_port_model
   task automatic drive_raw();
     logic [64:0] raw_word;
     raw_word = link.raw.pop_front();
-    rx_frame <= raw_word[64];
-    rx_data  <= raw_word[63:0];
+    word_frame = raw_word[64];
+    word_data  = raw_word[63:0];
     if (raw_word[64] && raw_word[63:60] == RX_WORD_FLIT) begin
       link.credits--;
       link.headers_sent++;
@@ -102,8 +111,8 @@ module die_port_model
     if (blind)
       link.loose = 1;
     link.blind_once = 0;
-    rx_frame <= 1'b1;
-    rx_data  <= {RX_WORD_FLIT, 28'b0, current[HEADER_BITS-1:0]};
+    word_frame = 1'b1;
+    word_data  = {RX_WORD_FLIT, 28'b0, current[HEADER_BITS-1:0]};
     word_index = 1;
     link.credits--;
     if (link.credits < 0 && !link.allow_negative && !blind && !link.ignore_credits)
@@ -112,6 +121,17 @@ module die_port_model
     if (link.rate_open)
       link.header_log.push_back(link.rx_cycles);
   endtask
+
+  // Put the word on the lanes only inside the eye, from 220 ps before to 220 ps after the
+  // rising edge, and junk outside it, so that a capture on the wrong edge takes junk
+  always @(posedge rx_clk) begin
+    #(EYE_NS);
+    rx_frame = 1'($urandom);
+    rx_data  = {$urandom, $urandom};
+    #(rx_period_ns[PORT] - 2 * EYE_NS);
+    rx_frame = word_frame;
+    rx_data  = word_data;
+  end
 
   // Sample the transmit lanes on the rising edge of the forwarded clock
   always @(posedge tx_clk) begin
@@ -128,7 +148,8 @@ module die_port_model
       if (frame_lane === 1'b1)
         link.credit_returned(1);
       if (link.frame_cut) begin
-        if (frame_lane === 1'b1 && data[63:60] == TX_WORD_RESTART)
+        // Payload and credit pulses go on until the reset reaches the logic at the third edge
+        if (frame_lane === 1'b1 && data[63:60] == TX_WORD_RESTART && cycle - core_reset_start > 3)
           model.error($sformatf("die port %s: restart-like word inside the count of a cut frame",
                                 link.name));
       end

@@ -162,6 +162,22 @@ module skardu_elf_tb;
     forever #(rx_period_ns[1] / 2.0) rxb_clk = ~rxb_clk;
   end
 
+  // Check that each forwarded transmit clock is core_clk inverted. Look a quarter period after
+  // each core_clk edge, clear of the forwarded clock's own delay.
+  always @(posedge core_clk) begin
+    #(core_period_ns / 4.0);
+    if (judging && (txa_clk !== 1'b0 || txb_clk !== 1'b0))
+      model.error($sformatf("forwarded clocks txa_clk %b, txb_clk %b after a core_clk rising edge, expected low",
+                            txa_clk, txb_clk));
+  end
+
+  always @(negedge core_clk) begin
+    #(core_period_ns / 4.0);
+    if (judging && (txa_clk !== 1'b1 || txb_clk !== 1'b1))
+      model.error($sformatf("forwarded clocks txa_clk %b, txb_clk %b after a core_clk falling edge, expected high",
+                            txa_clk, txb_clk));
+  end
+
   always @(posedge core_clk)
     cycle <= cycle + 1;
 

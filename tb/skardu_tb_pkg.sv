@@ -74,6 +74,7 @@ package skardu_tb_pkg;
     bit       ignore_credits;
     bit       allow_negative;
     bit       requeue_cut = 1;
+    bit       raw_blind;
     bit       mid_flit;
     packer_entry outstanding[$];
     int       cut_flits;

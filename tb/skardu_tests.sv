@@ -59,6 +59,7 @@ module skardu_tests
       "credits":      test_credits();
       "collisions":   test_collisions();
       "link_faults":  test_link_faults();
+      "sources":      test_sources();
       default:        model.error($sformatf("no test named %s", test_name));
     endcase
     finish_test();
@@ -886,6 +887,191 @@ module skardu_tests
     config_wait(1);
   endtask
 
+  // Run 10: every die number as a source of both local dies, on every crossbar input
+
+  task automatic test_sources();
+    int count;
+
+    power_on();
+    wait_links_up();
+    count = model.num_dies;
+    setup(64, 64, 64, 64, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    for (int w = 1; w < 3; w++) begin
+      write_register(0, ADDR_MASK_A + w, 32'hFFFF_FFFF);
+      write_register(0, ADDR_MASK_B + w, 32'hFFFF_FFFF);
+    end
+    config_wait(0);
+    phase($sformatf("masks of both dies hold all %0d die numbers", count));
+
+    for (int c = 0; c < 8; c++)
+      source_cycle(c, count);
+
+    phase("masks cleared");
+    for (int w = 0; w < 3; w++) begin
+      write_register(1, ADDR_MASK_A + w, 32'h0);
+      write_register(1, ADDR_MASK_B + w, 32'h0);
+    end
+    config_wait(1);
+
+    route_sweep(count);
+    crossbar_pairs(count);
+  endtask
+
+  // One emulated cycle for both local dies. Each source sends 0 to 2 data flits (one source
+  // 33 to 36) and a marker to each die, spread over the four crossbar inputs. Each die port
+  // carries one marker for each die, because its marker closes that destination until the
+  // next credit. One marker for each die is held back until all else has passed, so that an
+  // early release shows as a frame the model does not expect.
+  task automatic source_cycle(int c, int count);
+    int    p;
+    flit_t die_data[2][$];
+    flit_t die_markers[2][$];
+    flit_t adapter_flits[2][$];
+    flit_t held[$];
+    int    held_adapter[$];
+
+    p = c % 2;
+    for (int x = 0; x < 2; x++) begin
+      int dest;
+      int offset;
+      int big;
+      int on_die[2];
+      int late;
+
+      dest      = model.local_die[x];
+      offset    = 0;
+      big       = (c * 3 + x * 7 + 1) % count;
+      on_die[0] = (c * 5 + x * 11 + 3) % count;
+      on_die[1] = (c * 5 + x * 11 + 7) % count;
+      late      = (c * 13 + x * 5 + 2) % count;
+      while (late == on_die[0] || late == on_die[1])
+        late = (late + 1) % count;
+
+      for (int s = 0; s < count; s++) begin
+        int    n;
+        int    a;
+        flit_t marker;
+        n = s == big ? 33 + c % 4 : (s + c + x) % 3;
+        for (int k = 0; k < n; k++) begin
+          flit_t flit;
+          int    lane;
+          flit = data_flit(dest, s, p, offset, 8'hD0 + x);
+          offset++;
+          lane = (s + k + c) % 4;
+          if (lane < 2)
+            die_data[lane].push_back(flit);
+          else
+            adapter_flits[lane - 2].push_back(flit);
+        end
+        marker = marker_flit(dest, s, p, n, 8'hD8 + x);
+        a = (s + c / 2) % 2;
+        if (s == on_die[0])
+          die_markers[0].push_back(marker);
+        else if (s == on_die[1])
+          die_markers[1].push_back(marker);
+        else if (s == late) begin
+          held.push_back(marker);
+          held_adapter.push_back(a);
+        end
+        else
+          adapter_flits[a].push_back(marker);
+      end
+    end
+
+    phase($sformatf("cycle %0d: %0d and %0d flits on the die ports, %0d and %0d on the adapters",
+                    c, die_data[0].size() + 2, die_data[1].size() + 2, adapter_flits[0].size(),
+                    adapter_flits[1].size()));
+    for (int port = 0; port < 2; port++) begin
+      foreach (die_data[port][i])
+        dies[port].send(die_data[port][i]);
+      foreach (die_markers[port][i])
+        dies[port].send(die_markers[port][i]);
+      foreach (adapter_flits[port][i])
+        adapters[port].send(adapter_flits[port][i]);
+    end
+
+    wait_sent(4000);
+    cycles(100);
+    check(model.frame_expect[0].size() == 0 && model.frame_expect[1].size() == 0,
+          $sformatf("cycle %0d: the model released a frame with markers still held back", c));
+    phase($sformatf("cycle %0d: held markers sent", c));
+    foreach (held[i])
+      adapters[held_adapter[i]].send(held[i]);
+    wait_quiet(4000, $sformatf("cycle %0d", c));
+    check(model.releases[0] == c + 1 && model.releases[1] == c + 1,
+          $sformatf("cycle %0d: %0d and %0d frames released, expected %0d each", c,
+                    model.releases[0], model.releases[1], c + 1));
+  endtask
+
+  // Wait until the die ports and adapters have sent every queued flit
+  task automatic wait_sent(int limit);
+    longint start;
+    start = cycle;
+    while (dies[0].queue.size() > 0 || dies[1].queue.size() > 0 || dies[0].mid_flit ||
+           dies[1].mid_flit || adapters[0].queue.size() > 0 || adapters[1].queue.size() > 0 ||
+           adapters[0].busy || adapters[1].busy) begin
+      if (cycle - start > limit) begin
+        model.error($sformatf("queued flits not sent after %0d cycles", limit));
+        abort_test();
+      end
+      cycles(1);
+    end
+  endtask
+
+  // Write, read back and route through every ROUTE entry. A credit flit to each die shows
+  // its route: as a credit word at outputs 0 and 1, as itself at the adapters.
+  task automatic route_sweep(int count);
+    phase($sformatf("all %0d ROUTE entries written with outputs 0 to 3 and read back", count));
+    for (int d = 0; d < count; d++) begin
+      write_register(d % 2, ADDR_ROUTE + d, (d * 3 + 1) % 4);
+      read_register(1 - d % 2, ADDR_ROUTE + d);
+    end
+    config_wait(0);
+    config_wait(1);
+
+    phase("a credit flit to every die by its new route");
+    for (int d = 0; d < count; d++)
+      adapters[d % 2].send(credit_flit(d, count - 1, 1, d + 1, 8'hE0));
+    wait_quiet(3000, "credit flits by the new routes");
+
+    phase("ROUTE entries back to their reset values");
+    for (int d = 0; d < count; d++)
+      write_register(d % 2, ADDR_ROUTE + d, d < 2 ? d : 2 + d % 2);
+    for (int d = 0; d < count; d++)
+      read_register(d % 2, ADDR_ROUTE + d);
+    config_wait(0);
+    config_wait(1);
+  endtask
+
+  // Every crossbar input sends to every output while both adapters stream to all four, so
+  // that each die port flit meets others at its output. Outputs 0 and 1 get credit flits,
+  // which come back as credit words; the adapters get data flits for remote dies.
+  task automatic crossbar_pairs(int count);
+    phase("every crossbar input to every output, the adapters competing");
+    for (int round = 0; round < 2; round++)
+      for (int out = 0; out < 4; out++)
+        for (int in = 0; in < 4; in++) begin
+          flit_t flit;
+          flit = pair_flit(in, out, round, count);
+          if (in < 2)
+            dies[in].send(flit);
+          else
+            adapters[in - 2].send(flit);
+        end
+    for (int k = 0; k < 48; k++)
+      for (int a = 0; a < 2; a++)
+        adapters[a].send(pair_flit(2 + a, k % 4, 2 + k / 4, count));
+    wait_quiet(3000, "every input to every output");
+  endtask
+
+  function automatic flit_t pair_flit(int in, int out, int round, int count);
+    int remote;
+    if (out < 2)
+      return credit_flit(model.local_die[out], count - 2, 1, 16 * in + 4 * round + out, 8'hF0 + in);
+    remote = 4 + 2 * ((in + 4 * round) % (count / 2 - 3)) + out - 2;
+    return data_flit(remote, in, 0, round, 8'hF0 + in);
+  endfunction
+
   // Run 9: link faults, overflow, framing, and receive resets inside a flit
 
   task automatic test_link_faults();
@@ -917,49 +1103,89 @@ module skardu_tests
     write_register(1, ADDR_STATUS, 32'h1);
     config_wait(1);
 
-    phase("die A framing errors: a header inside a flit and a reserved word");
-    dies[0].raw.push_back({1'b1, RX_WORD_FLIT, 28'b0, make_header(FLIT_DATA, 8, 0, 0, 0)});
-    dies[0].raw.push_back({1'b0, 64'h1111_2222_3333_4444});
-    dies[0].raw.push_back({1'b0, 64'h5555_6666_7777_8888});
-    dies[0].send(data_flit(8, 0, 0, 1, 8'h93));
-    cycles(40);
-    dies[0].raw.push_back({1'b1, 4'h7, 60'h0});
-    cycles(100);
-    model.expect_status(STATUS_RX_FRAMING);
-    read_register(1, ADDR_STATUS);
-    config_wait(1);
-    cycles(100);
-    check(dies[0].credits == LINK_CREDITS,
-          $sformatf("die port A holds %0d link credits after the dropped partial flit, expected %0d",
-                    dies[0].credits, LINK_CREDITS));
-    write_register(1, ADDR_STATUS, 32'h4);
-    config_wait(1);
-
-    phase("receive resets 0 to 4 cycles after the edge that takes the fifth word of a flit");
-    for (int delay = 0; delay < 5; delay++) begin
-      int completed;
-      completed = dies[0].flits_completed;
-      dies[0].send(data_flit(10, 0, 0, delay, 8'h94));
-      while (dies[0].flits_completed == completed)
-        rx_edge(0);
-      repeat (delay) rx_edge(0);
-      rx_reset(0, 6, 0, 0);
-      wait_link_up(0, 3000);
-    end
-
-    phase("receive reset after the fourth word of a flit: the partial flit is never delivered");
-    dies[0].requeue_cut = 0;
-    dies[0].send(data_flit(12, 0, 0, 7, 8'h95));
-    while (!dies[0].mid_flit)
-      rx_edge(0);
-    repeat (2) rx_edge(0);
-    rx_reset(0, 6, 0);
-    wait_link_up(0, 3000);
-    dies[0].requeue_cut = 1;
-    check(dies[0].cut_flits > 0, "the receive reset did not cut the flit");
-    dies[0].send(data_flit(12, 0, 0, 8, 8'h96));
+    framing_errors(0, 8);
+    framing_errors(1, 9);
+    receive_resets_in_flit(0, 10, 12);
+    receive_resets_in_flit(1, 11, 13);
     read_register(0, ADDR_STATUS);
     config_wait(0);
+
+    // Send straight after the shortest receive reset, before the FIFO can reopen
+    phase("die B reserved words while its FIFO is closed by a receive reset: dropped, no status");
+    dies[1].raw_blind = 1;
+    rx_reset(1, 3, 0);
+    repeat (6)
+      dies[1].raw.push_back({1'b1, 4'h7, 60'h0});
+    wait_link_up(1, 3000);
+    dies[1].raw_blind = 0;
+    read_register(0, ADDR_STATUS);
+    config_wait(0);
+  endtask
+
+  // A header inside a flit and a reserved word, each read back in STATUS on its own, because
+  // the first event after a reopening is the one a miscounting synchronizer loses
+  task automatic framing_errors(int port, int dest);
+    int framing_bit;
+    framing_bit = STATUS_RX_FRAMING + port;
+
+    phase($sformatf("die %s framing error: a header inside a flit", dies[port].name));
+    dies[port].raw.push_back({1'b1, RX_WORD_FLIT, 28'b0, make_header(FLIT_DATA, dest, port, 0, 0)});
+    dies[port].raw.push_back({1'b0, 64'h1111_2222_3333_4444});
+    dies[port].raw.push_back({1'b0, 64'h5555_6666_7777_8888});
+    dies[port].send(data_flit(dest, port, 0, 1, 8'h93));
+    cycles(40);
+    model.expect_status(framing_bit);
+    read_register(1 - port, ADDR_STATUS);
+    config_wait(1 - port);
+    check(dies[port].credits == LINK_CREDITS,
+          $sformatf("die port %s holds %0d link credits after the dropped partial flit, expected %0d",
+                    dies[port].name, dies[port].credits, LINK_CREDITS));
+    write_register(1 - port, ADDR_STATUS, 32'h1 << framing_bit);
+    read_register(1 - port, ADDR_STATUS);
+    config_wait(1 - port);
+
+    phase($sformatf("die %s framing error: a reserved word", dies[port].name));
+    dies[port].raw.push_back({1'b1, 4'h7, 60'h0});
+    cycles(100);
+    model.expect_status(framing_bit);
+    read_register(1 - port, ADDR_STATUS);
+    config_wait(1 - port);
+    cycles(100);
+    check(dies[port].credits == LINK_CREDITS,
+          $sformatf("die port %s holds %0d link credits after the reserved word, expected %0d",
+                    dies[port].name, dies[port].credits, LINK_CREDITS));
+    write_register(1 - port, ADDR_STATUS, 32'h1 << framing_bit);
+    config_wait(1 - port);
+  endtask
+
+  task automatic receive_resets_in_flit(int port, int dest, int cut_dest);
+    phase($sformatf("die %s receive resets 0 to 4 cycles after the edge that takes the fifth word of a flit",
+                    dies[port].name));
+    for (int delay = 0; delay < 5; delay++) begin
+      int completed;
+      completed = dies[port].flits_completed;
+      dies[port].send(data_flit(dest, port, 0, delay, 8'h94));
+      while (dies[port].flits_completed == completed)
+        rx_edge(port);
+      repeat (delay) rx_edge(port);
+      rx_reset(port, 6, 0, 0);
+      wait_link_up(port, 3000);
+    end
+
+    phase($sformatf("die %s receive reset after the fourth word of a flit: the partial flit is never delivered",
+                    dies[port].name));
+    dies[port].requeue_cut = 0;
+    dies[port].cut_flits   = 0;
+    dies[port].send(data_flit(cut_dest, port, 0, 7, 8'h95));
+    while (!dies[port].mid_flit)
+      rx_edge(port);
+    repeat (2) rx_edge(port);
+    rx_reset(port, 6, 0);
+    wait_link_up(port, 3000);
+    dies[port].requeue_cut = 1;
+    check(dies[port].cut_flits > 0,
+          $sformatf("the receive reset of die %s did not cut the flit", dies[port].name));
+    dies[port].send(data_flit(cut_dest, port, 0, 8, 8'h96));
   endtask
 
 endmodule
