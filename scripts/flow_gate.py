@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Routed flow results against the list of open items"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SLACK_LINE = re.compile(r"^(\w+) (slow|fast)\s+(setup|hold):\s+worst\s+(-?[\d.]+) ps, total\s+(-?[\d.]+) ps, (\d+) ends failing$")
+VIOLATION_LINE = re.compile(r"^(\w+) router violations (\d+)$")
+
+
+def pending_keys(path):
+    keys = []
+    if not path.exists():
+        return keys
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def listed(keys, check):
+    # A row names the check itself or one of its items
+    for key in keys:
+        parts = key.split(":")
+        if len(parts) >= 2 and parts[0] in ("skardu_elf", "*") and parts[1] == check:
+            return key
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", default="build/route/timing.rpt")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    report = Path(args.report)
+    if not report.exists():
+        print(f"flow results: FAIL, {report} does not exist")
+        return 1
+
+    slacks = {}
+    violations = None
+    for line in report.read_text().splitlines():
+        match = SLACK_LINE.match(line.strip())
+        if match:
+            slacks[(match.group(2), match.group(3))] = float(match.group(4))
+            continue
+        match = VIOLATION_LINE.match(line.strip())
+        if match:
+            violations = int(match.group(2))
+
+    # Every figure must be in the report
+    missing = [f"{scene} {side}" for scene in ("slow", "fast") for side in ("setup", "hold") if (scene, side) not in slacks]
+    if missing or violations is None:
+        print(f"flow results: FAIL, {report} lacks " + ", ".join(missing + ([] if violations is not None else ["router violations"])))
+        return 1
+
+    keys = pending_keys(Path(args.pending))
+    failed = False
+
+    # Judge negative slack at each corner
+    for (scene, side), worst in sorted(slacks.items()):
+        if worst >= 0:
+            print(f"flow results: {scene} {side} worst slack {worst:.1f} ps")
+        elif listed(keys, "slack"):
+            print(f"flow results: {scene} {side} worst slack {worst:.1f} ps, listed as {listed(keys, 'slack')}")
+        else:
+            print(f"flow results: FAIL, {scene} {side} worst slack {worst:.1f} ps and no open item lists it")
+            failed = True
+
+    # Judge the router's own violations
+    if violations == 0:
+        print("flow results: no router violations")
+    elif listed(keys, "routing"):
+        print(f"flow results: {violations} router violations, listed as {listed(keys, 'routing')}")
+    else:
+        print(f"flow results: FAIL, {violations} router violations and no open item lists them")
+        failed = True
+
+    print("flow results: " + ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
