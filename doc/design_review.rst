@@ -18,37 +18,37 @@ A bench run in the last column is a run of the top-level testbench of that name.
      - ``adp*_out_ready`` went into an edge register, so the output register learned of a transfer a cycle late. A single low cycle of ready in a stream lost a flit or sent one twice, or the port ran at half rate.
      - serious
      - ``out_ready`` is used before a register. From a buffer at the pin it drives the enables of the clock gates of its output bank (ready or not valid), within 238 ps.
-     - Bench run *random adapter ready* on both adapters under sustained traffic (no loss, no duplicate, one flit per cycle while ready is high). Sign-off setup of the ready-to-gate path at SS.
+     - Bench run ``ready_random`` on both adapters under sustained traffic (no loss, no duplicate, one flit per cycle while ready is high). Sign-off setup of the ready-to-gate path at SS.
    * - R2
      - The die port has no ready. Die A streams to remote dies within its end-to-end credit while adapter A holds ready low. The crossbar queue and the packer fill, and after about 50 cycles the FIFO drops words from a die that broke no rule. The frame never completes.
      - serious
      - Link credits for each die port's receive buffer, returned on the transmit lanes during frame payload words and in link-credit words between frames.
-     - Bench run *adapter stall*: ``adpa_out_ready`` low for thousands of cycles while die A streams to remote dies, then every flit delivered once, with no word dropped and no status bit set.
+     - Bench run ``ready_hold``: ``adpa_out_ready`` low for thousands of cycles while die A streams to remote dies, then every flit delivered once, with no word dropped and no status bit set.
    * - R3
      - With the receive clock 200 ppm fast and every captured word written, idle words included, the FIFO gains one word in 5,000 and overflows after about 60,000 words.
      - serious
      - Idle words are never written. Link credits bound the FIFO's occupancy at any clock offset.
-     - Bench run *clock offset* at 200 ppm fast and slow with back-to-back flits, asserting that the FIFO never holds more than the link-credit bound.
+     - Bench run ``clock_offset`` at 200 ppm fast and slow with back-to-back flits, with the RTL's assertion that the FIFO never holds more than its 16 words and no ``rx_overflow`` status.
    * - R4
      - A marker needed credit. A source that spent its share on data could not end its cycle, the frame never completed and no credit came back. Counting credit flits routed to a local die also pushed counts past the marker.
      - serious
      - Only data flits spend credit, and only data flits and markers are counted. Markers, credit and configuration flits pass the credit check.
-     - Deadlock check of the message-level protocol model. Bench run *credit cases*: a source spends its whole share, then ends its cycle.
+     - Deadlock check of the message-level protocol model. Bench run ``credits``: a source spends its whole share, then ends its cycle.
    * - R5
      - A source that sent fewer flits than its share kept its credit. When its own frame came back early it sent cycle *c* + 1 into the slot still draining cycle *c* - 1.
      - serious
      - Credit for each destination and cycle parity. A marker of parity *p* zeroes that credit, and the credit flit that frees slot *p* restores it to the share.
-     - The protocol model's check that no slot is written while it drains. Bench run *credit cases*: a source sends less than its share and runs ahead.
+     - The protocol model's check that no slot is written while it drains. Bench run ``credits``: a source sends less than its share and runs ahead.
    * - R6
      - After a reset of one domain the two Gray pointers of a receive FIFO cleared at different times. The core read stale words, and the write pointer jumped several Gray bits against a live read pointer.
      - serious
      - A reset handshake between the two sides of the FIFO, with a minimum reset pulse stated in the specification. S6 completes it.
-     - Bench runs *core reset* and *receive resets* in mid-traffic, each with an access in the first cycle after the reset ends, checking for stale and duplicate words.
+     - Bench runs ``reset_core`` and ``reset_rx`` in mid-traffic, each with an access in the first cycle after the reset ends, checking for stale and duplicate words.
    * - R7
      - ``adp*_in_ready`` was still high at the first edge of a core reset while the register behind it was already in reset, so the adapter counted a flit that the slice lost.
      - minor
      - The ready registers take the reset one edge before the logic behind them (``rst_early``).
-     - Bench run *core reset*, asserting that ready is low at every edge at which the logic behind the port is in reset.
+     - Bench run ``reset_core``, asserting that ready is low at every edge at which the logic behind the port is in reset.
    * - R8
      - The macro arrays draw about 3.8 W/mm2. A separate per-macro power on top of the Liberty's clock power counted each macro twice, and with a rail's bumps 64 um apart the drop came to about 3.6% against 2%.
      - serious
@@ -63,12 +63,12 @@ A bench run in the last column is a run of the top-level testbench of that name.
      - Up to 128 credit flits per emulated cycle share the adapter outputs with crossbar traffic, and a fixed priority could starve either.
      - minor
      - Round-robin between credit flits and crossbar traffic at each adapter output. The net throughput is stated in the specification.
-     - Bench run *workload*, measuring adapter output throughput with credit flits present. Bench run *contention*.
+     - Bench run ``workload``, measuring adapter output throughput with credit flits present. Bench runs ``collisions`` and ``sources``.
    * - R11
      - One flit per port per cycle cannot hold at a die receive port (0.2 flit per cycle over 64 lanes) or at a drain (0.25).
      - minor
      - The specification gives each port's sustained rate.
-     - Bench run *workload*, which prints the measured rate of every port.
+     - Bench run ``workload``, which prints the measured rate of every port.
    * - R12
      - A flat 80,000-cell block was estimated at about 135 minutes to GDS, far over the 30 minutes aimed at for CI.
      - minor
@@ -78,29 +78,29 @@ A bench run in the last column is a run of the top-level testbench of that name.
      - With credit for both parities after a reset, a source could send cycle 3 into slot 1 while cycle 1 still drains from it.
      - serious
      - After a reset and after a credit load only parity 0 has credit. Parity 1 starts at zero and closed and is first granted by the release of cycle 0.
-     - Bench run *credit cases*: a source with its full share runs ahead from reset and after a credit load, and no slot is written while it drains.
+     - Bench run ``credits``: a source with its full share runs ahead from reset and after a credit load, and no slot is written while it drains.
    * - S2
      - Flits dropped by a reset never return their link credits, so the die port hangs once the die's credits run out.
      - serious
      - Link restart. The slice sends a restart word, the die acknowledges, and its link credits are set to 6.
-     - Bench runs *core reset* and *receive resets*: traffic resumes after each reset at the full receive rate, and the die model's credit count is 6 after the acknowledgment.
+     - Bench runs ``reset_core`` and ``reset_rx``: traffic resumes after each reset at the full receive rate, and the die model's credit count is 6 after the acknowledgment.
    * - S3
      - The output clock gate blocked the synchronous reset of the adapter output register. With ``out_ready`` low, ``out_valid`` could stay high through a core reset.
      - serious
      - The gate enable is ``out_ready`` or not valid or reset. The reset term is combined with not-valid ahead of the last gate, so the ready path is unchanged.
-     - Bench run *core reset* with ``out_ready`` held low and ``out_valid`` high when the reset is asserted, checking ``out_valid`` low at the first edge after the reset takes effect. Sign-off setup of the ready-to-gate path.
+     - Bench run ``reset_core`` with ``out_ready`` held low and ``out_valid`` high when the reset is asserted, checking ``out_valid`` low at the first edge after the reset takes effect. Sign-off setup of the ready-to-gate path.
    * - S4
      - A core reset during a frame left the die counting payload words of a frame that would never come, so it took the restart and later words as payload.
      - serious
      - After a core reset the transmit lanes stay idle for 1,040 cycles, longer than a 1,024-word payload, and then send the restart word.
-     - Bench run *core reset* asserted during the drain of a 256-flit frame: the die model ends its count, then sees the restart word after at least 1,040 idle cycles.
+     - Bench run ``reset_core`` asserted during the drain of a 256-flit frame: the die model ends its count, then sees the restart word after at least 1,040 idle cycles.
    * - S5
      - An asynchronously asserted reset fed registers with synchronous resets. A ready register could miss the reset by an edge or go metastable.
      - serious
      - Each ``reset_sync`` output passes through two more timed register stages in its domain. The ready registers use the first (``rst_early``), all other logic the second (``rst``).
-     - Bench runs *core reset* and *receive resets* with the reset asserted at random phases. Sign-off clock-domain-crossing check and timing of both stages. The four-state simulation after reset.
+     - Bench runs ``reset_core`` and ``reset_rx`` with the reset asserted at random phases. Sign-off clock-domain-crossing check and timing of both stages. The four-state simulation after reset.
    * - S6
      - The handshake of R6 protected reopening but not the start of a receive reset. The write pointer jumped to 0 before the core side saw the reset status.
      - serious
      - A side that enters reset closes and freezes its pointer, and clears it only once it sees the other side closed. Reopening is ordered, write side first. Each side's closed flag and pointer cross through two-flop synchronizers.
-     - Bench runs *receive resets* and *core reset*, with a reset of each domain alone in mid-traffic at random phases and an access in the first cycle after it ends. Bench run *clock offset* with receive resets.
+     - Bench runs ``reset_rx``, ``reset_core`` and ``link_faults``, with a reset of each domain alone in mid-traffic at random phases and an access in the first cycle after it ends. Bench run ``clock_offset``.
