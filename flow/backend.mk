@@ -1,0 +1,80 @@
+# Back-end stages
+
+cts: build/cts/cts.odb
+route: build/route/route.odb
+eco: build/eco/eco.odb
+final: build/final/final.odb
+views: build/views/$(TOP)_slow.lib build/views/$(TOP)_fast.lib
+lanes: build/views/lanes_slow.rpt build/views/lanes_fast.rpt
+gds: build/gds/$(TOP).gds
+route-picture: build/route/route.png
+
+.PHONY: views lanes gds route-picture clean-backend
+
+# Stage inputs
+BACKEND_SETTINGS := $(SETTINGS) flow/settings/place.tcl flow/settings/cts.tcl flow/corners.tcl
+INPUTS_cts := build/place/place.odb $(BACKEND_SETTINGS) flow/cts.tcl
+INPUTS_route := build/cts/cts.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/route.tcl
+INPUTS_eco := build/route/route.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/eco.tcl
+INPUTS_final := build/eco/eco.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/settings/final.tcl \
+  flow/final.tcl
+INPUTS_views := build/final/final.odb $(BACKEND_SETTINGS) flow/settings/final.tcl flow/views.tcl \
+  constraints/shift.sdc
+
+# The merge reads the platform's views directly
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_EMPTY := fakeram.*
+INPUTS_gds := build/final/final.odb flow/gds_merge.py
+
+build/cts/inputs.sha256: build/place/place.odb
+build/route/inputs.sha256: build/cts/cts.odb
+build/eco/inputs.sha256: build/route/route.odb
+build/final/inputs.sha256: build/eco/eco.odb
+build/views/inputs.sha256: build/final/final.odb
+build/gds/inputs.sha256: build/final/final.odb
+
+# Clock trees with timing repair at both corners
+build/cts/cts.odb: build/cts/inputs.sha256
+	$(TIME) $(PNR_RUN) flow/cts.tcl > build/cts/cts.log 2>&1
+	@cat build/cts/runtime.txt
+
+# Global and detailed routing, stopped on overflow
+build/route/route.odb: build/route/inputs.sha256
+	$(TIME) $(PNR_RUN) flow/route.tcl > build/route/route.log 2>&1
+	@cat build/route/runtime.txt
+
+# Last timing repair on the extracted routes, a copy where nothing misses
+build/eco/eco.odb: build/eco/inputs.sha256
+	$(TIME) $(PNR_RUN) flow/eco.tcl > build/eco/eco.log 2>&1
+	@cat build/eco/runtime.txt
+
+# Fillers, netlist and parasitics
+build/final/final.odb: build/final/inputs.sha256
+	$(TIME) $(PNR_RUN) flow/final.tcl > build/final/final.log 2>&1
+	@cat build/final/runtime.txt
+
+# Abstract, constraints and one timing model a corner, each in a session of its own
+build/views/$(TOP)_fast.lib: build/views/$(TOP)_slow.lib
+build/views/$(TOP)_%.lib: build/views/inputs.sha256
+	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > build/views/views_$*.log 2>&1
+
+# Lane windows at each corner, timed by the open timer
+build/views/lanes_%.rpt: build/final/final.odb flow/lanes.tcl
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(VIEW_RUN) flow/lanes.tcl > build/views/lanes_$*.log 2>&1
+
+# Stream of the final layout with the cells' layouts
+build/gds/$(TOP).gds: build/gds/inputs.sha256
+	python3 flow/gds_merge.py --def build/final/final.def --top $(TOP) --tech $(GDS_TECH) \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_EMPTY)' --out $@ > build/gds/gds.log 2>&1
+
+# Picture of the routed block
+build/route/route.png: build/route/route.odb flow/route_picture.tcl
+	PICTURE_DEF=build/route/route.def PICTURE_PNG=$@ $(VIEW_RUN) flow/route_picture.tcl > build/route/picture.log 2>&1
+
+clean-backend:
+	rm -rf build/cts build/route build/eco build/final build/views build/gds
