@@ -64,8 +64,8 @@ echo "ci: function started"
 function_checks > build/ci/function.log 2>&1 &
 function_job=$!
 
-# Run the flow at full size through detailed routing, then hold it to its targets
-step flow make route
+# Run the flow at full size through detailed routing and the final netlist, then hold it to its targets
+step flow make final
 step floorplan make check-floorplan
 step early early_checks
 step flow_results python3 scripts/flow_gate.py

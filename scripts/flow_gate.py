@@ -32,14 +32,23 @@ def listed(keys, check):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--report", default="build/route/timing.rpt")
+    parser.add_argument("--report", help="stage report with the slack, by default the last stage's")
+    parser.add_argument("--route-report", default="build/route/timing.rpt")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    report = Path(args.report)
-    if not report.exists():
-        print(f"flow results: FAIL, {report} does not exist")
-        return 1
+    # Take slack from the last stage that ran and violations from routing
+    if args.report:
+        report = Path(args.report)
+    else:
+        stages = [Path(f"build/{stage}/timing.rpt") for stage in ("final", "eco", "route")]
+        report = next((path for path in stages if path.exists()), stages[-1])
+    route_report = Path(args.route_report)
+    for path in (report, route_report):
+        if not path.exists():
+            print(f"flow results: FAIL, {path} does not exist")
+            return 1
+    print(f"flow results: slack from {report}, router violations from {route_report}")
 
     slacks = {}
     violations = None
@@ -47,15 +56,18 @@ def main():
         match = SLACK_LINE.match(line.strip())
         if match:
             slacks[(match.group(2), match.group(3))] = float(match.group(4))
-            continue
+    for line in route_report.read_text().splitlines():
         match = VIOLATION_LINE.match(line.strip())
         if match:
             violations = int(match.group(2))
 
     # Every figure must be in the report
     missing = [f"{scene} {side}" for scene in ("slow", "fast") for side in ("setup", "hold") if (scene, side) not in slacks]
-    if missing or violations is None:
-        print(f"flow results: FAIL, {report} lacks " + ", ".join(missing + ([] if violations is not None else ["router violations"])))
+    if missing:
+        print(f"flow results: FAIL, {report} lacks the slack of " + ", ".join(missing))
+        return 1
+    if violations is None:
+        print(f"flow results: FAIL, {route_report} lacks the router violations")
         return 1
 
     keys = pending_keys(Path(args.pending))
