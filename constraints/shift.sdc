@@ -11,6 +11,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Resets held inactive
+# The tester keeps every reset deasserted while it shifts, so the asynchronous reset inputs carry no
+# recovery or removal timing in this mode.
+set_case_analysis 1 [get_ports {core_rst_n rxa_rst_n rxb_rst_n}]
+
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
