@@ -58,10 +58,40 @@ source $platform/openRoad/make_tracks.tcl
 
 # Place the macros by frame assembler, slot and macro
 # Each slot is two columns of two macros facing a channel: the left column is mirrored (MY) so that
-# its pins on the left edge face east into the channel, and the right column is R0.
+# its pins on the left edge face east into the channel, and the right column is R0. Neighbouring
+# slots keep both macros' halos between them, since abutting columns break the M4 spacing rule.
 set array_left [expr {$core_margin + [snap $west_strip $site_width]}]
 set array_top [expr {$core_margin + [snap [expr {$core_height - $edge_strip}] $row_height]}]
 set array_bottom [expr {$core_margin + [snap $edge_strip $row_height]}]
+set slot_gap [expr {ceil(2 * $macro_halo_x / $site_width - 1e-6) * $site_width}]
+set slot_step [expr {2 * $macro_step_x + $channel_step + $slot_gap}]
+
+# Find the M4 track grid and the macro pins' height above the macro's origin
+# The macro pins are on M4 at the same track offset, and a macro whose pins fall between tracks
+# leaves them without access points. Each macro's y is raised to the next position that puts them on
+# the tracks.
+set m4 [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_step
+set pin_offset ""
+foreach mterm [[[lindex $macros 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M4"} {
+        set pin_offset [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
+      }
+    }
+    if {$pin_offset ne ""} break
+  }
+  if {$pin_offset ne ""} break
+}
+proc on_track {y} {
+  global dbu track_origin track_step pin_offset
+  set pin [expr {round($y * $dbu) + $pin_offset - $track_origin}]
+  set shift [expr {(-$pin) % $track_step}]
+  expr {(round($y * $dbu) + $shift) / double($dbu)}
+}
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp {u_frame_([ab])\W.*gen_slot\W*(\d+)\W.*gen_macro\W*(\d+)} $name -> assembler slot macro]} {
@@ -69,15 +99,31 @@ foreach inst $macros {
   }
   set column [expr {$macro / 2}]
   set row [expr {$macro % 2}]
-  set x [expr {$array_left + $slot * (2 * $macro_step_x + $channel_step) + $column * ($macro_step_x + $channel_step)}]
+  set x [expr {$array_left + $slot * $slot_step + $column * ($macro_step_x + $channel_step)}]
   if {$assembler eq "a"} {
-    set y [expr {$array_top - $array_height + $row * $macro_step_y}]
+    set y [on_track [expr {$array_top - $array_height + $row * $macro_step_y}]]
   } else {
-    set y [expr {$array_bottom + $row * $macro_step_y}]
+    set y [on_track [expr {$array_bottom + $row * $macro_step_y}]]
   }
   set orientation [expr {$column == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+}
+
+# Keep logic out of the channel mouths
+# Wires between the adapter strips and the crossbar pass the outer ends of the channels, and cells
+# placed there overflowed global routing. Soft blockages keep global placement out, while
+# legalization and repair may still use the rows.
+set mouth_depth [snap $channel_mouth_depth $row_height]
+for {set slot 0} {$slot < 2} {incr slot} {
+  set channel_left [expr {$array_left + $slot * $slot_step + $macro_width}]
+  set channel_right [expr {$array_left + $slot * $slot_step + $macro_step_x + $channel_step}]
+  foreach {low high} [list [expr {$array_top - $mouth_depth}] $array_top \
+      $array_bottom [expr {$array_bottom + $mouth_depth}]] {
+    set blockage [odb::dbBlockage_create $block [expr {round($channel_left * $dbu)}] \
+      [expr {round($low * $dbu)}] [expr {round($channel_right * $dbu)}] [expr {round($high * $dbu)}]]
+    $blockage setSoft
+  }
 }
 
 # Cut rows around the macros and place taps
@@ -89,10 +135,11 @@ source flow/pins.tcl
 
 # Keep the die ports and adapter edges beside their pins
 # Registers carry their unit's name, and each region takes the registers of its units; the logic
-# between registers stays free. Each die port's capture flops and FIFO sit in the west strip beside
-# its receive pins and reach into the channel between the macro arrays, where the packers read
-# them. Its transmit lane flops sit beside the transmit pins, with nothing else pulled in, because
-# the lanes have 60 ps of window. Inclusive regions leave room for other cells too.
+# between registers stays free. Only each receive lane's pin stage is held in the west strip beside
+# its pin. The FIFO stays free: held in the strip, its 1,040 storage flops each sent a wire across
+# the first slot to the read multiplexer, which follows the packers, and the block did not route.
+# Each transmit lane's flop sits beside its pin, with nothing else pulled in, because the lanes have
+# 60 ps of window. Inclusive regions leave room for other cells too.
 proc unit_region {name boxes pattern} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
@@ -115,13 +162,8 @@ set core_x0 $core_margin
 set core_x1 [expr {$core_margin + $core_width}]
 set core_y0 $core_margin
 set core_y1 [expr {$core_margin + $core_height}]
-set channel_x [expr {$array_left + [snap $fifo_reach $site_width]}]
-set array_a_low [expr {$array_top - $array_height - $macro_halo_y}]
-set array_b_high [expr {$array_bottom + $array_height + $macro_halo_y}]
-unit_region receive_a [list [list $core_x0 $middle $array_left $quarter_a] \
-  [list $array_left $middle $channel_x $array_a_low]] {^u_die_rx_a\.(capture_|storage|write_)}
-unit_region receive_b [list [list $core_x0 $quarter_b $array_left $middle] \
-  [list $array_left $array_b_high $channel_x $middle]] {^u_die_rx_b\.(capture_|storage|write_)}
+unit_region receive_a [list [list $core_x0 $middle $array_left $quarter_a]] {^u_die_rx_a\.pin_}
+unit_region receive_b [list [list $core_x0 $quarter_b $array_left $middle]] {^u_die_rx_b\.pin_}
 unit_region transmit_a [list [list $core_x0 $quarter_a $array_left $west_high]] \
   {^u_(die_tx_a\.tx_(data|frame)|txa_forward\.)}
 unit_region transmit_b [list [list $core_x0 $west_low $array_left $quarter_b]] \

@@ -55,6 +55,34 @@ puts "place: $moved transmit lanes put level with their pins"
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
+# Keep the cells that global placement left inside a region
+# Global placement lets any cell into a region, but legalization keeps each region to its own group
+# and packs the others into the first row outside it. Along the adapter strips that row held over
+# 100 cells in 35 um and overflowed global routing. Each free cell inside a region joins its group.
+set region_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [$block findGroup [$region getName]] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set adopted 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
+  set bbox [$inst getBBox]
+  set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+  set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+  foreach {group box} $region_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      $group addInst $inst
+      incr adopted
+      break
+    }
+  }
+}
+puts "place: $adopted free cells kept in the regions where global placement put them"
+
 # Buffer the ports and repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
@@ -75,6 +103,26 @@ if {[llength $lane_buffers]} {
   remove_buffers $lane_buffers
 }
 puts "place: [llength $lane_buffers] port buffers removed from the transmit lanes"
+
+# Keep the adapter port buffers in the adapter strips
+# New buffers join no group, so legalization pushed the adapter ports' buffers out of the strips into
+# one crowded band along their inner edge, and global routing overflowed there. Each buffer joins its
+# adapter's group, which keeps it between its pin and its edge register.
+foreach {name pattern} {adapter_a {^adpa_} adapter_b {^adpb_}} {
+  set group [$block findGroup $name]
+  set members 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp $pattern [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getGroup] eq "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  puts "place: $members port buffers kept in $name"
+}
 repair_design
 detailed_placement
 estimate_parasitics -placement

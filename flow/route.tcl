@@ -18,15 +18,27 @@ foreach {layers adjustment} $route_adjustments {
 }
 
 # Route globally and stop on overflow
-# The router writes a marker for each overflowing gcell into the congestion report.
+# The router writes a marker for each gcell whose demand passes its capacity less the share held back
+# above, and it stops rerouting once every such gcell still has free tracks. The report gives no
+# layer, so the full track count is bounded with the largest share: a marker beyond that bound stops
+# the run, and one within it is counted apart and left to detailed routing.
 file delete $out_dir/congestion.rpt
 global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
+set largest_share [tcl::mathfunc::max {*}[dict values $route_adjustments]]
 set overflow 0
+set reserve_overflow 0
 if {[file exists $out_dir/congestion.rpt]} {
-  set overflow [regexp -all -line {^\s*violation type} [read [set channel [open $out_dir/congestion.rpt]]]]
+  set channel [open $out_dir/congestion.rpt]
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $channel]] {
+    if {$usage > floor($capacity / (1.0 - $largest_share) + 1e-6)} {
+      incr overflow
+    } else {
+      incr reserve_overflow
+    }
+  }
   close $channel
 }
-puts "route: $overflow overflowing gcells after global route"
+puts "route: $overflow overflowing gcells after global route, $reserve_overflow more within the held-back share"
 if {$overflow > 0} {
   write_db $out_dir/groute_failed.odb
   error "route: global route left $overflow overflow, see $out_dir/congestion.rpt"
@@ -67,5 +79,6 @@ write_verilog $out_dir/$top_design.v
 extract_for_timing $extraction_rules $out_dir/$top_design.spef
 report_stage route $out_dir
 set summary [open $out_dir/timing.rpt a]
+puts $summary "route gcells over the held-back share $reserve_overflow, over the full tracks $overflow"
 puts $summary "route router violations $violations"
 close $summary

@@ -12,7 +12,7 @@ set edge_strip 15.12
 set macro_channel 12.0
 set macro_halo_x 1.08
 set macro_halo_y 0.54
-set fifo_reach 30.0
+set channel_mouth_depth 15.0
 set tap_distance 20
 
 # Pins

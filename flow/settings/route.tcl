@@ -20,7 +20,9 @@ set route_iterations 64
 set extraction_rules $platform/rcx_patterns.rules
 
 # ECO margins
-set eco_setup_margin 0
+# At no margin the setup repair stalled 0.2 ps short on two adapter input ports, so it aims a little
+# past zero.
+set eco_setup_margin 2
 set eco_hold_margin 0
 
 # Picture of the routed block, in um a pixel
