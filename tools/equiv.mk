@@ -9,7 +9,7 @@ EQUIV_PIN := taskset -c 11-14
 EQUIV_BUDGET := 1800
 
 # Latest netlist of the flow
-NETLIST ?= $(firstword $(wildcard build/final/$(TOP).v build/route/$(TOP).v build/place/$(TOP).v))
+NETLIST ?= $(firstword $(foreach netlist,build/final/$(TOP).v build/route/$(TOP).v build/place/$(TOP).v,$(wildcard $(netlist))))
 
 # Stages and libraries of synthesis
 EQUIV_STAGES = $(SYNTH_DIR)/stages
