@@ -9,7 +9,7 @@ EQUIV_PIN := taskset -c 11-14
 EQUIV_BUDGET := 1800
 
 # Latest netlist of the flow
-NETLIST ?= $(firstword $(foreach netlist,build/final/$(TOP).v build/route/$(TOP).v build/place/$(TOP).v,$(wildcard $(netlist))))
+EQUIV_NETLIST ?= $(firstword $(foreach netlist,build/final/$(TOP).v build/route/$(TOP).v build/place/$(TOP).v,$(wildcard $(netlist))))
 
 # Stages and libraries of synthesis
 EQUIV_STAGES = $(SYNTH_DIR)/stages
@@ -23,11 +23,11 @@ EQUIV_BAD_SWAP := AND2x2_ASAP7_75t_R=OR2x2_ASAP7_75t_R
 
 .PHONY: equiv equiv-bad
 
-# Prove a copy of NETLIST against the RTL in a folder, leaving the exit code in FOLDER/status
-# $(call equiv_prove,FOLDER,LABEL,NETLIST COPY OPTIONS)
+# Prove a copy of EQUIV_NETLIST against the RTL in a folder, leaving the exit code in FOLDER/status
+# $(call equiv_prove,FOLDER,LABEL,EQUIV_NETLIST COPY OPTIONS)
 define equiv_prove
-	@test -n "$(NETLIST)" || { echo "$(2): no netlist in build/final, build/route or build/place"; exit 1; }
-	@test -f "$(NETLIST)" || { echo "$(2): $(NETLIST) does not exist"; exit 1; }
+	@test -n "$(EQUIV_NETLIST)" || { echo "$(2): no netlist in build/final, build/route or build/place"; exit 1; }
+	@test -f "$(EQUIV_NETLIST)" || { echo "$(2): $(EQUIV_NETLIST) does not exist"; exit 1; }
 	@test -f $(EQUIV_STAGES)/hints.lec || { echo "$(2): no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
 	@rm -rf $(1)/in $(1)/job.yaml $(1)/status $(1)/report.json $(1)/eqcheck.log $(1)/eqcheck.out
 	@mkdir -p $(1)/in
@@ -35,8 +35,8 @@ define equiv_prove
 	@$(EQUIV_PIN) $(SYNTH) ref --top $(TOP) -G NUM_DIES=$(NUM_DIES) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --remove-port scan_out --threads $(EQUIV_THREADS) --findings $(1)/in/ref.findings \
 	  -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-	@echo "$(2): copy of $(NETLIST)"
-	@python3 tools/equiv/netlist_copy.py $(NETLIST) $(1)/in/net.v --remove-output scan_out $(3)
+	@echo "$(2): copy of $(EQUIV_NETLIST)"
+	@python3 tools/equiv/netlist_copy.py $(EQUIV_NETLIST) $(1)/in/net.v --remove-output scan_out $(3)
 	@cp -r $(EQUIV_STAGES) $(1)/in/stages
 	@libs=$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//'); \
 	  sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$$libs|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
@@ -51,7 +51,7 @@ endef
 equiv:
 	$(call equiv_prove,$(EQUIV_DIR),equiv)
 	@status=$$(cat $(EQUIV_DIR)/status); \
-	if [ "$$status" = 0 ]; then echo "equiv: PASS, $(NETLIST) equals the RTL"; \
+	if [ "$$status" = 0 ]; then echo "equiv: PASS, $(EQUIV_NETLIST) equals the RTL"; \
 	else echo "equiv: FAIL, exit $$status (1 not equivalent, 2 no answer, 3 to 5 refused or not run)"; exit 1; fi
 
 # Change one gate in a copy and expect the check to find it
