@@ -5,6 +5,7 @@ PIN_THREADS := taskset -c 0-$(shell expr $(THREADS) - 1)
 
 SYNTH := gatesyn
 PNR := laypnr
+SIM := poppy
 VIEWER := openroad
 
 # Synthesis reads its inputs from the environment that the Makefile exports
