@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of a sign-off group that decided something. Timing is setup at SS with 5% derates and the specified uncertainty, in the ``func`` mode, unless the row says otherwise. Cell counts leave out taps, fill and macros. A dash means the stage did not measure that figure.
+Each row is one run of the flow that decided something. Timing is setup at SS with 5% derates and the specified uncertainty, in the ``func`` mode, unless the row says otherwise. Cell counts leave out taps, fill and macros. A dash means the stage did not measure that figure.
 
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
 Run    NUM_DIES    Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cells          Notes
@@ -13,6 +13,11 @@ Run    NUM_DIES    Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC 
                                                                                                   from their pins
 4      32          placement    +6.3       0           -          -         -      82,582         lane flops placed by their pins, stronger
                                                                                                   repair
+5      32          global       -          -           -          13,470    -      89,762         receive region dragged the FIFO storage
+                   route                                          gcells                          into the west strip; stopped
+6      32          final        +0.2       0           +7.9 (FF)  0         0      89,815         receive region holds pin flops only,
+                                                                  (22 in                          macros on the M4 grid, slots spaced,
+                                                                  reserve)                        channel mouths blocked; ECO margin 2 ps
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
 
 Placement of the transmit lanes
@@ -58,3 +63,45 @@ Mutants
 -------
 
 The first mutant run (sign-off ``mutants``, 30 drawn over all modules and 20 in control logic) caught 17 of 30 over all modules, against a bar of 26. Survivors cluster in the barrier's lane merge and source decode, the crossbar's switch paths, clock phase at the die ports (zero-delay simulation cannot see a clock inverted at a die port while the die model drives data for the whole cycle), the receive FIFO's closed state on die B, and register writes that the testbench never read back. Each survivor gets a better test; the design and the draw are not changed.
+
+Routing the committed flow
+--------------------------
+
+Run 5 took the committed placement into the back end and stopped at global route with 13,470 overflowing gcells, 19.5% of the die. A development copy of an earlier placement of the same netlist had routed. The congestion map put the overflow over the west part of both macro arrays for the full height of the block, and the placed wirelength had grown from 768k to 910k.
+
+The receive front had gained a register stage (the fix of the link-fault run above). The placement region that holds each die port's capture registers in the west strip selects its cells by name, and the new names made it catch the whole 1,040-flop FIFO storage as well. The FIFO's readers sit by the packers, so every storage output crossed the first slot. Storage nets alone went from 6k to 66k of wirelength per port. Each receive region now holds only the pin flops. Four more causes showed on the congestion map and the router's log, and each got its fix in the same run:
+
+* The upper macro of each column sat 24 nm off the M4 track grid, so the router found no access point for 1,112 macro pins. The floorplan now raises each macro onto the tracks.
+* Slot 0's right column and slot 1's left column stood 20 nm apart, which left 884 M4 spacing markers. The slots now keep two halos apart.
+* Crossbar input logic filled the mouths of the macro channels. Soft blockages cover the outer 15 um of each channel.
+* The legalizer pushed the adapter port buffers and the free cells left inside a placement region out to its edge, where they piled up. Both now join the region's group.
+
+Global route then left 22 gcells one track over the capacity held back for detailed routing, at macro pin edges. Routing now stops only where demand passes the full capacity, and detailed routing closed all 22 with no violation.
+
+===================================  ===========  ===========
+Figure                               Run 5        Run 6
+===================================  ===========  ===========
+placed wirelength (HPWL)             910k um      742k um
+global route wirelength              1.55 m       1.03 m
+overflowing gcells                   13,470       0 (22 in reserve)
+router violations                    -            0
+setup at SS after ECO                -            +0.2 ps
+hold at FF                           -            +7.9 ps
+===================================  ===========  ===========
+
+The ECO repaired setup at zero margin to within 0.2 ps of two adapter input paths and stopped. It now aims 2 ps past zero. The transmit lanes, timed apart by the lane check, still miss hold at SS by 9.4 ps (txa) and 7.1 ps (txb): their registers and inverters now sit beside the pins, which brings the data about 9 ps earlier than the inverter size was chosen for.
+
+Partial sign-off on a development copy
+--------------------------------------
+
+Before the committed flow routed, the timing and layout groups of sign-off ran on the development copy's routed layout (an earlier RTL, so only layout and timing findings count). Placement, grid, macros, parasitics, routing, power and the static drop passed. It found:
+
+::
+
+   fail port_buffers: 15 ports meet logic with no buffer or pad between: core_clk, rxa_clk, rxb_clk, scan_in[10], ...
+   fail slew/func/SS: 3 pins over; worst load_slew21514/A 0.4321 ns (at most 0.32)
+   fail setup/func/SS: -0.007494 ns, adpa_in_flit[194] to u_edge_in_a.pin_flit_q[194]
+   fail removal/shift/SS: -0.44345 ns, rxa_rst_n to u_rxa_reset.u_sync.first_stage
+   fail hold/shift/SS: -0.38793 ns, scan_in[14] to u_die_rx_a.storage[3][5]/SI; 739 of 43799 endpoints miss
+
+The shift-mode removal misses came from the tester's port budget applied to the reset inputs. The tester holds every reset deasserted while it shifts, so the shift constraints now hold the resets by case analysis. The shift-mode hold misses are real: the flow repairs hold in the functional mode only, and the scan inputs have no minimum delay in the shift mode. They, the port buffers on the clock and scan inputs, and the slew misses are open for the next round.

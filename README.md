@@ -4,7 +4,7 @@ Skardu-ELF is one slice of an emulation interconnect die. It joins two local emu
 
 <img src="runs/place.png" alt="Placed layout of skardu_elf" width="300">
 
-*The placed block (run 4 of the table of runs): frame assembler A's eight macros in the upper half, B's in the lower half, die ports on the west edge, adapter pins on the north and south edges.*
+*The placed block (run 6 of the table of runs): frame assembler A's eight macros in the upper half, B's in the lower half, each slot a pair of macro columns facing a channel, die ports on the west edge, adapter pins on the north and south edges. `runs/route.png` shows the routed block.*
 
 ## Targets and results
 
