@@ -412,7 +412,7 @@ Reset pulse and reopening
 
 Hold a reset for at least 3 cycles of its own clock with that clock running. ``rst`` takes a reset two edges after the asynchronous assertion, so a 3-cycle pulse lets every register take the reset, and the side close its FIFO, before the input is released. The reset's release can then never race its own assertion through the pipeline.
 
-Reopening takes four crossings of the handshake, each up to 3 edges of the receiving clock (two synchronizer stages and one edge of phase): the closed flag to the other side, its closed flag back, the read side's zero pointer to the write side and the write side's open state to the read side. The write side also waits 10 cycles closed before it clears its pointer, because a read side that reopens late can still be passing a short open window of the write side through its synchronizers, and then 3 cycles with its pointer at zero so that the read side's pointer synchronizer has settled. The settle count starts when the side's reset ends, so that it is known after a reset of any length, even from power-up. The read side reopens within 24 cycles of the slower clock after the later of the two resets ends (23 measured in the unit testbench over random clock ratios of 700 to 790 ps and reset lengths of 3 cycles and more).
+Reopening takes four crossings of the handshake, each up to 3 edges of the receiving clock (two synchronizer stages and one edge of phase): the closed flag to the other side, its closed flag back, the read side's zero pointer to the write side and the write side's open state to the read side. The write side also waits 10 cycles closed before it clears its pointer, because a read side that reopens late can still be passing a short open window of the write side through its synchronizers, and then 3 cycles with its pointer at zero so that the read side's pointer synchronizer has settled. The settle count starts when the side's reset ends, so that it is known after a reset of any length, even from power-up. The read side reopens within 24 cycles of the slower clock after the later of the two resets ends (22 measured in the unit testbench over random clock ratios of 700 to 790 ps and reset lengths of 3 cycles and more).
 
 Adapter budget
 ~~~~~~~~~~~~~~

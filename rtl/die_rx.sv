@@ -214,8 +214,10 @@ module die_rx
     end
   end
 
+  // Count from the first clearing edge: the pointer is zero from that edge on, and
+  // its value before it has no reset.
   always_ff @(posedge rx_clk) begin
-    if (rx_rst || !clear_write || write_binary != '0) begin
+    if (rx_rst || !clear_write) begin
       zero_cycles <= '0;
     end else begin
       zero_cycles <= {zero_cycles[ZERO_SETTLE_CYCLES-2:0], 1'b1};
