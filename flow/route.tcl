@@ -39,7 +39,7 @@ if {[file exists $out_dir/congestion.rpt]} {
   close $channel
 }
 puts "route: $overflow overflowing gcells after global route, $reserve_overflow more within the held-back share"
-if {$overflow > 0} {
+if {$overflow > $overflow_allowed} {
   write_db $out_dir/groute_failed.odb
   error "route: global route left $overflow overflow, see $out_dir/congestion.rpt"
 }

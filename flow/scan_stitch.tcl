@@ -48,9 +48,10 @@ proc next_flop {net} {
 }
 
 # Find the flop that drives a net through buffers and inverters only
+# A reset status crosses from a flop with thousands of loads, so its buffer tree can be deep.
 proc driving_flop {net} {
   global flop_domain
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }

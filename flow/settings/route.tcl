@@ -11,6 +11,11 @@ set route_clock_layers M4-M7
 # free tracks.
 set route_adjustments {M2 0.25 M3-M7 0.15}
 
+# Overflow allowed into detailed routing
+# A few gcells one track over at macro pin edges are left to the detailed router, which cleared 22
+# such gcells with no violation; a larger count means real congestion and stops the run.
+set overflow_allowed 8
+
 # Gate before detailed routing
 # A run whose setup misses by more than this at global route is not worth a detailed route.
 set groute_setup_floor -25
