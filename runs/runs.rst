@@ -18,6 +18,9 @@ Run    NUM_DIES    Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC 
 6      32          final        +0.2       0           +7.9 (FF)  0         0      89,815         receive region holds pin flops only,
                                                                   (22 in                          macros on the M4 grid, slots spaced,
                                                                   reserve)                        channel mouths blocked; ECO margin 2 ps
+7      32          final        +0.3       0           +11.0 (FF) 0         0      89,928         clean checkout of 1a8ecd2: receive
+                                                                  (20 in                          settle count fix, chain stitcher
+                                                                  reserve)                        follows deep buffer trees
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
 
 Placement of the transmit lanes
@@ -105,3 +108,10 @@ Before the committed flow routed, the timing and layout groups of sign-off ran o
    fail hold/shift/SS: -0.38793 ns, scan_in[14] to u_die_rx_a.storage[3][5]/SI; 739 of 43799 endpoints miss
 
 The shift-mode removal misses came from the tester's port budget applied to the reset inputs. The tester holds every reset deasserted while it shifts, so the shift constraints now hold the resets by case analysis. The shift-mode hold misses are real: the flow repairs hold in the functional mode only, and the scan inputs have no minimum delay in the shift mode. They, the port buffers on the clock and scan inputs, and the slew misses are open for the next round.
+
+Rebuild from a clean checkout
+-----------------------------
+
+Run 7 rebuilt the whole flow, synthesis to the final netlist, from a clean clone of commit 1a8ecd2 into an empty build folder, as CI does. It took about seven minutes after synthesis. Two changes separate it from run 6: the receive FIFO's settle counter no longer reads the unreset write pointer, which had left the four-state reset check unknown 30 cycles after a 3-cycle reset, and the scan chain stitcher follows the core reset status through its whole buffer tree, so no chain ends on a synchronizer's first stage. The first rebuild, before the second change, stopped at global route on one gcell two tracks over at a macro edge; up to eight such gcells now pass to detailed routing.
+
+On run 7 the project's own checks gave: utilization 62.09%, SLVT 9.1% of logic cells, all 16 chains flushed, no control output unknown after a 3-cycle reset, core_clk skew 41.7 ps and insertion at most 226.5 ps, all 130 receive lanes within ±70 ps (largest 65.7 ps) and all 130 transmit lanes within ±60 ps (largest 37.4 ps) at SS and FF, and receive clock insertion of 127 to 144 ps against 200 ± 25 ps, which fails. The flow's own stage report puts the same receive trees at 188 to 209 ps at SS and core_clk insertion at 306 ps, so the check and the flow count insertion differently; that is not resolved. The final netlist was proved equal to the RTL in 33 s.

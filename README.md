@@ -8,13 +8,40 @@ Skardu-ELF is one slice of an emulation interconnect die. It joins two local emu
 
 ## Targets and results
 
-Figures come from commit FIGURE_COMMIT and the runs named. "Open" means not met or not yet measured; every open item is listed in `signoff/pending`.
+Figures marked 1a8ecd2 come from the flow rebuilt from a clean checkout of that commit. The whole sign-off ran on the layout built at commit ab161e0, before the last two changes to the receive front and the chain stitcher (see Status). "Open" means not met; every open item is listed in `signoff/pending`.
 
-TARGET_TABLE
+| Target | Specification | Measured | Source | State |
+|---|---|---|---|---|
+| Core clock | 1.35 GHz (740 ps) at SS, 5% OCV, 22 ps setup uncertainty | setup slack +0.3 ps at SS, +120.7 ps at FF | flow, rebuild of 1a8ecd2 | met in the flow |
+| Setup by sign-off | no negative slack, every mode and corner | setup passes in `func` at SS, TT and FF | sign-off, layout of ab161e0 | met |
+| Hold | met at SS and FF, 8 ps uncertainty | `func` +30.1 ps at SS, +11.0 ps at FF (flow); sign-off: transmit lanes -9.9 ps at SS, `shift` mode -359 ps | flow 1a8ecd2; sign-off ab161e0 | open |
+| Placed cells | about 80,000 | 82,840 after placement, 89,928 at the end (clock tree and repair buffers), taps, fill and macros aside | flow 1a8ecd2 | as planned |
+| SRAM macros | 16 | 16 `fakeram_256x64` | | met |
+| Drain of a full slot | at most 1,024 cycles | 1,024 | bench run `workload` | met |
+| Barrier decision | at most 11 core cycles | 10 | bench run `workload` | met |
+| core_clk skew | at most 60 ps | 41.7 ps at SS, 20.5 ps at FF | flow 1a8ecd2 | met |
+| core_clk insertion | at most 380 ps | 306 ps at SS, 180 ps at FF | flow 1a8ecd2 | met |
+| Receive clock insertion | 200 ps | 188 to 209 ps at SS by the flow's report, 127 to 144 ps by the project's check | flow and check, 1a8ecd2 | open: measures disagree |
+| Receive lane skew | within ±70 ps at SS and FF | largest 65.7 ps, all 130 lanes | `make checks`, 1a8ecd2 | met |
+| Transmit lane offset | within ±60 ps of the half-period at SS and FF | largest 37.4 ps nominal; hold with uncertainty and OCV misses by 9.9 ps at SS | `make checks` 1a8ecd2; sign-off ab161e0 | open |
+| SLVT share | at most 35% of instances | 9.1% | `make checks`, 1a8ecd2 | met |
+| Outline | about 1.25:1 at 62% starting utilization | 178.1 x 222.5 um core (1.25:1), 62.09% | `make checks`, 1a8ecd2 | met |
+| Routing layers | signals on M1 to M7 | signals on M2 to M7, 0 router violations | flow 1a8ecd2 | met |
+| Static IR drop | at most 2% per rail, 3.5 mW per macro | 1.42% VDD, 1.19% VSS (floorplan estimate); sign-off `ir` passed | flow 1a8ecd2; sign-off ab161e0 | met (estimate, typical-only macro model) |
+| Testbench, coverage, mutants | sign-off bars | 10 of 10 runs pass; coverage passes; mutants 28 of 30 and 17 of 20 | sign-off | met |
+| Equivalence | routed netlist equal to the RTL | proved in the functional mode | `make equiv`, 1a8ecd2 | met |
 
 ## Status
 
-STATUS_TEXT
+The block is **not signed off**. One whole `signoff run signoff/skardu_elf.toml` ran on the routed, scan-stitched layout of commit ab161e0 in both modes at SS, TT and FF. It passed lock, design, bench, coverage, mutants, size, structure, equivalence, the RTL check, placement, grid, macros, parasitics, corners, power, the static drop and LVS (against the kit's cell layouts, with the macro as a black box). It failed on the items that `signoff/pending` lists with their figures:
+
+- hold of the transmit lanes at SS (9.9 ps short) and hold in the `shift` mode, which the flow does not repair yet;
+- port buffers: the clock and scan inputs reach logic with no buffer;
+- a scan chain that ended on a synchronizer's first stage (the stitcher is fixed at 1a8ecd2, not yet signed off).
+
+After that run, the four-state reset check found the receive FIFO's settle counter reading an unreset pointer; the fix (commit 0436c9f) and the stitcher fix were rebuilt from a clean checkout at 1a8ecd2, where the flow meets setup and hold in `func`, routes with no violation, proves equal to the RTL, and passes every own check but the receive clock insertion. Receive clock insertion stays open because the flow's report and the project's check disagree by about 55 ps on the same trees. The RTL is not frozen yet.
+
+CI (`make ci`, called by `.ci/run`) runs the testbench, coverage and mutants through `signoff` beside the flow at full size through detailed routing and the final netlist, then the floorplan and scan check, early sign-off on the placed block, the flow's slack and router violations against `signoff/pending`, and equivalence. A clean run takes about 30 minutes on this machine.
 
 ## Using the repository
 
