@@ -18,7 +18,7 @@ Run    NUM_DIES    Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC 
 6      32          final        +0.2       0           +7.9 (FF)  0         0      89,815         receive region holds pin flops only,
                                                                   (22 in                          macros on the M4 grid, slots spaced,
                                                                   reserve)                        channel mouths blocked; ECO margin 2 ps
-7      32          final        +0.3       0           +11.0 (FF) 0         0      89,928         clean checkout of 1a8ecd2: receive
+7      32          final        +0.3       0           +11.0 FF   0         0      89,928         clean checkout of 1a8ecd2: receive
                                                                   (20 in                          settle count fix, chain stitcher
                                                                   reserve)                        follows deep buffer trees
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
