@@ -27,17 +27,19 @@ Figures marked 1a8ecd2 come from the flow rebuilt from a clean checkout of that 
 | SLVT share | at most 35% of instances | 9.1% | `make checks`, 1a8ecd2 | met |
 | Outline | about 1.25:1 at 62% starting utilization | 178.1 x 222.5 um core (1.25:1), 62.09% | `make checks`, 1a8ecd2 | met |
 | Routing layers | signals on M1 to M7 | signals on M2 to M7, 0 router violations | flow 1a8ecd2 | met |
-| Static IR drop | at most 2% per rail, 3.5 mW per macro | 1.42% VDD, 1.19% VSS (floorplan estimate); sign-off `ir` passed | flow 1a8ecd2; sign-off ab161e0 | met (estimate, typical-only macro model) |
+| Static IR drop | at most 2% per rail, 3.5 mW per macro | 1.07% VDD, 1.04% VSS by sign-off; 1.42% and 1.19% by the floorplan estimate | sign-off ab161e0; flow 1a8ecd2 | met (estimate: typical-only macro model) |
 | Testbench, coverage, mutants | sign-off bars | 10 of 10 runs pass; coverage passes; mutants 28 of 30 and 17 of 20 | sign-off | met |
 | Equivalence | routed netlist equal to the RTL | proved in the functional mode | `make equiv`, 1a8ecd2 | met |
 
 ## Status
 
-The block is **not signed off**. One whole `signoff run signoff/skardu_elf.toml` ran on the routed, scan-stitched layout of commit ab161e0 in both modes at SS, TT and FF. It passed lock, design, bench, coverage, mutants, size, structure, equivalence, the RTL check, placement, grid, macros, parasitics, corners, power, the static drop and LVS (against the kit's cell layouts, with the macro as a black box). It failed on the items that `signoff/pending` lists with their figures:
+The block is **not signed off**. One whole `signoff run signoff/skardu_elf.toml` ran on the routed, scan-stitched layout of commit ab161e0 in both modes at SS, TT and FF (record: `runs/signoff.rst`). It passed lock, size, design, structure, placement, grid, bench, LVS (against the kit's cell layouts, with the macro as a black box), equivalence, coverage, the RTL check, macros, parasitics, corners, power, the static drop and routing. It failed on the items that `signoff/pending` lists with their figures:
 
 - hold of the transmit lanes at SS (9.9 ps short) and hold in the `shift` mode, which the flow does not repair yet;
 - port buffers: the clock and scan inputs reach logic with no buffer;
 - a scan chain that ended on a synchronizer's first stage (the stitcher is fixed at 1a8ecd2, not yet signed off).
+
+The DRC deck, gate-level simulation, the mutant draw and the timing audit (sdc, constrained, exceptions, clocks) had not finished when these figures were written, so they are not claimed here. Earlier partial runs gave gate-level simulation 20 of 20 on the synthesized and placed netlists and the mutant bars met; the early sign-off of the placed block passes sdc, constrained and exceptions.
 
 After that run, the four-state reset check found the receive FIFO's settle counter reading an unreset pointer; the fix (commit 0436c9f) and the stitcher fix were rebuilt from a clean checkout at 1a8ecd2, where the flow meets setup and hold in `func`, routes with no violation, proves equal to the RTL, and passes every own check but the receive clock insertion. Receive clock insertion stays open because the flow's report and the project's check disagree by about 55 ps on the same trees. The RTL is not frozen yet.
 
