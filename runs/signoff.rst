@@ -33,10 +33,11 @@ One whole ``signoff run signoff/skardu_elf.toml -j 4`` ran on the routed, scan-s
    PASS  power        5 of 5 items passed
    PASS  ir           2 of 2 items passed        (worst drop 1.07% on VDD, 1.04% on VSS)
    PASS  routing      5 of 5 items passed
+   PASS  gatesim      20 of 20 items passed
 
 Setup passed in both modes at every corner, and hold in the functional mode everywhere but the transmit lanes at SS. The static drop rests on the macro's typical-only Liberty, so it is an estimate.
 
-The DRC deck, gate-level simulation, the mutant draw and the timing audit (sdc, constrained, exceptions, clocks) had not finished when this record was written. A partial run on a development copy of an earlier layout had the timing audit end at the default 60-minute time-out with no result, so the configuration now gives every tool three times as long.
+The DRC deck, the mutant draw and the timing audit (sdc, constrained, exceptions, clocks) had not finished when this record was written. A partial run on a development copy of an earlier layout had the timing audit end at the default 60-minute time-out with no result, so the configuration now gives every tool three times as long.
 
 Causes and what follows
 -----------------------

@@ -33,13 +33,13 @@ Figures marked 1a8ecd2 come from the flow rebuilt from a clean checkout of that 
 
 ## Status
 
-The block is **not signed off**. One whole `signoff run signoff/skardu_elf.toml` ran on the routed, scan-stitched layout of commit ab161e0 in both modes at SS, TT and FF (record: `runs/signoff.rst`). It passed lock, size, design, structure, placement, grid, bench, LVS (against the kit's cell layouts, with the macro as a black box), equivalence, coverage, the RTL check, macros, parasitics, corners, power, the static drop and routing. It failed on the items that `signoff/pending` lists with their figures:
+The block is **not signed off**. One whole `signoff run signoff/skardu_elf.toml` ran on the routed, scan-stitched layout of commit ab161e0 in both modes at SS, TT and FF (record: `runs/signoff.rst`). It passed lock, size, design, structure, placement, grid, bench, LVS (against the kit's cell layouts, with the macro as a black box), equivalence, coverage, the RTL check, macros, parasitics, corners, power, the static drop, routing and gate-level simulation (20 of 20 runs on the synthesized and final netlists). It failed on the items that `signoff/pending` lists with their figures:
 
 - hold of the transmit lanes at SS (9.9 ps short) and hold in the `shift` mode, which the flow does not repair yet;
 - port buffers: the clock and scan inputs reach logic with no buffer;
 - a scan chain that ended on a synchronizer's first stage (the stitcher is fixed at 1a8ecd2, not yet signed off).
 
-The DRC deck, gate-level simulation, the mutant draw and the timing audit (sdc, constrained, exceptions, clocks) had not finished when these figures were written, so they are not claimed here. Earlier partial runs gave gate-level simulation 20 of 20 on the synthesized and placed netlists and the mutant bars met; the early sign-off of the placed block passes sdc, constrained and exceptions.
+The DRC deck, the mutant draw and the timing audit (sdc, constrained, exceptions, clocks) had not finished when these figures were written, so they are not claimed here. An earlier mutant run met both bars, and the early sign-off of the placed block passes sdc, constrained and exceptions.
 
 After that run, the four-state reset check found the receive FIFO's settle counter reading an unreset pointer; the fix (commit 0436c9f) and the stitcher fix were rebuilt from a clean checkout at 1a8ecd2, where the flow meets setup and hold in `func`, routes with no violation, proves equal to the RTL, and passes every own check but the receive clock insertion. Receive clock insertion stays open because the flow's report and the project's check disagree by about 55 ps on the same trees. The RTL is not frozen yet.
 
