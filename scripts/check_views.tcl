@@ -55,10 +55,31 @@ proc check_parasitics {block} {
   }
   if {$wired} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    return extracted
+
+    # Pass the extraction to the timer through a SPEF file
+    # The timer does not read the extracted values from the database, and without this step it
+    # times every wire as zero.
+    close [file tempfile spef /tmp/check_parasitics.spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    set source extracted
+  } else {
+    estimate_parasitics -placement
+    set source "estimated from placement"
   }
-  estimate_parasitics -placement
-  return "estimated from placement"
+
+  # Stop when the timer sees drivers without wires
+  with_output_to_variable text { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $text -> missing]} {
+    error "check: no parasitic annotation report"
+  }
+  set nets [llength [$block getNets]]
+  if {$missing > 0.01 * $nets} {
+    error "check: $missing of $nets drivers have no parasitics"
+  }
+  puts "check: parasitics $source, $missing of $nets drivers without wires"
+  return $source
 }
 
 # Open a report file, making its folder
