@@ -20,9 +20,9 @@ CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asa
 # Inputs: the latest stage that exists
 latest = $(firstword $(wildcard $(1)))
 START_DB = build/floorplan/floorplan.odb
-STAGE_DB = $(call latest,build/route/route.odb build/cts/cts.odb build/place/place.odb)
-CLOCK_DB = $(call latest,build/route/route.odb build/cts/cts.odb)
-NETLIST = $(call latest,build/route/$(TOP).v build/place/$(TOP).v)
+STAGE_DB = $(call latest,build/final/final.odb build/route/route.odb build/cts/cts.odb build/place/place.odb)
+CLOCK_DB = $(call latest,build/final/final.odb build/route/route.odb build/cts/cts.odb)
+NETLIST = $(call latest,build/final/$(TOP).v build/route/$(TOP).v build/place/$(TOP).v)
 CHAIN_REPORT = build/place/scan_chains.rpt
 CLOCK_TABLES = $(CHECK_DIR)/timing/$(basename $(notdir $(CLOCK_DB)))
 MEASURE = $(CHECK_MAKE) clock-tables CLOCK_DB=$(CLOCK_DB) CHECK_DIR=$(CHECK_DIR)
@@ -40,7 +40,7 @@ LANE_WINDOWS = --receive-window 70 --transmit-window 60
 CHECKS = check-utilization check-vt-mix check-scan-shift check-reset-x check-clock-tree check-receive-clocks \
   check-lane-skew
 
-.PHONY: checks checks-list checks-bad checks-bad-inputs clock-tables $(CHECKS)
+.PHONY: checks checks-list checks-bad checks-bad-inputs clock-tables flow-gate $(CHECKS)
 
 # Every check, then the misses for the pending list
 checks:
@@ -108,7 +108,7 @@ check-reset-x:
 # Clock and lane timing of the clock tree database, once for each corner
 ifeq ($(CLOCK_DB),)
 clock-tables:
-	@echo "measure: FAIL no clock tree database in build/route or build/cts"
+	@echo "measure: FAIL no clock tree database in build/final, build/route or build/cts"
 	@exit 1
 else
 clock-tables: $(CLOCK_TABLES)/timing_ss.txt $(CLOCK_TABLES)/timing_ff.txt
@@ -136,6 +136,15 @@ check-lane-skew:
 	  "$(MEASURE)" \
 	  "$(PYTHON) scripts/judge_timing.py lane-skew $(LANE_WINDOWS) --tables $(CLOCK_TABLES) \
 	   --report $(CHECK_DIR)/lane_skew.rpt"
+
+# Routed flow results against the open items
+FLOW_REPORT =
+FLOW_ROUTE_REPORT = build/route/timing.rpt
+FLOW_PENDING = signoff/pending
+
+flow-gate:
+	@$(PYTHON) scripts/flow_gate.py $(if $(FLOW_REPORT),--report $(FLOW_REPORT)) \
+	  --route-report $(FLOW_ROUTE_REPORT) --pending $(FLOW_PENDING)
 
 # Bad inputs
 # Each check must be seen to fail on an input that breaks its target, and the timing judges to pass
@@ -172,5 +181,7 @@ checks-bad: checks-bad-inputs
 	$(call expect,pass,lane-skew-case,check-lane-skew $(TABLE_CASE)=tests/cases/timing); \
 	$(call expect,fail,lane-skew-lanes,check-lane-skew $(TABLE_CASE)=tests/bad/timing_lane); \
 	$(call expect,fail,lane-skew-missing,check-lane-skew $(TABLE_CASE)=tests/bad/missing); \
+	$(call expect,pass,flow-gate-case,flow-gate FLOW_REPORT=tests/cases/flow/timing.rpt FLOW_ROUTE_REPORT=tests/cases/flow/timing.rpt FLOW_PENDING=/dev/null); \
+	$(call expect,fail,flow-gate-rounded,flow-gate FLOW_REPORT=tests/bad/flow_rounded/timing.rpt FLOW_ROUTE_REPORT=tests/bad/flow_rounded/timing.rpt FLOW_PENDING=/dev/null); \
 	if [ $$wrong -ne 0 ]; then echo "checks-bad: $$wrong runs did not end as expected"; exit 1; fi; \
 	echo "checks-bad: every check failed on its bad input"

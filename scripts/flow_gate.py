@@ -21,11 +21,13 @@ def pending_keys(path):
     return keys
 
 
-def listed(keys, check):
-    # A row names the check itself or one of its items
+def listed(keys, check, kind=None):
+    # A row names the check itself, or an item of the same kind (setup or hold, not output_hold)
     for key in keys:
         parts = key.split(":")
-        if len(parts) >= 2 and parts[0] in ("skardu_elf", "*") and parts[1] == check:
+        if len(parts) < 2 or parts[0] not in ("skardu_elf", "*") or parts[1] != check:
+            continue
+        if len(parts) == 2 or kind is None or parts[2].startswith(kind + "/"):
             return key
     return None
 
@@ -55,7 +57,7 @@ def main():
     for line in report.read_text().splitlines():
         match = SLACK_LINE.match(line.strip())
         if match:
-            slacks[(match.group(2), match.group(3))] = float(match.group(4))
+            slacks[(match.group(2), match.group(3))] = (float(match.group(4)), int(match.group(6)))
     for line in route_report.read_text().splitlines():
         match = VIOLATION_LINE.match(line.strip())
         if match:
@@ -74,13 +76,15 @@ def main():
     failed = False
 
     # Judge negative slack at each corner
-    for (scene, side), worst in sorted(slacks.items()):
-        if worst >= 0:
+    # The report rounds to 0.1 ps, so a miss of a few hundredths shows as -0.0 and only the count of
+    # failing ends gives it away.
+    for (scene, side), (worst, failing) in sorted(slacks.items()):
+        if worst >= 0 and failing == 0:
             print(f"flow results: {scene} {side} worst slack {worst:.1f} ps")
-        elif listed(keys, "slack"):
-            print(f"flow results: {scene} {side} worst slack {worst:.1f} ps, listed as {listed(keys, 'slack')}")
+        elif listed(keys, "slack", side):
+            print(f"flow results: {scene} {side} worst slack {worst:.1f} ps, listed as {listed(keys, 'slack', side)}")
         else:
-            print(f"flow results: FAIL, {scene} {side} worst slack {worst:.1f} ps and no open item lists it")
+            print(f"flow results: FAIL, {scene} {side} worst slack {worst:.1f} ps ({failing} ends) and no open item lists it")
             failed = True
 
     # Judge the router's own violations
