@@ -11,6 +11,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Functional clocks held low
+# The tester holds the functional clock inputs low while it shifts, as it holds scan_clk low in
+# functional operation.
+set_case_analysis 0 [get_ports {core_clk rxa_clk rxb_clk}]
+
 # Resets held inactive
 # The tester keeps every reset deasserted while it shifts, so the asynchronous reset inputs carry no
 # recovery or removal timing in this mode.
@@ -36,3 +41,13 @@ set_input_delay -clock scan_clk -max 4000 $inputs
 set_input_delay -clock scan_clk -min 0 $inputs
 set_output_delay -clock scan_clk -max 4000 [all_outputs]
 set_output_delay -clock scan_clk -min 0 [all_outputs]
+
+# Functional capture pins
+# With scan_en high every scan flop takes SI and every clock gate passes its clock, so nothing is
+# captured through a flop's D or a gate's enable while the chains shift. These pins' paths are cut.
+# The scan shift simulation drives every functional input with new random values on each shift
+# cycle and still reads every pattern back unchanged.
+set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
+set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == ENA"]

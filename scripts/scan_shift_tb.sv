@@ -103,6 +103,23 @@ module scan_shift_tb;
     end
   end
 
+  // Drive every functional data input with new random values
+  // Each scan flop must take SI and ignore D while scan_en is high.
+  function automatic void randomize_inputs();
+    rxa_data = {$urandom, $urandom};
+    rxa_frame = 1'($urandom);
+    rxb_data = {$urandom, $urandom};
+    rxb_frame = 1'($urandom);
+    for (int word = 0; word < 9; word++) begin
+      adpa_in_flit[word*32 +: 32] = $urandom;
+      adpb_in_flit[word*32 +: 32] = $urandom;
+    end
+    adpa_in_valid = 1'($urandom);
+    adpa_out_ready = 1'($urandom);
+    adpb_in_valid = 1'($urandom);
+    adpb_out_ready = 1'($urandom);
+  endfunction
+
   function automatic logic pattern_bit(int index);
     return PATTERN[index] == "1" ? 1'b1 : 1'b0;
   endfunction
@@ -126,10 +143,12 @@ module scan_shift_tb;
                      inversions[chain] % 2 ? "inverting" : "non-inverting"));
     end
 
+    note("scan shift: functional data inputs take new random values on every shift cycle");
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = cycle < bits ? pattern_bit(cycle) : 1'bx;
       end
+      randomize_inputs();
       #(HALF_PERIOD) scan_clk = 1'b1;
       #(HALF_PERIOD) scan_clk = 1'b0;
 
