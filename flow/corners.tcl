@@ -42,6 +42,38 @@ proc pin_center {pins} {
   list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]
 }
 
+# Return the nets from an input port through the buffers behind it
+proc port_nets {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set nets [list $net]
+  while {[llength $nets] < 4} {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} break
+    set net [[[lindex $loads 0] findITerm Y] getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Return the cells that a net drives
+proc net_loads {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend cells [$iterm getInst] }
+  }
+  lsort -unique $cells
+}
+
+# Return the cells from a clock port to its clock mux: its buffers, then the mux
+proc clock_entry {port} {
+  set nets [port_nets $port]
+  set cells {}
+  foreach net [lrange $nets 1 end] { lappend cells [[$net getFirstOutput] getInst] }
+  set loads [net_loads [lindex $nets end]]
+  if {[llength $loads] != 1} { error "clock: $port reaches [llength $loads] cells behind its buffers" }
+  lappend cells [lindex $loads 0]
+}
+
 # Take the repair settings of the tool at hand, if the build names a hook
 proc source_repair_hook {} {
   if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {

@@ -15,25 +15,26 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Move each clock mux beside its clock pin
+# Move each clock mux and its port buffer beside the clock pin
 # The placer pulls the muxes toward the middle, between the functional and the scan clock pins. Each
-# tree must start at its own functional pin, so the mux stands just inside the edge there.
+# tree must start at its own functional pin, so the buffer and the mux stand just inside the edge there.
 foreach port {core_clk rxa_clk rxb_clk} {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set mux [[lindex [[$bterm getNet] getITerms] 0] getInst]
   set core [$block getCoreArea]
   set inset [expr {round($clock_cell_inset * $dbu)}]
-  if {$pin_x > ([$core xMin] + [$core xMax]) / 2} {
-    set x [expr {[$core xMax] - $inset - [[$mux getMaster] getWidth]}]
-  } else {
-    set x [expr {[$core xMin] + $inset}]
+  set right [expr {$pin_x > ([$core xMin] + [$core xMax]) / 2}]
+  set x [expr {$right ? [$core xMax] - $inset : [$core xMin] + $inset}]
+  foreach cell [clock_entry $port] {
+    set width [[$cell getMaster] getWidth]
+    if {$right} { set x [expr {$x - $width}] }
+    $cell setLocation $x $pin_y
+    $cell setPlacementStatus PLACED
+    if {!$right} { set x [expr {$x + $width}] }
+    puts "cts: [$cell getName] ([[$cell getMaster] getName]) moved beside $port"
   }
-  $mux setLocation $x $pin_y
-  $mux setPlacementStatus PLACED
-  puts "cts: [$mux getName] ([[$mux getMaster] getName]) moved beside $port"
 }
 
 # Move each clock_forward beside its pin
@@ -96,7 +97,7 @@ puts "cts: [llength $lane_buffers] buffers removed from the transmit lanes"
 # same buffer. The tree balances the branch's input like any sink.
 set skip_nets {}
 foreach port {core_clk rxa_clk rxb_clk scan_clk} {
-  lappend skip_nets [get_full_name [get_nets -of_objects [get_ports $port]]]
+  foreach net [port_nets $port] { lappend skip_nets [$net getName] }
 }
 foreach die {a b} {
   set lanes [get_ports "tx${die}_data\[*\] tx${die}_frame"]
@@ -194,7 +195,7 @@ estimate_parasitics -placement
 # The capture registers' input delays assume it. Each step adds the largest delay cell that does not
 # pass the plan by more than half the smallest cell.
 foreach clock {rxa_clk rxb_clk} {
-  set mux [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+  set mux [lindex [clock_entry $clock] end]
   set root [[$mux findITerm Y] getNet]
   for {set count 0} {$count < 4} {incr count} {
     set times [dict values [register_arrivals $clock slow]]

@@ -104,6 +104,34 @@ if {[llength $lane_buffers]} {
 }
 puts "place: [llength $lane_buffers] port buffers removed from the transmit lanes"
 
+# Buffer the inputs that buffer_ports leaves alone
+# It skips the clock inputs and those under case analysis, such as the scan inputs. Each of these
+# gets a buffer beside its pin, so that no input port drives logic directly.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set loads {}
+  set cells {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads [sta::db_to_sta_pin $iterm]
+    lappend cells [$iterm getInst]
+  }
+  set cells [lsort -unique $cells]
+  if {![llength $loads]} continue
+  if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set cell [expr {[$bterm getName] in $clock_ports ? $clock_port_buffer : $port_buffer}]
+  insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_buffered
+  incr port_buffers
+}
+puts "place: $port_buffers input ports given a buffer of their own"
+
 # Keep the adapter port buffers in the adapter strips
 # New buffers join no group, so legalization pushed the adapter ports' buffers out of the strips into
 # one crowded band along their inner edge, and global routing overflowed there. Each buffer joins its

@@ -9,7 +9,7 @@ from netlist import NetlistError, cell_pins, plain_name, read_netlist
 
 SCAN_FLOP = re.compile(r"^SDFH")
 PASSING = re.compile(r"^(BUF|HB)")
-INVERTING = re.compile(r"^INV")
+INVERTING = re.compile(r"^(INV|CKINVDC)")
 ROW = re.compile(r"^(\d+)\s+(\S+)\s+(\d+)\s+(\S+)\s+\.\.\s+(\S+)$")
 HEADER = re.compile(r"^chain\s+domain\s+flops\s+first\s+\.\.\s+last$")
 

@@ -36,9 +36,11 @@ set macro_clock_buffer BUFx12_ASAP7_75t_L
 
 # Transmit branches and lanes
 set branch_buffer BUFx24_ASAP7_75t_L
-# INVx4 left the lanes 2 ps inside the hold edge of the window at SS, and INVx3 moves them to the middle.
+# Sign-off's output timing leaves about 29 ps of derate on each side of the window at SS, so the lanes
+# must sit within -23 to +9 ps of the forwarded clock's edge there, nominally. With INVx3 they sat at
+# -38 to -12 ps. INVx2 here and a BUFx3 in clock_forward put them at about -23 to +5 ps.
 set lane_flop SDFHx4_ASAP7_75t_R
-set lane_inverter INVx3_ASAP7_75t_R
+set lane_inverter INVx2_ASAP7_75t_R
 
 # Receive trees and lanes
 # Delay cells for the receive roots and lanes, each with its delay in ps at SS and FF as placed on a
