@@ -57,7 +57,7 @@ A bench run in the last column is a run of the top-level testbench of that name.
    * - R9
      - With only an inverter in ``clock_forward`` the transmit data lags the forwarded clock by about 65 ps at SS (33 ps at FF), outside the -52 to +38 ps window left after the uncertainties.
      - minor
-     - ``clock_forward`` holds an inverter and a delay matched to ``SDFHx1`` clock-to-output at SS and FF.
+     - ``clock_forward`` holds an inverter, a delay cell and a drive matched to the transmit register's clock-to-output and lane inverter at SS and FF, centred in the window that sign-off's derates leave.
      - Per-lane transmit skew report at SS and FF. Sign-off output timing of ``txa_*`` and ``txb_*``.
    * - R10
      - Up to 128 credit flits per emulated cycle share the adapter outputs with crossbar traffic, and a fixed priority could starve either.

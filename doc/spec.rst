@@ -284,12 +284,14 @@ The output register bank of ``edge_out`` is clocked through a few clock gates wh
 Scan and test
 -------------
 
-Every register except those inside the reset synchronizers is a scan flip-flop, ``SDFHx1``. It has a QN output only. Each chain therefore inverts at every stage, and a pattern shifted through a chain of odd length comes out inverted. There are 16 chains:
+Every register except those inside the reset synchronizers is a scan flip-flop, ``SDFHx1`` as mapped, which timing repair may size up to ``SDFHx4``. It has a QN output only. Each chain therefore inverts at every stage, and a pattern shifted through a chain of odd length comes out inverted. There are 16 chains:
 
 - 14 chains in the core domain, balanced by length,
 - one chain in the ``rxa_clk`` domain and one in the ``rxb_clk`` domain.
 
 No chain crosses from one clock tree to another, and no chain ends on the first stage of a synchronizer. The test enable of every clock gate is tied to ``scan_en``, so every register shifts while ``scan_en`` is high. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
+
+In ``shift`` the tester may change ``scan_in`` at the rising edge of ``scan_clk`` (the shift constraints allow 0 to 4 ns), while the chain's first register sees that edge only after the whole clock tree, about 300 ps at SS. Each scan input therefore carries hold delay cells about as long as the tree. With ``scan_en`` high every scan flip-flop takes SI and every clock gate passes its clock, so the shift constraints cut the paths into D and into the gates' enables, and the tester holds the functional clock inputs low.
 
 Floorplan
 ---------
@@ -332,7 +334,7 @@ Clock tree
 
 The ``core_clk`` tree is built from the east edge toward the middle of the core, with at most 60 ps of skew and 380 ps of insertion delay. The macros' clock pins are joined to the register tree after it is built, not to a separate tree.
 
-The transmit registers and the ``clock_forward`` cell of each die port hang on one local branch of the ``core_clk`` tree. ``clock_forward`` holds an inverter and a delay matched to the clock-to-output of an ``SDFHx1`` at SS and FF, so that the forwarded clock's falling edge leaves with the data.
+The transmit registers and the ``clock_forward`` cell of each die port hang on one local branch of the ``core_clk`` tree. ``clock_forward`` holds an inverter, a delay cell and a drive (``INVx4``, ``HB3xp67``, ``BUFx3``) matched to the transmit register's clock-to-output and its lane inverter at SS and FF, so that the forwarded clock's falling edge leaves with the data.
 
 Each receive clock has its own small tree over its port's capture registers and FIFO write side, with 200 ps of insertion. Each receive lane's data path is padded so that its pin-to-capture delay is within 70 ps of that insertion at SS and FF.
 
@@ -436,7 +438,9 @@ Transmit skew
 
 The die samples the transmit lanes on the rising edge of ``tx*_clk``, half a period after the data changes, and the lanes must change within 60 ps of that half-period offset at the pins. Against the inverted generated clock that is an output delay of 370 - 60 = 310 ps maximum and -310 ps minimum. After the uncertainties the data may change from 52 ps before to 38 ps after the forwarded clock's falling edge at the pins.
 
-Because the transmit registers and ``clock_forward`` share one clock branch, the offset at the pins is the register's clock-to-output minus the delay of ``clock_forward``, plus the difference of the two output wires. ``SDFHx1`` clock-to-output is about 80 to 97 ps at SS and 38 to 48 ps at FF. An inverter alone would leave the data about 65 ps late at SS, outside the window. With a delay matched to the middle of those ranges, the spread of the registers leaves about ±9 ps at SS and ±5 ps at FF. The transmit registers sit at their pins, so the wire difference stays within a few picoseconds.
+Because the transmit registers and ``clock_forward`` share one clock branch, the offset at the pins is the register's clock-to-output and lane inverter minus the delay of ``clock_forward``, plus the difference of the two output wires. An inverter alone in ``clock_forward`` would leave the data about 65 ps late at SS, outside the window. The transmit registers sit at their pins, so the wire difference stays within a few picoseconds.
+
+The 5% OCV does not fall evenly on the two edges of that window. The forwarded clock leaves on the falling edge of the tree and the data on the rising edge, so only part of the tree is common to both, and the clock's own cells are longer than the data's. Sign-off's timing takes about 29 ps from the hold edge at SS and about 11 ps from the setup edge, which leaves nominal offsets from -23 to +27 ps at SS. Each lane is an ``SDFHx4`` register and an ``INVx2`` at the pin, nominally -23 to +5 ps at SS and -8 to +7 ps at FF against ``clock_forward`` above.
 
 Core clock tree
 ~~~~~~~~~~~~~~~
