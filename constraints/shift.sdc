@@ -36,11 +36,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Tester ports
+# Budgets count from the mean scan_clk arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival scan_clk]
 set inputs [all_inputs -no_clocks]
-set_input_delay -clock scan_clk -max 4000 $inputs
-set_input_delay -clock scan_clk -min 0 $inputs
-set_output_delay -clock scan_clk -max 4000 [all_outputs]
-set_output_delay -clock scan_clk -min 0 [all_outputs]
+set_input_delay {*}$tester -max 4000 $inputs
+set_input_delay {*}$tester -min 0 $inputs
+set_output_delay {*}$tester -max 4000 [all_outputs]
+set_output_delay {*}$tester -min 0 [all_outputs]
 
 # Functional capture pins
 # With scan_en high every scan flop takes SI and every clock gate passes its clock, so nothing is

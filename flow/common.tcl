@@ -12,29 +12,35 @@ proc read_views {} {
 
 # Read the constraints, wire values and barred cells
 proc set_timing_views {} {
-  global platform dont_use func_sdc
-  read_sdc $func_sdc
+  global platform dont_use
+  read_constraints
   source $platform/setRC.tcl
   set_dont_use $dont_use
+}
+
+# Read the functional constraints with the flow's changes
+proc read_constraints {} {
+  global func_sdc
+  read_sdc $func_sdc
 
   # Free scan_en so that repair gives it a buffer tree and later stages see the shift paths for
   # hold. scan_mode stays at 0, so the clock muxes still pass the functional clocks.
   unset_case_analysis [get_ports scan_en]
 
   # Time each scan input against the clock of its chain's first flop
-  # The tester changes scan_in at the scan clock's edge, so shifting needs hold delay from each input
-  # to its chain's first flop as long as the tree. The muxes pass scan_clk about 40 ps after the
-  # functional clocks at SS, so each input is taken 50 ps early here, and hold repair pads it.
-  # Chains 14 and 15 start in the receive domains.
+  # The shift mode's tester budgets count from the mean clock arrival, as the adapters' do, so hold
+  # repair pads each scan input for the first flop's arrival past the mean. Chains 14 and 15 start in
+  # the receive domains.
   set chain_inputs [get_ports {scan_in[*]}]
   unset_case_analysis $chain_inputs
   set receive_chains [dict create 14 rxa_clk 15 rxb_clk]
+  foreach clock {core_clk rxa_clk rxb_clk} { dict set budgets $clock [at_mean_arrival $clock] }
   for {set chain 0} {$chain < [llength $chain_inputs]} {incr chain} {
     set clock core_clk
     if {[dict exists $receive_chains $chain]} { set clock [dict get $receive_chains $chain] }
     set port [get_ports "scan_in\[$chain\]"]
-    set_input_delay -clock $clock -max 0 $port
-    set_input_delay -clock $clock -min -50 $port
+    set_input_delay {*}[dict get $budgets $clock] -max 0 $port
+    set_input_delay {*}[dict get $budgets $clock] -min 0 $port
   }
 }
 

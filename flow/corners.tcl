@@ -22,11 +22,21 @@ proc set_tree_timing {} {
   set_propagated_clock [all_clocks]
 }
 
+# Read the constraints again once the wires are known
+# Each adapter budget counts from the register whose clock arrival is nearest the mean when the SDC
+# is read. Chosen before the wires were known, that register was up to 8 ps early at SS, which hid
+# setup misses of the adapter inputs that sign-off found.
+proc reread_constraints {} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
 # Extract the routed wires and hand them to the timer through a SPEF file
 proc extract_for_timing {rules spef} {
   extract_parasitics -ext_model_file $rules
   write_spef $spef
   read_spef $spef
+  reread_constraints
 }
 
 # Return the mean place of some pins, in um

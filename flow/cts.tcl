@@ -37,6 +37,33 @@ foreach port {core_clk rxa_clk rxb_clk} {
   }
 }
 
+# Repeat the scan clock and scan mode toward each clock mux
+# The flow's constraints hold both low, so repair never sees the slew of their nets across the core
+# to the muxes at the west edge. On each net every mux gets a buffer beside it and one halfway from
+# the port's buffer.
+foreach port {scan_clk scan_mode} {
+  set net [lindex [port_nets $port] end]
+  lassign [[[$net getFirstOutput] getInst] getLocation] source_x source_y
+  foreach clock {core_clk rxa_clk rxb_clk} {
+    set mux [lindex [clock_entry $clock] end]
+    set pins {}
+    foreach iterm [$mux getITerms] {
+      if {[$iterm getNet] eq $net} { lappend pins [sta::db_to_sta_pin $iterm] }
+    }
+    lassign [$mux getLocation] mux_x mux_y
+    set near [insert_buffer -buffer_cell $scan_clock_buffer -load_pins $pins \
+      -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]] \
+      -buffer_name scan_repeater -net_name scan_repeated]
+    set half [insert_buffer -buffer_cell $scan_clock_buffer \
+      -load_pins [get_pins -of_objects $near -filter "direction == input"] \
+      -location [list [expr {($mux_x + $source_x) / 2.0 / $dbu}] [expr {($mux_y + $source_y) / 2.0 / $dbu}]] \
+      -buffer_name scan_repeater -net_name scan_repeated]
+    set_dont_touch $near
+    set_dont_touch $half
+    puts "cts: $port repeated toward [$mux getName]"
+  }
+}
+
 # Move each clock_forward beside its pin
 # The forwarded clock is matched to the lanes with no wire to speak of after clock_forward, so its
 # three cells stand at the pin, as the lanes' inverters do.

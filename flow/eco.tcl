@@ -52,9 +52,13 @@ if {[dict get $misses max] + [dict get $misses min] + $slews + $loads == 0} {
   # Repair what misses on the extracted parasitics
   # Only the failing kinds are repaired, and to no margin, so that the round stays small.
   global_route -start_incremental
+  set ::repair_round eco
   source_repair_hook
   if {$slews + $loads} { repair_design }
   if {[dict get $misses max]} { repair_timing -setup -setup_margin $eco_setup_margin }
+  if {[sta::worst_slack -max] < 0 && [info commands finish_setup_repair] ne ""} {
+    finish_setup_repair $eco_setup_margin
+  }
   if {[dict get $misses min]} { repair_timing -hold -hold_margin $eco_hold_margin }
 
   # Place only new and resized cells

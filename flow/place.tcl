@@ -132,6 +132,17 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_buffers input ports given a buffer of their own"
 
+# Keep the buffers of the clock, reset and scan inputs
+# Setup repair took out the buffers of the receive reset inputs, whose paths have time to spare.
+set kept 0
+foreach port [get_ports {core_clk rxa_clk rxb_clk scan_clk scan_en scan_mode scan_in[*] core_rst_n rxa_rst_n rxb_rst_n}] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set_dont_touch [$pin instance]
+    incr kept
+  }
+}
+puts "place: $kept port buffers of clock, reset and scan inputs kept from repair"
+
 # Keep the adapter port buffers in the adapter strips
 # New buffers join no group, so legalization pushed the adapter ports' buffers out of the strips into
 # one crowded band along their inner edge, and global routing overflowed there. Each buffer joins its

@@ -46,6 +46,7 @@ if {$overflow > $overflow_allowed} {
 
 # Repair on the global routes
 estimate_parasitics -global_routing
+reread_constraints
 report_stage groute $out_dir/groute
 global_route -start_incremental
 source_repair_hook

@@ -12,6 +12,9 @@ set fast_libs [string map {_SS_ _FF_} $slow_libs]
 # Clock muxes and clock_forward cells, in um inside the core's edge
 set clock_cell_inset 2.0
 
+# Repeaters on the scan clock's and scan mode's nets to the muxes
+set scan_clock_buffer BUFx6f_ASAP7_75t_SL
+
 # Core tree
 # The platform prices clock wires at 51 ohm/um. The tree is routed on M4 to M7, and M5's 19 ohm/um is
 # the better estimate.
