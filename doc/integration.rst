@@ -99,7 +99,7 @@ The 16 macros' clocks are not gated, and they draw about 3.6 mW each at 1.35 GHz
 Scan
 ----
 
-The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``: 14 on ``core_clk`` and one on each receive clock. The scan cells have inverting outputs, so a chain of odd length returns its input inverted. Shift at 100 MHz with ``scan_mode`` and ``scan_en`` high. The shift constraints allow 4 ns for scan inputs and outputs at the pins. The chain lengths and order are in the netlist.
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``: 14 on ``core_clk`` and one on each receive clock. The scan cells have inverting outputs, so a chain of odd length returns its input inverted. Shift at 100 MHz with ``scan_mode`` and ``scan_en`` high. The shift constraints give the tester 0 to 4 ns on every input and output, counted from the mean ``scan_clk`` arrival at the registers, as the adapter budgets count from the mean ``core_clk`` arrival. Each scan input carries its own port buffer and hold delay, and the functional inputs may change freely while the chains shift. The chain lengths and order are in the netlist.
 
 Hand-off views
 --------------
