@@ -37,20 +37,21 @@ foreach port {core_clk rxa_clk rxb_clk} {
   }
 }
 
-# Repeat the scan clock and scan mode toward each clock mux
-# The flow's constraints hold both low, so repair never sees the slew of their nets across the core
-# to the muxes at the west edge. On each net every mux gets a buffer beside it and one halfway from
-# the port's buffer.
-foreach port {scan_clk scan_mode} {
-  set net [lindex [port_nets $port] end]
-  lassign [[[$net getFirstOutput] getInst] getLocation] source_x source_y
-  foreach clock {core_clk rxa_clk rxb_clk} {
-    set mux [lindex [clock_entry $clock] end]
-    set pins {}
-    foreach iterm [$mux getITerms] {
-      if {[$iterm getNet] eq $net} { lappend pins [sta::db_to_sta_pin $iterm] }
-    }
-    lassign [$mux getLocation] mux_x mux_y
+# Repeat the test inputs of each clock mux
+# The flow's constraints hold scan_clk and scan_mode low, so repair never sees the slew of the nets
+# that carry them, and the inverted scan_mode, across the core to the muxes at the west edge. On each
+# such net every mux gets a buffer beside it and one halfway from the net's driver.
+foreach clock {core_clk rxa_clk rxb_clk} {
+  set mux [lindex [clock_entry $clock] end]
+  set clock_net [lindex [port_nets $clock] end]
+  set test_pins [dict create]
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq $clock_net} continue
+    dict lappend test_pins [$iterm getNet] [sta::db_to_sta_pin $iterm]
+  }
+  lassign [$mux getLocation] mux_x mux_y
+  dict for {net pins} $test_pins {
+    lassign [[[$net getFirstOutput] getInst] getLocation] source_x source_y
     set near [insert_buffer -buffer_cell $scan_clock_buffer -load_pins $pins \
       -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]] \
       -buffer_name scan_repeater -net_name scan_repeated]
@@ -60,8 +61,8 @@ foreach port {scan_clk scan_mode} {
       -buffer_name scan_repeater -net_name scan_repeated]
     set_dont_touch $near
     set_dont_touch $half
-    puts "cts: $port repeated toward [$mux getName]"
   }
+  puts "cts: [dict size $test_pins] test input nets of [$mux getName] repeated"
 }
 
 # Move each clock_forward beside its pin
