@@ -39,8 +39,26 @@ foreach port {core_clk rxa_clk rxb_clk} {
 
 # Repeat the test inputs of each clock mux
 # The flow's constraints hold scan_clk and scan_mode low, so repair never sees the slew of the nets
-# that carry them, and the inverted scan_mode, across the core to the muxes at the west edge. On each
-# such net every mux gets a buffer beside it and one halfway from the net's driver.
+# that carry them, and the inverted scan_mode, across the core to the muxes at the west edge. Each
+# such net is driven by a strong buffer beside its driver, and on it every mux gets a buffer beside
+# it and one halfway from that source.
+set test_nets {}
+foreach clock {core_clk rxa_clk rxb_clk} {
+  set clock_net [lindex [port_nets $clock] end]
+  foreach iterm [[lindex [clock_entry $clock] end] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne $clock_net} { lappend test_nets [$iterm getNet] }
+  }
+}
+foreach net [lsort -unique $test_nets] {
+  lassign [[[$net getFirstOutput] getInst] getLocation] source_x source_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [sta::db_to_sta_pin $iterm] }
+  }
+  set_dont_touch [insert_buffer -buffer_cell $scan_source_buffer -load_pins $loads \
+    -location [list [expr {$source_x / double($dbu)}] [expr {$source_y / double($dbu)}]] \
+    -buffer_name scan_source -net_name scan_sourced]
+}
 foreach clock {core_clk rxa_clk rxb_clk} {
   set mux [lindex [clock_entry $clock] end]
   set clock_net [lindex [port_nets $clock] end]

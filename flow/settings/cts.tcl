@@ -12,7 +12,8 @@ set fast_libs [string map {_SS_ _FF_} $slow_libs]
 # Clock muxes and clock_forward cells, in um inside the core's edge
 set clock_cell_inset 2.0
 
-# Repeaters on the clock muxes' test inputs
+# Sources and repeaters on the clock muxes' test inputs
+set scan_source_buffer BUFx12f_ASAP7_75t_SL
 set scan_clock_buffer BUFx6f_ASAP7_75t_SL
 
 # Core tree
