@@ -21,6 +21,26 @@ Run    NUM_DIES    Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC 
 7      32          final        +0.3       0           +11.0 FF   0         0      89,928         clean checkout of 1a8ecd2: receive
                                                                   (20 in                          settle count fix, chain stitcher
                                                                   reserve)                        follows deep buffer trees
+8a     32          final        -0.04      -0.04       +5.0 FF    0         0      90,652         port buffers (clocks BUFx4 RVT), scan
+                                                                                                  input hold, lanes INVx2 and BUFx3;
+                                                                                                  core_clk insertion 373 ps
+8      32          final        +0.4       0           +10.5 FF   0         0      90,480         clock port buffers BUFx6f SLVT
+                                                                                                  (d437230); whole sign-off
+9, 9b  32          final        -9.2       -51.9       +4.1 FF    0         0      -              scan_clk freed in the flow; 9 die B
+                                                                                                  receive lanes up to 82 ps (9b); dropped
+9c     32          final        -1.8       -2.8        +2.2 FF    0         0      -              SLVT core tree; rxa_clk 240 ps and
+                                                                                                  receive lanes up to 85 ps; dropped
+9d     32          final        -0.1       -0.1        +6.5 FF    0         0      91,139         budgets read on extracted wires, scan
+                                                                                                  nets repeated, control port buffers
+                                                                                                  kept; sign-off slack passes
+9      32          final        +0.3       0           +6.1 FF    0         0      91,298         shift budgets at the mean arrival,
+                                                                                                  ECO finishes a few cells at a time
+                                                                                                  (e699a3c); whole sign-off
+10     32          final        +0.1       0           +5.8 FF    0         0      -              repeaters on every test input net of
+                                                                                                  the clock muxes; sign-off slew 0.47 ns
+10b    32          final        +0.2       0           +7.3 FF    0         0      90,846         each test input net from a BUFx12f
+                                                                                                  (e96a55b); sign-off slack and
+                                                                                                  electrical pass
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
 
 Placement of the transmit lanes
@@ -115,3 +135,56 @@ Rebuild from a clean checkout
 Run 7 rebuilt the whole flow, synthesis to the final netlist, from a clean clone of commit 1a8ecd2 into an empty build folder, as CI does. It took about seven minutes after synthesis. Two changes separate it from run 6: the receive FIFO's settle counter no longer reads the unreset write pointer, which had left the four-state reset check unknown 30 cycles after a 3-cycle reset, and the scan chain stitcher follows the core reset status through its whole buffer tree, so no chain ends on a synchronizer's first stage. The first rebuild, before the second change, stopped at global route on one gcell two tracks over at a macro edge; up to eight such gcells now pass to detailed routing.
 
 On run 7 the project's own checks gave: utilization 62.09%, SLVT 9.1% of logic cells, all 16 chains flushed, no control output unknown after a 3-cycle reset, core_clk skew 41.7 ps and insertion at most 226.5 ps, all 130 receive lanes within ±70 ps (largest 65.7 ps) and all 130 transmit lanes within ±60 ps (largest 37.4 ps) at SS and FF, and receive clock insertion of 127 to 144 ps against 200 ± 25 ps, which fails. The flow's own stage report puts the same receive trees at 188 to 209 ps at SS and core_clk insertion at 306 ps, so the check and the flow count insertion differently; that is not resolved. The final netlist was proved equal to the RTL in 33 s.
+
+Own checks without wires
+------------------------
+
+The receive clock check read 127 to 144 ps where the flow read 188 to 209 ps. The checks ran ``extract_parasitics`` and then timed the design, but the timer takes extracted values only from a SPEF file, so every wire counted as zero. On the layout of run 7 one register of die A read 124.5 and 138.8 ps (early and late) after extraction alone, and 177.6 and 193.7 ps once the SPEF was read back. The checks now write and read the SPEF and stop when more than 1% of the drivers have no parasitics. Every figure of the own timing checks before this (the run 7 paragraph above and the receive, lane and clock tree figures of runs 6 and 7) counted no wire delay.
+
+Runs 8 and 8a: shift hold, port buffers and transmit lanes
+-----------------------------------------------------------
+
+The sign-off run on the layout of ab161e0 failed on three things that run 8 addresses.
+
+* **Shift-mode hold.** Of about 738 ends, 712 were functional inputs reaching D pins and clock gate enables, which the shift mode never captures (``scan_en`` high selects SI, and opens every gate). The shift constraints now cut those paths, and the scan shift simulation drives every functional input with new random values on each shift cycle while all 16 chains still flush. The other 16 were the scan inputs, which the flow did not time: it now times each against its chain's clock, and hold repair pads them.
+* **Port buffers.** Inputs that ``buffer_ports`` skips (the clocks, and inputs under case analysis) get a buffer beside the pin. With ``BUFx4`` RVT on the clocks (run 8a) core_clk insertion rose to 373 ps and the adapter inputs lost about 6 ps of setup, so the clocks take a ``BUFx6f`` SLVT (run 8, 326 ps).
+* **Transmit lanes.** Sign-off gave the lanes -9.9 ps of hold at SS and +27.8 ps of setup: its derates take about 29 ps from the hold edge of the window and 11 ps from the setup edge, because only part of the tree is common to the forwarded clock (falling edge) and the data (rising edge). Nominal offsets measured over the candidate cells put the lanes at -38 to -12 ps at SS with ``INVx3`` and a ``BUFx2`` drive in ``clock_forward``, and at -23 to +5 ps with ``INVx2`` and ``BUFx3``. Sign-off then gave +4.2 ps hold and +22.0 ps setup at SS, +35.5 and +22.6 ps at FF (``signoff run --only slack`` on run 8a).
+
+The whole sign-off on run 8 (commit d437230, record in ``runs/signoff.rst``) passed slack for the lanes and the shift mode, crossings, DRC, mutants, the exceptions, constrained and clocks audit, and failed on:
+
+::
+
+   fail slew/func/SS: 2 pins over; worst _075154_/A1 0.3639 ns (at most 0.32), _075155_/A1 0.3628 ns
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: rxa_rst_n, rxb_rst_n
+   fail setup/func/SS: -0.005849 ns, adpa_in_flit[188] to u_edge_in_a.pin_flit_q[188]; 69 of 44043 endpoints miss
+   fail input_delay/shift: scan_in[0], ...: [-0.3373, 3.663] ns against the mean clock arrival at SS
+   fail output_delay/shift: adpa_in_ready, ... and 725 more: [0.3373, 4.337] ns against the mean clock arrival at SS
+
+Run 9 and its trials
+--------------------
+
+* **Adapter input setup.** The flow read +0.4 ps where sign-off read -5.8 ps. The adapter budgets count from the register nearest the mean clock arrival, chosen as the SDC is read, and the flow read its SDC before the wires were known, so it counted from a register 8 ps earlier at SS. The flow now reads its constraints again after each extraction and after the global route estimate. Its ECO then saw -8 to -16 ps on about 170 ends. It closes them, and may spend more area per picosecond than the other stages.
+* **Scan mode slew.** The two failing pins are the receive muxes' ``scan_mode`` inputs, at the west edge, 180 um from the port buffer at the east edge. The flow's constraints hold ``scan_mode`` and ``scan_clk`` low, so repair never saw those nets. Each mux now gets a repeater beside it and one halfway on both nets.
+* **Reset port buffers.** Setup repair at placement removed the buffers of ``rxa_rst_n`` and ``rxb_rst_n``. The buffers of the clock, reset and scan inputs are now kept from repair.
+* **Shift port budgets.** The tester's budgets count from the mean ``scan_clk`` arrival, as the adapters' do. The shift constraints now say so, and the flow times the scan inputs against the mean arrival of their chains' clocks.
+
+Three trials were dropped. Run 9 freed ``scan_clk`` in the flow's constraints so that repair would see its net, and read the constraints again in the clock tree stage as well. Run 9b also fixed each receive lane's port buffer and gate before the padding. Run 9c also built the core tree from SLVT buffers (mean insertion 268 ps against 292 ps). From run 9 on, die B's receive lanes 0 to 9 came out of the clock tree stage 40 to 55 ps early at SS, and in runs 9b and 9c nine lanes ended at up to 82 and 85 ps, past the ±70 ps window; run 9c's SLVT tree also put rxa_clk at 240 ps, past 225 ps. The cause of the early lanes was not isolated. Run 9d keeps ``scan_clk`` held in the flow and repeats its net and the ``scan_mode`` net by script instead, and its lanes came back to 48.5 ps at most. Run 9d (the kept changes without the shift budgets) routed clean and passed every own check, and ``signoff run --only slack,electrical`` passed slack in both modes at every corner (setup +0.7 ps at SS, hold +4.8 ps at FF).
+
+Run 9 then added the shift budgets at the mean ``scan_clk`` arrival, which moved placement, and its ECO stopped 0.09 ps short on one adapter input end of die B (``pin_flit_q[96]``), both at 20% and at 100% of area per 1% of period (the tool's highest; a first try at 200% stopped the ECO with an error). A last setup pass that times each change on its own closed it, and the final layout reads +0.3 ps of setup at SS and +6.1 ps of hold at FF in the flow, with no router violation.
+
+On run 9 the project's own checks gave: utilization 62.03%, SLVT 11.1% of logic cells, all 16 chains flushed under random functional inputs, no control output unknown after a 3-cycle reset, core_clk skew at most 39.0 ps and insertion at most 332.9 ps (SS, late), receive clock insertion 179.8 to 194.6 ps (rxa_clk) and 181.8 to 196.2 ps (rxb_clk) mean at SS against 200 ± 25 ps, all 130 receive lanes within ±70 ps (largest 49.7 ps) and all 130 transmit lanes within ±60 ps (largest 16.5 ps) at SS and FF. The final netlist was proved equal to the RTL in 36 s.
+
+Runs 10 and 10b: the last slew
+------------------------------
+
+The whole sign-off of run 9 failed only on the slew of two pins, 0.3426 and 0.3413 ns against 0.32 ns: the ``A1`` inputs of the two receive clock muxes. That net is the inverted ``scan_mode``, which one ``INVx2`` drives from the east edge to the three muxes, and run 9 had repeated only the ``scan_clk`` and ``scan_mode`` nets. Run 10 repeated every test input net of each mux; the ``INVx2`` then drove three halfway buffers, and sign-off read 0.47 ns at their inputs. Run 10b starts each such net at a ``BUFx12f`` beside its driver. Without the case analysis that hides these nets from the flow's timer, the open timer reads at most 115 ps at any repeater input and 11 ps at the mux pins, and sign-off's electrical and slack checks pass on the layout (``runs/signoff.rst``).
+
+On run 10b the project's own checks gave: utilization 62.03%, SLVT 18.1% of logic cells, all 16 chains flushed, no control output unknown after a 3-cycle reset, core_clk skew at most 37.3 ps and insertion at most 331.3 ps at SS, receive clock insertion with means of 182 to 197 ps at SS, all 130 receive lanes within ±70 ps (largest 36.4 ps) and all 130 transmit lanes within ±60 ps (largest 16.4 ps) at SS and FF. The final netlist was proved equal to the RTL.
+
+What was not run on run 10b: the whole sign-off. Its other checks ran on run 9, whose layout has the same placement stage.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit def4d79, whose change (``BUFx3`` as the forwarded clock's drive) came from sign-off's output timing of the transmit lanes. Runs 8 to 10b, and both whole sign-off runs above, build that RTL. A later RTL change needs a reason from a report, a review or a failing test.

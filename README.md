@@ -4,46 +4,43 @@ Skardu-ELF is one slice of an emulation interconnect die. It joins two local emu
 
 <img src="runs/place.png" alt="Placed layout of skardu_elf" width="300">
 
-*The placed block (run 6 of the table of runs): frame assembler A's eight macros in the upper half, B's in the lower half, each slot a pair of macro columns facing a channel, die ports on the west edge, adapter pins on the north and south edges. `runs/route.png` shows the routed block.*
+*The placed block (runs 9 to 10b of the table of runs share this placement): frame assembler A's eight macros in the upper half, B's in the lower half, each slot a pair of macro columns facing a channel, die ports on the west edge, adapter pins on the north and south edges. `runs/route.png` shows the routed block. Both pictures come from `make picture` and `make route-picture`, reduced in size.*
 
 ## Targets and results
 
-Figures marked 1a8ecd2 come from the flow rebuilt from a clean checkout of that commit. The whole sign-off ran on the layout built at commit ab161e0, before the last two changes to the receive front and the chain stitcher (see Status). "Open" means not met; every open item is listed in `signoff/pending`.
+The flow, `make checks` and `make equiv` figures come from commit e96a55b (run 10b of the table of runs), the layout that this repository builds. The whole sign-off ran on the layout of commit e699a3c (run 9), which differs only in the buffers on the clock muxes' test inputs; on run 10b's layout sign-off's slack and electrical checks ran again (`runs/signoff.rst`). "Open" means not met, and every open item is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock | 1.35 GHz (740 ps) at SS, 5% OCV, 22 ps setup uncertainty | setup slack +0.3 ps at SS, +120.7 ps at FF | flow, rebuild of 1a8ecd2 | met in the flow |
-| Setup by sign-off | no negative slack, every mode and corner | setup passes in `func` at SS, TT and FF | sign-off, layout of ab161e0 | met |
-| Hold | met at SS and FF, 8 ps uncertainty | `func` +30.1 ps at SS, +11.0 ps at FF (flow); sign-off: transmit lanes -9.9 ps at SS, `shift` mode -359 ps | flow 1a8ecd2; sign-off ab161e0 | open |
-| Placed cells | about 80,000 | 82,840 after placement, 89,928 at the end (clock tree and repair buffers), taps, fill and macros aside | flow 1a8ecd2 | as planned |
+| Core clock | 1.35 GHz (740 ps) at SS, 5% OCV, 22 ps setup uncertainty | setup slack +0.2 ps at SS, +113.0 ps at FF | flow | met |
+| Setup and hold by sign-off | no negative slack, both modes, SS, TT and FF, 8 ps hold uncertainty | passes in both modes at SS, TT and FF: worst setup +6.4 ps (`func`, SS), worst hold +5.4 ps (`shift`, FF), transmit lanes included (run 10b) | sign-off | met |
+| Placed cells | about 80,000 | 90,846 at the end (clock tree, hold and repair buffers included; taps, fill and macros aside), 74,314 after synthesis | flow, sign-off | as planned |
 | SRAM macros | 16 | 16 `fakeram_256x64` | | met |
-| Drain of a full slot | at most 1,024 cycles | 1,024 | bench run `workload` | met |
-| Barrier decision | at most 11 core cycles | 10 | bench run `workload` | met |
-| core_clk skew | at most 60 ps | 41.7 ps at SS, 20.5 ps at FF | flow 1a8ecd2 | met |
-| core_clk insertion | at most 380 ps | 306 ps at SS, 180 ps at FF | flow 1a8ecd2 | met |
-| Receive clock insertion | 200 ps | 188 to 209 ps at SS by the flow's report, 127 to 144 ps by the project's check | flow and check, 1a8ecd2 | open: measures disagree |
-| Receive lane skew | within ±70 ps at SS and FF | largest 65.7 ps, all 130 lanes | `make checks`, 1a8ecd2 | met |
-| Transmit lane offset | within ±60 ps of the half-period at SS and FF | largest 37.4 ps nominal; hold with uncertainty and OCV misses by 9.9 ps at SS | `make checks` 1a8ecd2; sign-off ab161e0 | open |
-| SLVT share | at most 35% of instances | 9.1% | `make checks`, 1a8ecd2 | met |
-| Outline | about 1.25:1 at 62% starting utilization | 178.1 x 222.5 um core (1.25:1), 62.09% | `make checks`, 1a8ecd2 | met |
-| Routing layers | signals on M1 to M7 | signals on M2 to M7, 0 router violations | flow 1a8ecd2 | met |
-| Static IR drop | at most 2% per rail, 3.5 mW per macro | 1.07% VDD, 1.04% VSS by sign-off; 1.42% and 1.19% by the floorplan estimate | sign-off ab161e0; flow 1a8ecd2 | met (estimate: typical-only macro model) |
-| Testbench, coverage, mutants | sign-off bars | 10 of 10 runs pass; coverage passes; mutants 28 of 30 and 17 of 20 | sign-off | met |
-| Equivalence | routed netlist equal to the RTL | proved in the functional mode | `make equiv`, 1a8ecd2 | met |
+| Drain of a full slot | at most 1,024 cycles | 1,024 | bench run `workload`, sign-off goals | met |
+| Barrier decision | at most 11 core cycles | 10 | bench run `workload`, sign-off goals | met |
+| core_clk skew | at most 60 ps | 37.3 ps at SS, 27.5 ps at FF | `make checks` | met |
+| core_clk insertion | at most 380 ps | 331.3 ps at SS (latest sink), 201.2 ps at FF | `make checks` | met |
+| Receive clock insertion | 200 ps | mean 182 to 197 ps at SS (early and late analysis), judged within ±25 ps | `make checks` | met |
+| Receive lane skew | within ±70 ps at SS and FF | all 130 lanes, largest 36.4 ps | `make checks` | met |
+| Transmit lane offset | within ±60 ps of the half-period at SS and FF | all 130 lanes, largest 16.4 ps nominal; sign-off's output timing of the lanes passes with derates and uncertainty | `make checks`, sign-off | met |
+| SLVT share | at most 35% of instances | 18.1% | `make checks` | met |
+| Outline | about 1.25:1 at 62% starting utilization | 178.2 x 222.75 um core (1.25:1), 62.03% | `make checks` | met |
+| Routing layers | signals on M1 to M7 | signals on M2 to M7, 0 router violations; sign-off DRC 0 violations | flow, sign-off | met |
+| Static IR drop | at most 2% per rail, 3.5 mW per macro | 0.91% on VDD, 0.95% on VSS (run 9) | sign-off | met (estimate: typical-only macro model) |
+| Testbench, coverage, mutants | sign-off bars | 10 of 10 runs pass; lines 99.7%, branches 97.8%; mutants 28 of 30 and 17 of 20 | sign-off | met |
+| Equivalence | routed netlist equal to the RTL | proved with `scan_en` and `scan_mode` at 0 | `make equiv`, sign-off | met |
 
 ## Status
 
-The block is **not signed off**. One whole `signoff run signoff/skardu_elf.toml` ran on the routed, scan-stitched layout of commit ab161e0 in both modes at SS, TT and FF (record: `runs/signoff.rst`). It passed lock, size, design, structure, placement, grid, bench, LVS (against the kit's cell layouts, with the macro as a black box), equivalence, coverage, the RTL check, macros, parasitics, corners, power, the static drop, routing and gate-level simulation (20 of 20 runs on the synthesized and final netlists). It failed on the items that `signoff/pending` lists with their figures:
+The block is **not signed off**, because no whole sign-off run has yet passed on the layout that this repository builds (run 10b, commit e96a55b).
 
-- hold of the transmit lanes at SS (9.9 ps short) and hold in the `shift` mode, which the flow does not repair yet;
-- port buffers: the clock and scan inputs reach logic with no buffer;
-- a scan chain that ended on a synchronizer's first stage (the stitcher is fixed at 1a8ecd2, not yet signed off).
+The whole `signoff run signoff/skardu_elf.toml --record` on the layout of e699a3c (run 9) took 99 minutes and passed 27 checks in both modes at SS, TT and FF: lock, size, design, structure, placement, bench, coverage, grid, macros, crossings, equivalence, the RTL check, LVS (against the kit's cell layouts, with the macro as a black box), gate-level simulation (20 of 20 runs on the synthesized and final netlists), parasitics, slack, corners, power, DRC, mutants, the static drop, routing, exceptions, constrained, clocks, sdc and goals. It failed only on the slew of two receive clock mux inputs, 0.343 ns against 0.32 ns, on the inverted `scan_mode` net. Run 10b drives that net and the mux's other test input nets from a strong buffer with repeaters, and `signoff run --only slack,electrical` passes on its layout; the other checks have not run on it. `signoff/pending` is empty, since no miss is known on this layout. The next step is one whole run on commit e96a55b. Records and report lines are in `runs/signoff.rst`, and the figures of the run 9 record in `runs/signoff.csv` (written by `signoff run --record`).
 
-The DRC deck, the mutant draw and the timing audit (sdc, constrained, exceptions, clocks) had not finished when these figures were written, so they are not claimed here. An earlier mutant run met both bars, and the early sign-off of the placed block passes sdc, constrained and exceptions.
+The static drop and the timing through the macros rest on the macro's typical-only Liberty and are estimates. Two exceptions of the shift mode (paths into D pins and clock gate enables, which a shifting scan flop never captures) are false paths inside one clock; the scan shift simulation, which drives every functional input with new random values on each shift cycle and still flushes every chain, is the evidence for them.
 
-After that run, the four-state reset check found the receive FIFO's settle counter reading an unreset pointer; the fix (commit 0436c9f) and the stitcher fix were rebuilt from a clean checkout at 1a8ecd2, where the flow meets setup and hold in `func`, routes with no violation, proves equal to the RTL, and passes every own check but the receive clock insertion. Receive clock insertion stays open because the flow's report and the project's check disagree by about 55 ps on the same trees. The RTL is not frozen yet.
+The RTL is frozen at commit def4d79, the last RTL change (the forwarded clock's drive, from sign-off's output timing of the transmit lanes). A later RTL change needs a reason from a report, a review or a failing test.
 
-CI (`make ci`, called by `.ci/run`) runs the testbench, coverage and mutants through `signoff` beside the flow at full size through detailed routing and the final netlist, then the floorplan and scan check, early sign-off on the placed block, the flow's slack and router violations against `signoff/pending`, and equivalence. A clean run takes about 30 minutes on this machine.
+CI (`make ci`, called by `.ci/run`) runs the testbench, coverage and mutants through `signoff` beside the flow at full size through detailed routing and the final netlist, then the floorplan and scan check, early sign-off on the placed block, the flow's slack and router violations against `signoff/pending`, and equivalence. Its last run took 29 minutes.
 
 ## Using the repository
 
@@ -55,6 +52,8 @@ You need the installed tools of the team's flow (see `tools/README.rst` for the 
 | `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | clock trees, routing, the ECO stage, the final layout, GDS and the hand-off views |
 | `make bench` | every testbench run in Verilator (`make bench-poppy` in the team's simulator) |
 | `make checks` | the project's own target checks (utilization, SLVT share, scan shift, four-state reset, clock skew and insertion, per-lane skew) |
+| `make checks-bad` | each own check, and the flow's slack gate, on an input that must fail (and on good cases that must pass) |
+| `make flow-gate` | the final stage's slack and the router's violations against `signoff/pending` |
 | `make equiv` | the latest netlist against the RTL |
 | `make model` | the Murphi models of the credit and barrier protocol (outside CI) |
 | `make ci` | the test command: testbench, coverage and mutants by `signoff`, the flow through detailed routing, the floorplan and scan check, early sign-off on the placed block, the flow's slack and DRC against `signoff/pending`, and equivalence |
