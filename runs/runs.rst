@@ -150,7 +150,7 @@ The sign-off run on the layout of ab161e0 failed on three things that run 8 addr
 * **Port buffers.** Inputs that ``buffer_ports`` skips (the clocks, and inputs under case analysis) get a buffer beside the pin. With ``BUFx4`` RVT on the clocks (run 8a) core_clk insertion rose to 373 ps and the adapter inputs lost about 6 ps of setup, so the clocks take a ``BUFx6f`` SLVT (run 8, 326 ps).
 * **Transmit lanes.** Sign-off gave the lanes -9.9 ps of hold at SS and +27.8 ps of setup: its derates take about 29 ps from the hold edge of the window and 11 ps from the setup edge, because only part of the tree is common to the forwarded clock (falling edge) and the data (rising edge). Nominal offsets measured over the candidate cells put the lanes at -38 to -12 ps at SS with ``INVx3`` and a ``BUFx2`` drive in ``clock_forward``, and at -23 to +5 ps with ``INVx2`` and ``BUFx3``. Sign-off then gave +4.2 ps hold and +22.0 ps setup at SS, +35.5 and +22.6 ps at FF (``signoff run --only slack`` on run 8a).
 
-The whole sign-off on run 8 (commit d437230, record in ``runs/signoff.rst``) passed slack for the lanes and the shift mode, crossings, DRC, mutants, the exceptions, constrained and clocks audit, and failed on:
+The whole sign-off on run 8 (commit d437230, in *Sign-off records*) passed slack for the lanes and the shift mode, crossings, DRC, mutants, the exceptions, constrained and clocks audit, and failed on:
 
 ::
 
@@ -177,7 +177,7 @@ On run 9 the project's own checks gave: utilization 62.03%, SLVT 11.1% of logic 
 Runs 10 and 10b: the last slew
 ------------------------------
 
-The whole sign-off of run 9 failed only on the slew of two pins, 0.3426 and 0.3413 ns against 0.32 ns: the ``A1`` inputs of the two receive clock muxes. That net is the inverted ``scan_mode``, which one ``INVx2`` drives from the east edge to the three muxes, and run 9 had repeated only the ``scan_clk`` and ``scan_mode`` nets. Run 10 repeated every test input net of each mux; the ``INVx2`` then drove three halfway buffers, and sign-off read 0.47 ns at their inputs. Run 10b starts each such net at a ``BUFx12f`` beside its driver. Without the case analysis that hides these nets from the flow's timer, the open timer reads at most 115 ps at any repeater input and 11 ps at the mux pins, and sign-off's electrical and slack checks pass on the layout (``runs/signoff.rst``).
+The whole sign-off of run 9 failed only on the slew of two pins, 0.3426 and 0.3413 ns against 0.32 ns: the ``A1`` inputs of the two receive clock muxes. That net is the inverted ``scan_mode``, which one ``INVx2`` drives from the east edge to the three muxes, and run 9 had repeated only the ``scan_clk`` and ``scan_mode`` nets. Run 10 repeated every test input net of each mux; the ``INVx2`` then drove three halfway buffers, and sign-off read 0.47 ns at their inputs. Run 10b starts each such net at a ``BUFx12f`` beside its driver. Without the case analysis that hides these nets from the flow's timer, the open timer reads at most 115 ps at any repeater input and 11 ps at the mux pins, and sign-off's electrical and slack checks pass on the layout (*Sign-off records*).
 
 On run 10b the project's own checks gave: utilization 62.03%, SLVT 18.1% of logic cells, all 16 chains flushed, no control output unknown after a 3-cycle reset, core_clk skew at most 37.3 ps and insertion at most 331.3 ps at SS, receive clock insertion with means of 182 to 197 ps at SS, all 130 receive lanes within ±70 ps (largest 36.4 ps) and all 130 transmit lanes within ±60 ps (largest 16.4 ps) at SS and FF. The final netlist was proved equal to the RTL.
 
@@ -187,4 +187,4 @@ What was not run on run 10b: the whole sign-off. Its other checks ran on run 9, 
 RTL freeze
 ----------
 
-The RTL is frozen at commit def4d79, whose change (``BUFx3`` as the forwarded clock's drive) came from sign-off's output timing of the transmit lanes. Runs 8 to 10b, and both whole sign-off runs above, build that RTL. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit def4d79, whose change (``BUFx3`` as the forwarded clock's drive) came from sign-off's output timing of the transmit lanes. Runs 8 to 10b, and the two whole sign-off runs in *Sign-off records*, build that RTL. A later RTL change needs a reason from a report, a review or a failing test.
