@@ -334,6 +334,8 @@ Clock tree
 
 The ``core_clk`` tree is built from the east edge toward the middle of the core, with at most 60 ps of skew and 380 ps of insertion delay. The macros' clock pins are joined to the register tree after it is built, not to a separate tree.
 
+Each clock input passes a port buffer (``BUFx6f`` in SLVT, fast so as to add little insertion) and then its ``clock_mux``, both beside the pin. The muxes' test inputs (``scan_clk``, ``scan_mode`` and its inverse) cross the core from the east edge to the receive muxes at the west edge, so each of these nets starts at a ``BUFx12f`` beside its driver and has a repeater halfway to each mux and one beside it.
+
 The transmit registers and the ``clock_forward`` cell of each die port hang on one local branch of the ``core_clk`` tree. ``clock_forward`` holds an inverter, a delay cell and a drive (``INVx4``, ``HB3xp67``, ``BUFx3``) matched to the transmit register's clock-to-output and its lane inverter at SS and FF, so that the forwarded clock's falling edge leaves with the data.
 
 Each receive clock has its own small tree over its port's capture registers and FIFO write side, with 200 ps of insertion. Each receive lane's data path is padded so that its pin-to-capture delay is within 70 ps of that insertion at SS and FF.
