@@ -40,7 +40,7 @@ The static drop and the timing through the macros rest on the macro's typical-on
 
 The RTL is frozen at commit def4d79, the last RTL change (the forwarded clock's drive, from sign-off's output timing of the transmit lanes). A later RTL change needs a reason from a report, a review or a failing test.
 
-CI (`make ci`, called by `.ci/run`) runs the testbench, coverage and mutants through `signoff` beside the flow at full size through detailed routing and the final netlist, then the floorplan and scan check, early sign-off on the placed block, the flow's slack and router violations against `signoff/pending`, and equivalence. Its last run took 29 minutes.
+CI (`make ci`, called by `.ci/run`) runs the testbench, coverage and mutants through `signoff` beside the flow at full size through detailed routing and the final netlist, then the floorplan and scan check, early sign-off on the placed block, the flow's slack and router violations against `signoff/pending`, and equivalence. A run from a clean clone of commit a6ebb36, with an empty HOME, took 27 minutes and passed all six steps; the flow there reproduced run 10b to the tenth of a picosecond.
 
 ## Using the repository
 
