@@ -83,3 +83,8 @@ max = 1024
 [[goal]]
 figure = "bench_barrier_cycles"
 max = 11
+
+# Outline of the frozen netlist at 62% starting utilization, 1.25:1
+[[goal]]
+figure = "die_area_um2"
+max = 41500
