@@ -1,7 +1,10 @@
 # Tool commands for the build
 
+# The thread count is fixed so that runs repeat exactly; CORES picks the cores a run is pinned to,
+# so that two builds side by side do not share them (for example CORES=8-15)
 THREADS := 8
-PIN_THREADS := taskset -c 0-$(shell expr $(THREADS) - 1)
+CORES ?= 0-$(shell expr $(THREADS) - 1)
+PIN_THREADS := taskset -c $(CORES)
 
 SYNTH := gatesyn
 PNR := laypnr
