@@ -82,9 +82,10 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean build to GDS, then the whole sign-off and the project's own checks
+SIGNOFF_JOBS ?= 12
 signoff:
 	$(MAKE) final gds views lanes
-	signoff run signoff/$(TOP).toml -j 4
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
 	$(MAKE) checks
 
 # Back end, testbench, own checks, equivalence and protocol models
