@@ -21,7 +21,7 @@ SIM_SOURCES := $(BENCH_RTL) $(SIM_MODELS) $(BENCH_FILES)
 
 VERILATOR_BIN := $(SIM_DIR)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-poppy bench-lint
+.PHONY: bench bench-build bench-four-state bench-lint
 
 $(VERILATOR_BIN): $(SIM_SOURCES) design.json tools/sim.mk
 	@mkdir -p $(SIM_DIR)/verilator
@@ -53,17 +53,17 @@ bench: $(VERILATOR_BIN)
 	done; \
 	echo "$$passed passed, $$failed failed"
 
-# The same runs in the team's simulator, four-state
-bench-poppy:
-	@mkdir -p $(SIM_DIR)/poppy/logs
-	@printf '%s\n' $(SIM_SOURCES) $(SIM_LIBRARY) > $(SIM_DIR)/poppy/files.f
+# The same runs, four-state
+bench-four-state:
+	@mkdir -p $(SIM_DIR)/four_state/logs
+	@printf '%s\n' $(SIM_SOURCES) $(SIM_LIBRARY) > $(SIM_DIR)/four_state/files.f
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
-	  log=$(SIM_DIR)/poppy/logs/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
+	  log=$(SIM_DIR)/four_state/logs/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_PIN) poppy sim -f $(SIM_DIR)/poppy/files.f --top $(BENCH_TOP) --seed 1 \
-	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy/cache \
+	  $(SIM_PIN) poppy sim -f $(SIM_DIR)/four_state/files.f --top $(BENCH_TOP) --seed 1 \
+	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/four_state/cache \
 	    $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  end=$$(date +%s.%N); \
