@@ -160,28 +160,28 @@ expect = if $(CHECK_MAKE) $(3) CHECK_DIR=$(BAD_DIR)/$(2) > $(BAD_DIR)/$(2).out 2
 checks-bad-inputs:
 	@mkdir -p $(BAD_DIR)
 	@test -f '$(CHAIN_REPORT)' && test -f '$(NETLIST)' || { echo "checks-bad: no chain report or netlist"; exit 1; }
-	awk -f tests/bad/scan_chain_length.awk $(CHAIN_REPORT) > $(BAD_DIR)/scan_chains_long.rpt
-	awk -f tests/bad/scan_enable_tied.awk $(NETLIST) > $(BAD_DIR)/netlist_enable_tied.v
+	awk -f tests/cases/bad/scan_chain_length.awk $(CHAIN_REPORT) > $(BAD_DIR)/scan_chains_long.rpt
+	awk -f tests/cases/bad/scan_enable_tied.awk $(NETLIST) > $(BAD_DIR)/netlist_enable_tied.v
 	@if cmp -s $(NETLIST) $(BAD_DIR)/netlist_enable_tied.v; then echo "checks-bad: no scan flop to edit"; exit 1; fi
 
 checks-bad: checks-bad-inputs
 	@wrong=0; \
 	$(call expect,fail,utilization-target,check-utilization UTILIZATION=70); \
-	$(call expect,fail,utilization-missing,check-utilization START_DB=tests/bad/missing.odb); \
+	$(call expect,fail,utilization-missing,check-utilization START_DB=tests/cases/bad/missing.odb); \
 	$(call expect,fail,vt-mix-limit,check-vt-mix SLVT_LIMIT=1); \
 	$(call expect,fail,scan-chain-length,check-scan-shift CHAIN_REPORT=$(BAD_DIR)/scan_chains_long.rpt); \
 	$(call expect,fail,scan-enable-tied,check-scan-shift NETLIST=$(BAD_DIR)/netlist_enable_tied.v); \
 	$(call expect,fail,reset-x-no-reset,check-reset-x RESET_CYCLES=0); \
 	$(call expect,fail,reset-x-time-out,check-reset-x RESET_SECONDS=2); \
 	$(call expect,pass,clock-tree-case,check-clock-tree $(TABLE_CASE)=tests/cases/timing); \
-	$(call expect,fail,clock-tree-skew,check-clock-tree $(TABLE_CASE)=tests/bad/timing_skew); \
-	$(call expect,fail,clock-tree-truncated,check-clock-tree $(TABLE_CASE)=tests/bad/timing_truncated); \
+	$(call expect,fail,clock-tree-skew,check-clock-tree $(TABLE_CASE)=tests/cases/bad/timing_skew); \
+	$(call expect,fail,clock-tree-truncated,check-clock-tree $(TABLE_CASE)=tests/cases/bad/timing_truncated); \
 	$(call expect,pass,receive-clocks-case,check-receive-clocks $(TABLE_CASE)=tests/cases/timing); \
-	$(call expect,fail,receive-clocks-late,check-receive-clocks $(TABLE_CASE)=tests/bad/timing_receive); \
+	$(call expect,fail,receive-clocks-late,check-receive-clocks $(TABLE_CASE)=tests/cases/bad/timing_receive); \
 	$(call expect,pass,lane-skew-case,check-lane-skew $(TABLE_CASE)=tests/cases/timing); \
-	$(call expect,fail,lane-skew-lanes,check-lane-skew $(TABLE_CASE)=tests/bad/timing_lane); \
-	$(call expect,fail,lane-skew-missing,check-lane-skew $(TABLE_CASE)=tests/bad/missing); \
+	$(call expect,fail,lane-skew-lanes,check-lane-skew $(TABLE_CASE)=tests/cases/bad/timing_lane); \
+	$(call expect,fail,lane-skew-missing,check-lane-skew $(TABLE_CASE)=tests/cases/bad/missing); \
 	$(call expect,pass,flow-gate-case,flow-gate FLOW_REPORT=tests/cases/flow/timing.rpt FLOW_ROUTE_REPORT=tests/cases/flow/timing.rpt FLOW_PENDING=/dev/null); \
-	$(call expect,fail,flow-gate-rounded,flow-gate FLOW_REPORT=tests/bad/flow_rounded/timing.rpt FLOW_ROUTE_REPORT=tests/bad/flow_rounded/timing.rpt FLOW_PENDING=/dev/null); \
+	$(call expect,fail,flow-gate-rounded,flow-gate FLOW_REPORT=tests/cases/bad/flow_rounded/timing.rpt FLOW_ROUTE_REPORT=tests/cases/bad/flow_rounded/timing.rpt FLOW_PENDING=/dev/null); \
 	if [ $$wrong -ne 0 ]; then echo "checks-bad: $$wrong runs did not end as expected"; exit 1; fi; \
 	echo "checks-bad: every check failed on its bad input"

@@ -50,7 +50,7 @@ You need the installed tools of the team's flow (see `tools/README.rst` for the 
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stage by stage; each stage reruns only when the content of its inputs changes |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | clock trees, routing, the ECO stage, the final layout, GDS and the hand-off views |
-| `make bench` | every testbench run in Verilator (`make bench-poppy` in the team's simulator) |
+| `make bench` | every testbench run in Verilator (`make bench-four-state` runs them four-state in the simulator) |
 | `make checks` | the project's own target checks (utilization, SLVT share, scan shift, four-state reset, clock skew and insertion, per-lane skew) |
 | `make checks-bad` | each own check, and the flow's slack gate, on an input that must fail (and on good cases that must pass) |
 | `make flow-gate` | the final stage's slack and the router's violations against `signoff/pending` |
