@@ -36,6 +36,7 @@ SLVT_LIMIT = 35
 CLOCK_TREE_LIMITS = --skew-limit 60 --insertion-limit 380
 RECEIVE_TARGET = --target 200 --tolerance 25
 LANE_WINDOWS = --receive-window 70 --transmit-window 60
+LAYOUT_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ", with uncommitted changes")
 
 CHECKS = check-utilization check-vt-mix check-scan-shift check-reset-x check-clock-tree check-receive-clocks \
   check-lane-skew
@@ -134,7 +135,7 @@ check-receive-clocks:
 check-lane-skew:
 	@$(RUN_CHECK) lane-skew lane_skew $(CHECK_DIR)/lane_skew.rpt 1800 \
 	  "$(MEASURE)" \
-	  "$(PYTHON) scripts/judge_timing.py lane-skew $(LANE_WINDOWS) --tables $(CLOCK_TABLES) \
+	  "$(PYTHON) scripts/judge_timing.py lane-skew $(LANE_WINDOWS) --commit '$(LAYOUT_COMMIT)' --tables $(CLOCK_TABLES) \
 	   --report $(CHECK_DIR)/lane_skew.rpt"
 
 # Routed flow results against the open items
