@@ -13,7 +13,7 @@ export SDC_FILE := constraints/func.sdc
 TIME = /usr/bin/time -f "%e s wall, %U s user, %M kB peak" -o $(@D)/runtime.txt
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route eco final picture check-floorplan early ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final picture check-floorplan early ci signoff release clean FORCE
 
 all: place
 
@@ -83,10 +83,16 @@ ci:
 
 # Every level from a clean build to GDS, then the whole sign-off and the project's own checks
 SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final gds views lanes
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+
+# The same from a clean checkout with the release bars, under which any open item fails
+release:
+	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Back end, testbench, own checks, equivalence and protocol models
 include flow/backend.mk
