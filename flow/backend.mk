@@ -4,7 +4,6 @@ cts: build/cts/cts.odb
 route: build/route/route.odb
 eco: build/eco/eco.odb
 final: build/final/final.odb
-views: build/views/$(TOP)_slow.lib build/views/$(TOP)_fast.lib
 lanes: build/views/lanes_slow.rpt build/views/lanes_fast.rpt
 gds: build/gds/$(TOP).gds
 route-picture: build/route/route.png
@@ -19,7 +18,18 @@ INPUTS_eco := build/route/route.odb $(BACKEND_SETTINGS) flow/settings/route.tcl 
 INPUTS_final := build/eco/eco.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/settings/final.tcl \
   flow/final.tcl
 INPUTS_views := build/final/final.odb $(BACKEND_SETTINGS) flow/settings/final.tcl flow/views.tcl \
-  constraints/shift.sdc
+  flow/handoff_arrivals.tcl flow/handoff_sdc.py constraints/shift.sdc
+
+# Hand-off views
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),build/views/$(TOP)_$(mode)_$(corner).lib))
+VIEW_ARRIVALS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),build/views/work/$(mode)_$(corner)_arrivals.txt))
+VIEW_FILES := build/views/$(TOP).gds build/views/$(TOP).lef build/views/$(TOP).v \
+  $(foreach corner,$(VIEW_CORNERS),build/views/$(TOP)_$(corner).spef) $(VIEW_MODELS) \
+  build/views/constraints.txt build/views/lane_skew.rpt
+
+views: $(VIEW_FILES)
 
 # The merge reads the platform's views directly
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -57,10 +67,39 @@ build/final/final.odb: build/final/inputs.sha256
 	$(TIME) $(PNR_RUN) flow/final.tcl > build/final/final.log 2>&1
 	@cat build/final/runtime.txt
 
-# Abstract, constraints and one timing model a corner, each in a session of its own
-build/views/$(TOP)_fast.lib: build/views/$(TOP)_slow.lib
+# One timing model a mode and corner, each in a session of its own, and the abstract
+# The stem is the mode and the corner, such as func_slow.
+build/views/$(TOP).lef: build/views/$(TOP)_func_slow.lib
 build/views/$(TOP)_%.lib: build/views/inputs.sha256
-	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > build/views/views_$*.log 2>&1
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(PNR_RUN) flow/views.tcl > build/views/views_$*.log 2>&1
+
+# Reference registers of the port budgets, timed by the open timer as sign-off times them
+# The timer is pinned here, since the tool include pins only the layout tool.
+build/views/work/%_arrivals.txt: build/views/inputs.sha256
+	@mkdir -p $(@D)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(PIN_THREADS) env $(VIEW_RUN) flow/handoff_arrivals.tcl > build/views/work/arrivals_$*.log 2>&1
+
+# Constraints in plain SDC, one file a mode where one reference register serves both corners
+build/views/constraints.txt: $(VIEW_ARRIVALS)
+	python3 flow/handoff_sdc.py --top $(TOP) --modes $(VIEW_MODES) --work build/views/work --out build/views \
+	  > build/views/work/constraints.log 2>&1 || { cat build/views/work/constraints.log; exit 1; }
+	@cat build/views/work/constraints.log
+
+# Layout, netlist and parasitics as the final stage wrote them
+build/views/$(TOP).gds: build/gds/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+build/views/$(TOP).v build/views/$(TOP)_slow.spef build/views/$(TOP)_fast.spef: build/views/%: build/final/final.odb
+	@mkdir -p $(@D)
+	cp build/final/$* $@
+
+# Per-lane skew of both die ports
+build/views/lane_skew.rpt: build/final/final.odb scripts/measure_timing.tcl scripts/judge_timing.py
+	@mkdir -p $(@D)
+	$(CHECK_MAKE) check-lane-skew
+	cp $(CHECK_DIR)/lane_skew.rpt $@
 
 # Lane windows at each corner, timed by the open timer
 build/views/lanes_%.rpt: build/final/final.odb flow/lanes.tcl
