@@ -40,7 +40,7 @@ LANE_WINDOWS = --receive-window 70 --transmit-window 60
 CHECKS = check-utilization check-vt-mix check-scan-shift check-reset-x check-clock-tree check-receive-clocks \
   check-lane-skew
 
-.PHONY: checks checks-list checks-bad checks-bad-inputs clock-tables flow-gate $(CHECKS)
+.PHONY: checks checks-list checks-bad checks-bad-inputs clock-tables flow-gate check-handoff handoff-tables $(CHECKS)
 
 # Every check, then the misses for the pending list
 checks:
@@ -66,6 +66,7 @@ checks-list:
 	@echo "check-clock-tree      core_clk skew and insertion delay at SS and FF"
 	@echo "check-receive-clocks  rxa_clk and rxb_clk insertion delay against 200 ps"
 	@echo "check-lane-skew       per-lane skew of both die ports at SS and FF (hand-off report)"
+	@echo "check-handoff         hand-off views: pins, names and port slacks against the flat block (make signoff)"
 	@echo "flat timing across a hierarchy: not applicable, skardu_elf is one flat level with no hardened block"
 
 # Starting utilization
@@ -137,6 +138,50 @@ check-lane-skew:
 	  "$(PYTHON) scripts/judge_timing.py lane-skew $(LANE_WINDOWS) --tables $(CLOCK_TABLES) \
 	   --report $(CHECK_DIR)/lane_skew.rpt"
 
+# Hand-off views against the flat block
+# Every session reads the views folder and the kit alone, and the project's SDC as the reference.
+# The model may be optimistic by 2 ps, the error of its tables' interpolation; its pessimism is
+# bounded by its clock insertion spread in the judge.
+HANDOFF_VIEWS = build/views
+HANDOFF_DIR = $(CHECK_DIR)/handoff
+HANDOFF_REPORT = $(CHECK_DIR)/handoff.rpt
+HANDOFF_TOLERANCE = --sdc-tolerance 0.5 --model-tolerance 2
+HANDOFF_JOBS = 3
+HANDOFF_KINDS = handoff project wrapper
+HANDOFF_TABLES = $(foreach kind,$(HANDOFF_KINDS),$(foreach mode,func shift,$(foreach corner,slow fast,\
+  $(HANDOFF_DIR)/$(kind)_$(mode)_$(corner).txt)))
+CHECK_VIEW_RUN = $(CHECK_PIN) env $(VIEW_RUN)
+
+check-handoff:
+	@$(RUN_CHECK) handoff handoff $(HANDOFF_REPORT) 3600 \
+	  "rm -rf $(HANDOFF_DIR)" \
+	  "$(PYTHON) scripts/handoff.py structure --views $(HANDOFF_VIEWS) --top $(TOP) --report $(HANDOFF_REPORT)" \
+	  "$(PYTHON) scripts/handoff.py wrapper --views $(HANDOFF_VIEWS) --top $(TOP) --out $(HANDOFF_DIR) \
+	   --report $(HANDOFF_REPORT)" \
+	  "$(CHECK_MAKE) -j $(HANDOFF_JOBS) handoff-tables HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_DIR=$(HANDOFF_DIR)" \
+	  "$(PYTHON) scripts/handoff.py judge --views $(HANDOFF_VIEWS) --tables $(HANDOFF_DIR) $(HANDOFF_TOLERANCE) \
+	   --report $(HANDOFF_REPORT)"
+
+handoff-tables: $(HANDOFF_TABLES)
+
+# The stem is the kind of run, the mode and the corner, such as handoff_func_slow
+$(HANDOFF_DIR)/%.txt:
+	@mkdir -p $(@D)
+	@set -- $(subst _, ,$*); kind=$$1; mode=$$2; corner=$$3; \
+	case $$kind in \
+	  project) design=flat; sdc=constraints/$$mode.sdc ;; \
+	  handoff) design=flat; sdc=$(HANDOFF_VIEWS)/$$(awk -v m=$$mode -v c=$$corner '$$1 == m && $$2 == c { print $$3 }' $(HANDOFF_VIEWS)/constraints.txt) ;; \
+	  wrapper) design=wrapper; sdc=$(HANDOFF_DIR)/wrapper_$${mode}_$$corner.sdc ;; \
+	esac; \
+	echo "handoff: $$kind $$mode $$corner started"; \
+	CHECK_VIEWS=$(HANDOFF_VIEWS) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DESIGN=$$design CHECK_SDC=$$sdc \
+	  CHECK_TABLE=$@ CHECK_WRAPPER_DIR=$(HANDOFF_DIR) CHECK_THREADS=1 \
+	  $(CHECK_VIEW_RUN) scripts/check_handoff_timing.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
+	  || { echo "handoff: FAIL $$kind $$mode $$corner session, see $(HANDOFF_DIR)/$*.log"; \
+	       echo "FAIL handoff: $$kind $$mode $$corner session stopped: $$(grep -v STA-1212 $(HANDOFF_DIR)/$*.log \
+	         | grep -m 1 -E '^(\[(WARNING|ERROR) |Error)')" >> $(HANDOFF_REPORT); exit 1; }; \
+	echo "handoff: $$kind $$mode $$corner done"
+
 # Routed flow results against the open items
 FLOW_REPORT =
 FLOW_ROUTE_REPORT = build/route/timing.rpt
@@ -163,6 +208,22 @@ checks-bad-inputs:
 	awk -f tests/cases/bad/scan_chain_length.awk $(CHAIN_REPORT) > $(BAD_DIR)/scan_chains_long.rpt
 	awk -f tests/cases/bad/scan_enable_tied.awk $(NETLIST) > $(BAD_DIR)/netlist_enable_tied.v
 	@if cmp -s $(NETLIST) $(BAD_DIR)/netlist_enable_tied.v; then echo "checks-bad: no scan flop to edit"; exit 1; fi
+	@test -f $(HANDOFF_VIEWS)/constraints.txt || { echo "checks-bad: no hand-off views"; exit 1; }
+	@for case in lef lib sdc; do \
+	  rm -rf $(BAD_DIR)/views_$$case; mkdir -p $(BAD_DIR)/views_$$case; \
+	  for file in $(HANDOFF_VIEWS)/*; do ln -s $$(realpath $$file) $(BAD_DIR)/views_$$case/; done; \
+	done
+	rm $(BAD_DIR)/views_lef/$(TOP).lef
+	awk -f tests/cases/bad/handoff_lef_pin.awk $(HANDOFF_VIEWS)/$(TOP).lef > $(BAD_DIR)/views_lef/$(TOP).lef
+	rm $(BAD_DIR)/views_lib/$(TOP)_func_fast.lib
+	awk -f tests/cases/bad/handoff_lib_pin.awk $(HANDOFF_VIEWS)/$(TOP)_func_fast.lib > $(BAD_DIR)/views_lib/$(TOP)_func_fast.lib
+	@for sdc in $$(awk '{ print $$3 }' $(HANDOFF_VIEWS)/constraints.txt | sort -u); do \
+	  rm $(BAD_DIR)/views_sdc/$$sdc; \
+	  awk -f tests/cases/bad/handoff_sdc_name.awk $(HANDOFF_VIEWS)/$$sdc > $(BAD_DIR)/views_sdc/$$sdc; \
+	done
+	@for case in lef/$(TOP).lef lib/$(TOP)_func_fast.lib sdc/$$(awk 'NR == 1 { print $$3 }' $(HANDOFF_VIEWS)/constraints.txt); do \
+	  if cmp -s $(HANDOFF_VIEWS)/$${case#*/} $(BAD_DIR)/views_$$case; then echo "checks-bad: nothing to edit in $$case"; exit 1; fi; \
+	done
 
 checks-bad: checks-bad-inputs
 	@wrong=0; \
@@ -181,6 +242,10 @@ checks-bad: checks-bad-inputs
 	$(call expect,pass,lane-skew-case,check-lane-skew $(TABLE_CASE)=tests/cases/timing); \
 	$(call expect,fail,lane-skew-lanes,check-lane-skew $(TABLE_CASE)=tests/cases/bad/timing_lane); \
 	$(call expect,fail,lane-skew-missing,check-lane-skew $(TABLE_CASE)=tests/cases/bad/missing); \
+	$(call expect,fail,handoff-missing,check-handoff HANDOFF_VIEWS=tests/cases/bad/missing); \
+	$(call expect,fail,handoff-lef-pin,check-handoff HANDOFF_VIEWS=$(BAD_DIR)/views_lef); \
+	$(call expect,fail,handoff-lib-pin,check-handoff HANDOFF_VIEWS=$(BAD_DIR)/views_lib); \
+	$(call expect,fail,handoff-sdc-name,check-handoff HANDOFF_VIEWS=$(BAD_DIR)/views_sdc); \
 	$(call expect,pass,flow-gate-case,flow-gate FLOW_REPORT=tests/cases/flow/timing.rpt FLOW_ROUTE_REPORT=tests/cases/flow/timing.rpt FLOW_PENDING=/dev/null); \
 	$(call expect,fail,flow-gate-rounded,flow-gate FLOW_REPORT=tests/cases/bad/flow_rounded/timing.rpt FLOW_ROUTE_REPORT=tests/cases/bad/flow_rounded/timing.rpt FLOW_PENDING=/dev/null); \
 	if [ $$wrong -ne 0 ]; then echo "checks-bad: $$wrong runs did not end as expected"; exit 1; fi; \
