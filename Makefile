@@ -81,12 +81,16 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean build to GDS, then the whole sign-off and the project's own checks
+# Every level from a clean build to GDS and the hand-off views, then the whole sign-off, the
+# project's own checks and the views check
 SIGNOFF_JOBS ?= 12
 signoff:
 	$(MAKE) final gds views lanes
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
-	$(MAKE) checks
+	@failed=""; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) check-handoff || failed="$$failed check-handoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Back end, testbench, own checks, equivalence and protocol models
 include flow/backend.mk
