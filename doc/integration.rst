@@ -109,14 +109,17 @@ View                     Contents
 =======================  =====================================================================
 GDS                      Layout of the block with the macros merged
 LEF                      Outline, pins by edge and layer, routing blockages and supply pins
-Liberty                  Timing model of the block at SS and FF in ``func``
+Liberty                  Timing model of the block at SS and FF, one for ``func`` and one for
+                         ``shift`` at the tester's 100 MHz
 netlist                  Routed Verilog netlist with the scan chains stitched
 SPEF                     Parasitics extracted from the routed layout, at SS and FF
-SDC                      Constraints for ``func`` and for ``shift``
+SDC                      Constraints for ``func`` and for ``shift`` in plain SDC, with the port
+                         budgets' reference register written out, one file for each corner
+                         where no one register serves both (``constraints.txt`` lists them)
 lane skew report         Per-lane skew of both directions of both die ports, at SS and FF
 =======================  =====================================================================
 
-The repository's build produces every view from a clean checkout.
+``make views`` builds every view into ``build/views/`` from a clean checkout.
 
 Estimates
 ---------

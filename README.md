@@ -49,15 +49,17 @@ You need the installed tools of the team's flow (see `tools/README.rst` for the 
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stage by stage; each stage reruns only when the content of its inputs changes |
-| `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | clock trees, routing, the ECO stage, the final layout, GDS and the hand-off views |
+| `make cts`, `make route`, `make eco`, `make final`, `make gds` | clock trees, routing, the ECO stage, the final layout and GDS |
+| `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF at SS and FF, a timing model for each mode at SS and FF, plain SDC for both modes (`constraints.txt` names the file for each mode and corner) and the per-lane skew report |
 | `make bench` | every testbench run in Verilator (`make bench-four-state` runs them four-state in the simulator) |
 | `make checks` | the project's own target checks (utilization, SLVT share, scan shift, four-state reset, clock skew and insertion, per-lane skew) |
+| `make check-handoff` | the hand-off views against each other and the flat block: pins, edges and layers, SDC names, port slacks of the hand-off SDC and of the timing models (run by `make signoff`, not by CI) |
 | `make checks-bad` | each own check, and the flow's slack gate, on an input that must fail (and on good cases that must pass) |
 | `make flow-gate` | the final stage's slack and the router's violations against `signoff/pending` |
 | `make equiv` | the latest netlist against the RTL |
 | `make model` | the Murphi models of the credit and barrier protocol (outside CI) |
 | `make ci` | the test command: testbench, coverage and mutants by `signoff`, the flow through detailed routing, the floorplan and scan check, early sign-off on the placed block, the flow's slack and DRC against `signoff/pending`, and equivalence |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run signoff/skardu_elf.toml` and the project's own checks |
+| `make signoff` | the whole flow from a clean checkout to GDS and the hand-off views, then `signoff run signoff/skardu_elf.toml`, the project's own checks and `make check-handoff` |
 
 ## Layout of the repository
 
