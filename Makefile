@@ -81,13 +81,18 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean build to GDS, then the whole sign-off and the project's own checks
+# Every level from a clean build to GDS and the hand-off views, then the whole sign-off, the
+# project's own checks and the views check
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) final gds views lanes
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks
+	$(MAKE) final gds
+	$(MAKE) -j 4 views lanes
+	@failed=""; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) check-handoff || failed="$$failed check-handoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # The same from a clean checkout with the release bars, under which any open item fails
 release:
