@@ -241,17 +241,22 @@ proc report_stage {stage out_dir} {
 }
 
 # Return each receive lane's offset at one corner
+# Only the paths from the lane's own pin count. The capture flop's D pin is also reached from the
+# receive domain's reset register through the lane's reset gate, and that path, about 160 ps later
+# at SS, had been taken as the lane's late arrival.
 proc receive_offsets {die scene} {
   set found {}
   foreach port [get_ports "rx${die}_data\[*\] rx${die}_frame"] {
     foreach end [get_fanout -from $port -endpoints_only] {
-      set data [pin_arrival $end $scene "(rx${die}_clk ^)"]
       set clock_pin [get_pins -quiet [get_full_name [$end instance]]/CLK]
       if {![llength $clock_pin]} continue
       set clock [mean_arrival $clock_pin $scene "(rx${die}_clk ^)" r]
-      if {![llength $data] || $clock eq ""} continue
+      set early [find_timing_paths -from $port -to $end -path_delay min -scenes $scene]
+      set late [find_timing_paths -from $port -to $end -path_delay max -scenes $scene]
+      if {![llength $early] || ![llength $late] || $clock eq ""} continue
+
       # Take off the input delays, 220 ps early and 520 ps late
-      set delay [expr {([lindex $data 0] - 220.0 + [lindex $data 1] - 520.0) / 2.0}]
+      set delay [expr {([get_property [lindex $early 0] arrival] - 220.0 + [get_property [lindex $late 0] arrival] - 520.0) / 2.0}]
       dict set found [get_full_name $port] [expr {$delay - $clock}]
     }
   }

@@ -275,6 +275,40 @@ foreach port $transmit_lanes {
 }
 cut_transmit_lanes
 
+# Put each receive lane's port buffer and reset gate beside its pin
+# Placement pushed these cells out of the receive strip, which keeps to its group, up to 35 um from
+# their pins, and the detour set each lane's data delay differently after routing. Each lane gets the
+# same buffer and gate in a row at its pin, in the strip's group, fixed before the padding is measured
+# through them.
+set lanes 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^rx([ab])_(data|frame)} [$bterm getName] -> die]} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set x [[$block getCoreArea] xMin]
+  set net [$bterm getNet]
+  foreach {kind master} [list buffer $receive_port_buffer gate $receive_lane_gate] {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1} { error "cts: [$bterm getName] reaches [llength $loads] cells at its $kind" }
+    set cell [lindex $loads 0]
+    set family [regsub {x[0-9a-z]+_ASAP7_75t_[A-Z]+$} [[$cell getMaster] getName] ""]
+    if {$family ne [regsub {x[0-9a-z]+_ASAP7_75t_[A-Z]+$} $master ""]} {
+      error "cts: [$bterm getName] has [[$cell getMaster] getName] as its $kind"
+    }
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    $cell setLocation $x [expr {$y - [[$cell getMaster] getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    if {[$cell getGroup] eq "NULL"} { [$block findGroup receive_$die] addInst $cell }
+    set x [expr {$x + [[$cell getMaster] getWidth]}]
+    set net [[$cell findITerm Y] getNet]
+  }
+  incr lanes
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: port buffer and reset gate of $lanes receive lanes put beside their pins"
+
 # Pad the receive lanes toward the receive tree's insertion
 # The delay cells are 2.0 times slower at SS than at FF, and the receive tree 1.65 times, so a lane
 # that matches the tree at one corner misses it at the other. Each round adds to a lane the largest cell

@@ -56,6 +56,10 @@ set delay_cells {
   BUFx2_ASAP7_75t_L {20 10}
 }
 set lane_center -15
+
+# Receive lane port buffer and reset gate, the same cells on every lane
+set receive_port_buffer BUFx2_ASAP7_75t_R
+set receive_lane_gate AND2x2_ASAP7_75t_R
 set lane_rounds 8
 
 # Repair
