@@ -58,8 +58,15 @@ build/route/route.odb: build/route/inputs.sha256
 	@cat build/route/runtime.txt
 
 # Last timing repair on the extracted routes, a copy where nothing misses
+# A round that leaves ends short after routing again is followed by another, up to ECO_ROUNDS
+ECO_ROUNDS = 3
 build/eco/eco.odb: build/eco/inputs.sha256
-	$(TIME) $(PNR_RUN) flow/eco.tcl > build/eco/eco.log 2>&1
+	rm -f build/eco/eco.odb build/eco/eco_*.log
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  ECO_ROUND=$$round $(TIME) $(PNR_RUN) flow/eco.tcl > build/eco/eco_$$round.log 2>&1 || exit 1; \
+	  grep -q "^eco: nothing to fix" build/eco/eco_$$round.log && break; \
+	done; \
+	cat build/eco/eco_*.log > build/eco/eco.log
 	@cat build/eco/runtime.txt
 
 # Fillers, netlist and parasitics

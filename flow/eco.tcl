@@ -9,8 +9,11 @@ set in_dir $backend_dir/route
 set out_dir $backend_dir/eco
 file mkdir $out_dir
 
+# Take the routed design in the first round, and the previous round's result after it
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 read_corners
-read_db $in_dir/route.odb
+read_db [expr {$round == 1 ? "$in_dir/route.odb" : "$out_dir/eco.odb"}]
+puts "eco: round $round"
 set_tree_timing
 cut_transmit_lanes
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
@@ -34,10 +37,12 @@ puts "eco: [dict get $misses max] setup and [dict get $misses min] hold ends, $s
 
 # Leave the routed design as it is when nothing misses
 if {[dict get $misses max] + [dict get $misses min] + $slews + $loads == 0} {
-  file copy -force $in_dir/route.odb $out_dir/eco.odb
-  file copy -force $in_dir/route.def $out_dir/eco.def
+  if {$round == 1} {
+    file copy -force $in_dir/route.odb $out_dir/eco.odb
+    file copy -force $in_dir/route.def $out_dir/eco.def
+  }
   report_stage eco $out_dir
-  puts "eco: nothing to fix, routed design kept"
+  puts "eco: nothing to fix, design kept"
 } else {
   # Note each net's pins and each cell's place and master before the repair
   set before_nets {}
