@@ -41,6 +41,24 @@ Run    NUM_DIES    Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC 
 10b    32          final        +0.2       0           +7.3 FF    0         0      90,846         each test input net from a BUFx12f
                                                                                                   (e96a55b); sign-off slack and
                                                                                                   electrical pass
+11     32          final        -2.6       -5.2        +1.3 FF    0         0      90,322         trial 9's change (scan_clk freed) on
+                                                                                                  run 10b's flow; lanes up to 46.4 ps
+11o    32          final        -9.7       -122.5      +1.0 FF    0         0      89,916         trial 9's change on d437230; die B
+                                                                                                  lanes 0 to 18 at -48 to -57 ps SS
+11a    32          final        -2.0       -8.2        +8.8 FF    0         0      90,637         lane cells in a row at the pins from
+                                                                                                  placement, lane offset on its own path;
+                                                                                                  core_clk 350 ps; lanes 31.2 ps; dropped
+11at   32          final        -0.1       -0.2        +0.9 FF    0         0      91,165         run 11a with trial 9's change; lanes
+                                                                                                  35.4 ps
+11b    32          final        +0.2       0           +5.0 FF    0         0      90,872         lane offset on its own path, lane
+                                                                                                  cells fixed where placed; lanes 43.2 ps
+11bt   32          final        -0.6       -0.6        -1.6 FF    0         0      91,189         run 11b with trial 9's change; lanes
+                                                                                                  65.6 ps; dropped
+12     32          final        +0.1       0           +5.5 FF    0         0      90,869         lane offset on its own path, lane
+                                                                                                  cells at the pins after the tree, ECO
+                                                                                                  rounds (dee08e0); lanes 24.4 ps
+12t    32          final        -0.0       -0.0        +1.5 FF    0         0      90,437         run 12's flow with trial 9's change,
+                                                                                                  one ECO round; lanes 36.4 ps
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
 
 Placement of the transmit lanes
@@ -168,7 +186,7 @@ Run 9 and its trials
 * **Reset port buffers.** Setup repair at placement removed the buffers of ``rxa_rst_n`` and ``rxb_rst_n``. The buffers of the clock, reset and scan inputs are now kept from repair.
 * **Shift port budgets.** The tester's budgets count from the mean ``scan_clk`` arrival, as the adapters' do. The shift constraints now say so, and the flow times the scan inputs against the mean arrival of their chains' clocks.
 
-Three trials were dropped. Run 9 freed ``scan_clk`` in the flow's constraints so that repair would see its net, and read the constraints again in the clock tree stage as well. Run 9b also fixed each receive lane's port buffer and gate before the padding. Run 9c also built the core tree from SLVT buffers (mean insertion 268 ps against 292 ps). From run 9 on, die B's receive lanes 0 to 9 came out of the clock tree stage 40 to 55 ps early at SS, and in runs 9b and 9c nine lanes ended at up to 82 and 85 ps, past the ±70 ps window; run 9c's SLVT tree also put rxa_clk at 240 ps, past 225 ps. The cause of the early lanes was not isolated. Run 9d keeps ``scan_clk`` held in the flow and repeats its net and the ``scan_mode`` net by script instead, and its lanes came back to 48.5 ps at most. Run 9d (the kept changes without the shift budgets) routed clean and passed every own check, and ``signoff run --only slack,electrical`` passed slack in both modes at every corner (setup +0.7 ps at SS, hold +4.8 ps at FF).
+Three trials were dropped. Run 9 freed ``scan_clk`` in the flow's constraints so that repair would see its net, and read the constraints again in the clock tree stage as well. Run 9b also fixed each receive lane's port buffer and gate before the padding. Run 9c also built the core tree from SLVT buffers (mean insertion 268 ps against 292 ps). From run 9 on, die B's receive lanes 0 to 9 came out of the clock tree stage 40 to 55 ps early at SS, and in runs 9b and 9c nine lanes ended at up to 82 and 85 ps, past the ±70 ps window; run 9c's SLVT tree also put rxa_clk at 240 ps, past 225 ps. The cause of the early lanes was found later (*Runs 11 and 12: the receive lanes' match*). Run 9d keeps ``scan_clk`` held in the flow and repeats its net and the ``scan_mode`` net by script instead, and its lanes came back to 48.5 ps at most. Run 9d (the kept changes without the shift budgets) routed clean and passed every own check, and ``signoff run --only slack,electrical`` passed slack in both modes at every corner (setup +0.7 ps at SS, hold +4.8 ps at FF).
 
 Run 9 then added the shift budgets at the mean ``scan_clk`` arrival, which moved placement, and its ECO stopped 0.09 ps short on one adapter input end of die B (``pin_flit_q[96]``), both at 20% and at 100% of area per 1% of period (the tool's highest; a first try at 200% stopped the ECO with an error). A last setup pass that times each change on its own closed it, and the final layout reads +0.3 ps of setup at SS and +6.1 ps of hold at FF in the flow, with no router violation.
 
@@ -182,6 +200,44 @@ The whole sign-off of run 9 failed only on the slew of two pins, 0.3426 and 0.34
 On run 10b the project's own checks gave: utilization 62.03%, SLVT 18.1% of logic cells, all 16 chains flushed, no control output unknown after a 3-cycle reset, core_clk skew at most 37.3 ps and insertion at most 331.3 ps at SS, receive clock insertion with means of 182 to 197 ps at SS, all 130 receive lanes within ±70 ps (largest 36.4 ps) and all 130 transmit lanes within ±60 ps (largest 16.4 ps) at SS and FF. The final netlist was proved equal to the RTL.
 
 What was not run on run 10b: the whole sign-off. Its other checks ran on run 9, whose layout has the same placement stage.
+
+
+Runs 11 and 12: the receive lanes' match
+----------------------------------------
+
+In trials 9 to 9c die B's receive lanes 0 to 9 came out of the clock tree stage 40 to 55 ps early at SS, and the cause had not been isolated. Trial 9's change (``scan_clk`` freed in the flow's constraints) was rebuilt twice. On run 10b's flow (run 11) the lanes ended within 46.4 ps. On the flow of d437230, which trial 9 started from (run 11o), die B's lanes 0 to 18 ended at -48 to -57 ps at SS in the lane check, the same lanes and direction as in trial 9, though inside the window this time.
+
+The per-lane figures of die B showed two things. First, on run 10b and run 11o alike, the port buffers of lanes 8 to 63 stood in one cluster at x = 17 to 20 um, y = 102 to 105 um, beside the receive clock's entry, and those of lanes 0 to 7 at x = 35 um: placement had pushed them out of the receive strip, whose group they did not belong to, up to 35 um from their pins. Second, a stage-by-stage trace of the clock tree stage (lane offsets printed after the tree, after each padding round, after legalization, after design repair, after setup repair and after hold repair) showed the offsets of die B's lanes 0 to 30 falling by about 70 ps at SS, and not at FF, during setup repair, after the padding had centred them:
+
+::
+
+   after_repair_design rxb slow min  -1.7 max 31.5  lanes 0, 5, 10: 31.5 24.6 28.7
+   after_setup         rxb slow min -54.5 max 16.8  lanes 0, 5, 10: -44.5 -51.5 -47.3
+
+Setup repair does not touch the lanes' cells. The offset that the flow pads against took the latest arrival at the capture flop's D pin from any launch of the receive clock, and that pin is also reached from the receive domain's reset register (``u_rxb_reset.rst``) through the lane's synchronous reset gate. On lane 5 the arrival report read 845 ps late at SS where the lane's own path arrives at 683 ps. The reset path went through a chain of seven buffers that setup repair inserts (``rebuffer*``), so the flow's reading of a lane followed whichever way repair buffered the reset net: the padding had been measuring the reset tree, not the lane.
+
+The fix is at that cause, in two parts:
+
+* The lane offset is timed only on the path from the lane's own pin (``receive_offsets`` in the flow's corner procedures).
+* After the tree is built, each lane's port buffer and reset gate are given the same cells (``BUFx2`` and ``AND2x2``, RVT) in a row at the lane's pin, inside the receive strip's group, and repair leaves them alone. Placement up to the tree is as before, so the core tree is unchanged.
+
+A first form that moved those cells at placement (run 11a) gave lanes within 31.2 ps but a different core tree (350 ps of insertion against 325), and 12 adapter input ends missed by up to 2.0 ps after the ECO. A second that only fixed the cells where placement had put them (run 11b) passed with 43.2 ps, but with trial 9's change (run 11bt) one die A lane reached -65.6 ps at SS: the detour to a far buffer routes differently from its estimate. Run 12 keeps the core tree of run 10b and puts the cells at the pins. Its ECO ended 0.31 ps short on one adapter input after routing the repaired nets again, so the ECO now repeats on its own result while ends are short, up to three rounds; the second round closed it with three cells resized in place.
+
+Lane check (largest offset of any receive lane at SS or FF, ±70 ps allowed) and receive insertion:
+
+=======================================  ==============  ==================  =======================
+Run                                      Largest offset  Lane                Receive insertion, SS
+=======================================  ==============  ==================  =======================
+10b (before)                             36.4 ps         ``rxa_data[12]``    182 to 197 ps (means)
+11, trial 9 on run 10b's flow            46.4 ps         ``rxb_data[6]``     on plan
+11o, trial 9 on d437230                  56.9 ps         ``rxb_data[18]``    183 and 202 ps (flow)
+12 (after)                               24.4 ps         ``rxb_data[6]``     on plan
+12t, trial 9 on run 12's flow            36.4 ps         ``rxa_data[33]``    on plan
+=======================================  ==============  ==================  =======================
+
+Run 12's offsets lie between -24.4 and +18.5 ps at SS and FF. The lane check, the receive clock check (means within 175 to 225 ps) and the core clock tree check (skew 37.1 ps, insertion 331.2 ps) passed on runs 12 and 12t. Run 12t ended 0.04 ps short of setup on one end, with one ECO round; it was run for the lanes, not for closure.
+
+What was not run: trials 9b and 9c themselves were not rebuilt, and run 11o's change was made on d437230's scripts as they stand in the history, without the parts of trial 9 that were not recorded.
 
 
 RTL freeze
