@@ -338,7 +338,7 @@ Each clock input passes a port buffer (``BUFx6f`` in SLVT, fast so as to add lit
 
 The transmit registers and the ``clock_forward`` cell of each die port hang on one local branch of the ``core_clk`` tree. ``clock_forward`` holds an inverter, a delay cell and a drive (``INVx4``, ``HB3xp67``, ``BUFx3``) matched to the transmit register's clock-to-output and its lane inverter at SS and FF, so that the forwarded clock's falling edge leaves with the data.
 
-Each receive clock has its own small tree over its port's capture registers and FIFO write side, with 200 ps of insertion. Each receive lane's data path is padded so that its pin-to-capture delay is within 70 ps of that insertion at SS and FF.
+Each receive clock has its own small tree over its port's capture registers and FIFO write side, with 200 ps of insertion. Each receive lane's port buffer and reset gate are the same cells on every lane, in a row beside its pin, and its data path is padded with delay cells so that its pin-to-capture delay is within 70 ps of that insertion at SS and FF. The padding is measured on the path from the lane's pin only, since the reset gate also brings the receive reset register's path to the capture register.
 
 Power grid
 ----------
