@@ -1110,16 +1110,25 @@ module skardu_tests
     read_register(0, ADDR_STATUS);
     config_wait(0);
 
-    // Send straight after the shortest receive reset, before the FIFO can reopen
-    phase("die B reserved words while its FIFO is closed by a receive reset: dropped, no status");
-    dies[1].raw_blind = 1;
-    rx_reset(1, 3, 0);
-    repeat (6)
-      dies[1].raw.push_back({1'b1, 4'h7, 60'h0});
-    wait_link_up(1, 3000);
-    dies[1].raw_blind = 0;
-    read_register(0, ADDR_STATUS);
-    config_wait(0);
+    closed_window_words(1);
+    closed_window_words(0);
+  endtask
+
+  // Reserved words on every receive edge from the release of the shortest receive reset to the
+  // last cycle the write side stays closed. The reset takes 4 edges to release, and the write side
+  // then stays closed for 10 cycles and 3 more with its pointer at zero. A word acts two edges
+  // after it is on the pins, so the words on edges 1 to 15 all fall inside the 17 closed cycles.
+  task automatic closed_window_words(int port);
+    phase($sformatf("die %s reserved words while its FIFO is closed by a receive reset: dropped, no status",
+                    dies[port].name));
+    dies[port].raw_blind = 1;
+    rx_reset(port, 3, 0);
+    repeat (15)
+      dies[port].raw.push_back({1'b1, 4'h7, 60'h0});
+    wait_link_up(port, 3000);
+    dies[port].raw_blind = 0;
+    read_register(1 - port, ADDR_STATUS);
+    config_wait(1 - port);
   endtask
 
   // A header inside a flit and a reserved word, each read back in STATUS on its own, because
