@@ -1,0 +1,114 @@
+Surviving mutants of the testbench
+==================================
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and reruns every testbench run on each. With the testbench of commit b59fa98, its default draw left five mutants alive, two of the first draw and three of the second, although both bars passed. Each survivor is answered below, either by a run that now fails on it or by the reason that no test written from *Skardu-ELF specification* and *Skardu-ELF interface* can tell it from the design. Numbers and lines are those of the check's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 40 24
+
+   * - Mutant
+     - Mutated line
+     - Answer
+     - Result on the mutant
+   * - 3
+     - ``barrier.sv:92``, ``lane_lead[3]`` held at 1 after its comparison with lane 1
+     - Equivalent. Every lane of a merged group carries the group's sums, and the table update ORs the lanes of one entry.
+     - Passes every run. Proved equivalent.
+   * - 27
+     - ``die_rx.sv:147``, die port B, ``!write_closed`` held at 1 in ``write_open``
+     - Equivalent for receive and core clocks within a factor of about 10 of each other. What the closed write side stores or counts is cleared before either side reopens.
+     - Passes every run. No difference in 300 random unit comparisons.
+   * - 107
+     - ``die_rx.sv:187``, die port B, ``zero_cycles[2]`` held at 1 in ``reopen_write``
+     - Run ``link_faults`` sends reserved words on the first 15 receive edges after the shortest receive reset, on each die port.
+     - Caught by ``link_faults``. ``STATUS`` reads 0x8 where 0 is expected.
+   * - 109
+     - ``die_rx.sv:384``, die port B, ``read_closed`` held at 1 as the condition for ``framing_seen``
+     - No test. The mutant changes only how many framing pulses two events in one core cycle give, which the specification does not fix.
+     - Survives.
+   * - 110
+     - ``frame_asm.sv:136``, frame assembler B, ``drain_valid && drain_first`` inverted in ``hold``
+     - No test. It shows only when a frame is released inside the idle window after a core reset, and there the design, not the mutant, departs from the specification.
+     - Survives.
+
+``signoff run signoff/skardu_elf.toml --only design,bench,mutants -j 4`` on commit bcb443d took 10.5 minutes on 4 cores and passed all three checks. Mutant 107 is now caught by ``link_faults``, and the other four still survive with the answers below. ``make bench`` passes all ten runs in Verilator, each in at most 0.6 s, and ``make bench-four-state`` passes them in the four-state simulator.
+
+::
+
+   PASS  design       14 of 14 items passed, 14 s
+   PASS  bench        15 of 15 items passed, 83 s
+   PASS  mutants      2 of 2 items passed, 628 s
+
+===============================  ===========  ===========
+Mutants caught                   b59fa98      bcb443d
+===============================  ===========  ===========
+all modules (at least 26)        28 of 30     28 of 30
+control logic (at least 14)      17 of 20     18 of 20
+===============================  ===========  ===========
+
+Lane merge (mutant 3)
+---------------------
+
+Up to four count lanes can carry flits of one source for one slot in the same cycle. The barrier gives each group of equal entries to its lowest lane and clears the sums of the others. The mutant also lets lane 3 lead when its entry equals that of lane 0 or 1 but not that of lane 2. Every lane of a group computes the same sums (data flits, marker flag and the marker count of the first marker by lane order), and the table update ORs the lanes of one source and slot, so the second copy leaves the entry as it was. A lane without a flit carries zero sums. The mutant therefore changes only the merge registers of lane 3.
+
+A sequential equivalence check of the barrier alone proves this, with the mutated copy against the RTL at ``NUM_DIES`` = 32. The lane signals and merge registers are left unpaired, and each of the 3,159 paired signals, the outputs and every table entry among them, is proved equal from the paired signals and inputs of up to two cycles before (Yosys ``equiv_make`` and ``equiv_simple -seq 2``). A control that adds one data flit on lane 3 for one source fails at that source's count. The flow's equivalence checker, given the synthesized mutant, returned no answer after 18 minutes, so the open tool's proof stands here.
+
+Closed write side (mutant 27)
+-----------------------------
+
+The mutant lets die port B's write side store header and acknowledgment words, and count framing and overflow events, while it is closed and out of reset. None of it reaches a port:
+
+- A receive reset closes the write side at the first edge of the domain's reset. The reset lasts at least 3 cycles and takes 4 edges to release, and the two capture stages hold zero for 2 more edges, so the first word the mutant can store acts 7 receive edges after the write side closed. The read side sees the closed flag through two synchronizer stages and closes at the next core edge, well before.
+- A core reset closes the read side first. The write side closes when it sees the reset or the closed read side.
+- From the tenth cycle that it has been closed and out of reset until it reopens, the write side clears its pointer and both event counters at every edge, and the read side stays closed until it sees the write side open.
+
+Nothing stored while closed is ever read, and no count crosses while the read side is open. A unit comparison of ``die_rx`` against a mutated copy drove random words, random ``word_ready``, and receive and core resets of 3 to 12 cycles, alone and overlapping, with each clock between 700 and 790 ps, and compared every output at every core edge. In 300 runs no output differed. Differences first appear with a receive clock about 10 times as fast as the core clock, far outside the 740.5 ps of *Skardu-ELF specification*, section "Clocks and modes".
+
+Note that ``make bench`` compiles the RTL's own assertions, and with them a copy of the RTL that carries the mutation trips the write occupancy assertion of ``die_rx`` in ``reset_core`` and ``link_faults``, because the pointers are compared while the FIFO is closed. Sign-off reads the RTL without assertions, and only its result counts here. The same holds for mutant 110, which trips the ``hold`` assertion of ``frame_asm`` in the first cycles of every run.
+
+Early reopening (mutant 107)
+----------------------------
+
+After its reset ends, the write side waits 10 cycles closed before it clears its pointer, and then 3 cycles with the pointer at zero (*Skardu-ELF specification*, section "Reset pulse and reopening"). The mutant reopens on the edge that clears the pointer, 3 receive cycles early. While the link waits for its acknowledgment the packer drops every word but an acknowledgment, so the early window shows only in the words that the write side acts on, and in a restart word that leaves 3 cycles sooner. A word dropped while the FIFO is closed sets no status bit, and a reserved word that reaches an open FIFO sets ``STATUS.rx_framing`` (*Skardu-ELF interface*, sections "Receive lanes" and "Link credits").
+
+``link_faults`` used to send 6 reserved words after the shortest receive reset of die port B. It now sends one on each of the first 15 receive edges after the reset is released, on each die port, and reads ``STATUS`` from the other port. The reset takes 4 edges to release and a word acts 2 edges after it is on the pins, so the last word acts at edge 17, the last closed cycle. The design acts on words from edge 19 on and the mutant from edge 16. With 16 words the design still passes, and with 13 the mutant survives, at receive periods from 730 to 750 ps.
+
+========================================  =======================  =======================
+``link_faults``                           Before (b59fa98)         After (bcb443d)
+========================================  =======================  =======================
+Reserved words after the short reset      6, die port B            15, die ports B and A
+Result without a mutant                   pass, 2,895 cycles       pass, 2,936 cycles
+Result on mutant 107                      pass                     fail, rx_framing B set
+========================================  =======================  =======================
+
+Framing pulses (mutant 109)
+---------------------------
+
+The read side turns steps of the synchronized framing counter into pulses on ``framing_event``, one for each step. The mutant makes ``framing_seen`` follow the counter at every cycle, while ``framing_event`` keeps its own condition, so it pulses once for each core cycle in which the counter moved. The two differ only when two framing events reach the read side in one core cycle, which takes a receive clock faster than the core clock and events on consecutive receive cycles. The specification's receive period covers a die 200 ppm fast, so this can happen. The design then gives two pulses a cycle apart, and the mutant one. In the unit comparison above, 19 of 300 runs differed, each by one pulse, all with the receive clock the faster.
+
+``STATUS.rx_framing`` is set by the first pulse either way. The value read back differs only if a write that clears the bit takes effect in the cycle between the two pulses. The specification gives no time from a framing word on the pins to the status bit, and no outcome for a clear that meets an event still on its way, so no test can say which value is right.
+
+Drain in the idle window (mutant 110)
+-------------------------------------
+
+``frame_ready`` is low only during the 1,040 idle cycles after a core reset. With no drain running, the inverted term holds registers that are idle anyway and reads macro 1 of a slot, which no output uses. The mutant shows only when die B's frame is released inside the window. The drain then waits with its pipeline empty instead of with the header ready, so at the end of the window the restart word goes first and the header follows.
+
+A release needs a nonzero ``MASK_B``, which resets to zero and can only be written by a configuration flit from a die whose link is up. A die acknowledges only a restart word, and after a core reset the slice sends its restart at the end of the window. The frame can therefore be released in time only if a die acknowledges, after the core reset, a restart word that the slice sent before it. A run with a die model that held its acknowledgment across a 4-cycle core reset until 60 cycles after it, then wrote ``MASK_B`` and completed a frame of one source, gave:
+
+==========================  =================================  =================================
+Cycles after the reset      Design                             Mutant 110
+==========================  =================================  =================================
+1045                        frame header                       restart
+1046                        payload word 0                     configuration answer
+1047                        payload word 1                     frame header
+2070                        restart, after the last payload    
+==========================  =================================  =================================
+
+*Skardu-ELF interface*, section "Link restart", says that the slice sends a restart word at the end of the idle window, and the testbench's die model flags the design's frame header as a word sent before it. Every sequence that shows the mutant needs such an acknowledgment across a core reset, which the specification does not rule on, and in the one above the design fails the die model's check while the mutant passes it. With the acknowledgment followed instead by two configuration writes, the design also sends a configuration answer and a link-credit word ahead of the restart word, mutant or not. This stays an open question for the specification, and no run checks it.
+
+Gaps in the specification
+-------------------------
+
+- It gives no time from a framing or overflow word on the pins to its ``STATUS`` bit, and no outcome for a write that clears the bit while an event is on its way.
+- It does not say whether the slice takes a link acknowledgment that arrives after a core reset and before its own restart word, nor whether it takes flits after one. The design takes both, and then lets a frame, a configuration answer or a link-credit word go ahead of the restart word.
