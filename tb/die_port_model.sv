@@ -60,7 +60,7 @@ module die_port_model
         drive_payload();
       else if (link.raw.size() > 0 && !link.halted && (link.link_up || link.raw_blind))
         drive_raw();
-      else if (link.ack_pending && !link.halted) begin
+      else if (link.ack_pending && !link.halted && !link.hold_ack) begin
         word_frame = 1'b1;
         word_data  = {RX_WORD_LINK_ACK, 60'b0};
         link.ack_pending = 0;

@@ -68,6 +68,7 @@ package skardu_tb_pkg;
     int       credits;
     bit       link_up;
     bit       ack_pending;
+    bit       hold_ack;
     bit       halted;
     bit       blind_once;
     bit       loose;

@@ -60,6 +60,7 @@ module skardu_tests
       "collisions":   test_collisions();
       "link_faults":  test_link_faults();
       "sources":      test_sources();
+      "late_ack":     test_late_ack();
       default:        model.error($sformatf("no test named %s", test_name));
     endcase
     finish_test();
@@ -1195,6 +1196,49 @@ module skardu_tests
     check(dies[port].cut_flits > 0,
           $sformatf("the receive reset of die %s did not cut the flit", dies[port].name));
     dies[port].send(data_flit(cut_dest, port, 0, 8, 8'h96));
+  endtask
+
+  // Run 11: die B acknowledges the restart word of its receive reset only after a core reset that
+  // came in between, then configures its mask and receives a frame inside the idle window. The
+  // first word after the window must still be the restart word.
+
+  task automatic test_late_ack();
+    flit_t  die_access[2];
+    flit_t  adapter_access[2];
+    longint start;
+
+    power_on();
+    wait_links_up();
+
+    phase("die B holds its acknowledgment of the restart after a receive reset");
+    dies[1].hold_ack = 1;
+    rx_reset(1, 6, 0);
+    start = cycle;
+    while (!dies[1].ack_pending) begin
+      if (cycle - start > 3000) begin
+        model.error("die port B saw no restart word after its receive reset");
+        abort_test();
+      end
+      cycles(1);
+    end
+
+    die_access[0]     = data_flit(6, 0, 0, 1, 8'hA4);
+    die_access[1]     = data_flit(7, 1, 0, 2, 8'hA5);
+    adapter_access[0] = data_flit(15, 14, 0, 3, 8'hA6);
+    adapter_access[1] = data_flit(14, 15, 0, 4, 8'hA7);
+    core_reset(4, die_access, adapter_access);
+
+    // Acknowledge once the receive FIFO has reopened, early in the idle window
+    cycles(60);
+    phase("die B acknowledges the restart sent before the core reset");
+    dies[1].hold_ack = 0;
+    write_register(1, ADDR_MASK_B, 32'h1 << 2);
+    cycles(200);
+
+    phase("remote source 2 completes a frame for die B inside the idle window");
+    adapters[0].send(data_flit(model.local_die[1], 2, 0, 0, 8'hA8));
+    adapters[0].send(marker_flit(model.local_die[1], 2, 0, 1, 8'hA9));
+    wait_link_up(0, 3000);
   endtask
 
 endmodule
