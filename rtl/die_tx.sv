@@ -89,6 +89,7 @@ module die_tx
   // Choose the next word on the lanes
   logic [3:0]           credits_pending;
   logic                 restart_pending;
+  logic                 restart_first;
   logic                 send_header;
   logic                 send_payload;
   logic                 send_restart;
@@ -98,10 +99,10 @@ module die_tx
   logic [WORD_BITS-1:0] next_data;
   logic                 next_frame;
 
-  assign frame_ready = idle_done;
-  assign send_header = idle_done && frame_valid && frame_first;
+  assign frame_ready = idle_done && !restart_first;
+  assign send_header = idle_done && frame_valid && frame_first && !restart_first;
   assign send_payload = frame_valid && !frame_first;
-  assign send_restart = idle_done && !frame_valid && restart_pending && buffer_empty;
+  assign send_restart = idle_done && restart_pending && buffer_empty && (!frame_valid || (frame_first && restart_first));
   assign send_answer = idle_done && !frame_valid && !send_restart && answer_valid;
   assign send_credit = idle_done && !frame_valid && !send_restart && !answer_valid && credit_waiting;
   assign send_link_credit = idle_done && !frame_valid && !send_restart && !answer_valid && !credit_waiting
@@ -153,6 +154,17 @@ module die_tx
       restart_pending <= rx_reopened;
     end else if (rx_reopened || (!idle_done && idle_count == IDLE_BITS'(RESTART_IDLE_CYCLES - 1))) begin
       restart_pending <= 1'b1;
+    end
+  end
+
+  // Hold frames after a core reset until the restart word has gone out
+  // A die may acknowledge a restart sent before the reset once the reset is over, and its flits can
+  // then complete a frame inside the idle window. The die must still see the restart word first.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_first <= 1'b1;
+    end else if (send_restart) begin
+      restart_first <= 1'b0;
     end
   end
 
