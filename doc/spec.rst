@@ -274,7 +274,7 @@ Link restart
 
 A reset loses the words in a receive buffer and with them their link credits, and without a restart the die port would hang. Both ends therefore restart the link, as given in *Skardu-ELF interface*, section "Link restart". The slice sends a restart word, the die drops any frame it was receiving, stops sending flits, sets its link credits to 6 and answers with a link acknowledgment. The slice drops every received word from the restart until the acknowledgment and accepts flits from the next word on. Link credits not yet returned when the restart word goes out are discarded.
 
-After a reset of a receive domain alone, the restart word is sent between frames as soon as the receive buffer behind the port is empty. After a core reset the die may be part way through a frame and still counting payload words. The transmit lanes therefore stay idle for ``RESTART_IDLE_CYCLES`` = 1,040 cycles after the core reset ends, longer than a 1,024-word payload, and then send the restart word.
+After a reset of a receive domain alone, the restart word is sent between frames as soon as the receive buffer behind the port is empty. After a core reset the die may be part way through a frame and still counting payload words. The transmit lanes therefore stay idle for ``RESTART_IDLE_CYCLES`` = 1,040 cycles after the core reset ends, longer than a 1,024-word payload, and then send the restart word. It is the first word after the gap. A die may still acknowledge a restart sent before the core reset once the reset is over, and its flits can then complete a frame inside the gap, so a frame that is ready waits until the restart word has gone out, which also waits for the receive buffer behind the port to be empty.
 
 Adapter output register in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
