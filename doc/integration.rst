@@ -1,55 +1,171 @@
 Skardu-ELF integration notes
 ============================
 
-Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is a rectangle about 176 um wide and 220 um tall (the LEF gives the exact outline), with signal pins on M4 to M7 and supply pins on M9. Eight of these slices sit on the emulation interconnect die. Each slice connects two local emulation dies on its west edge to SerDes link adapter A on its north edge and adapter B on its south edge. The signals at the pins, the flit format and the register map are given in *Skardu-ELF interface*, and the structure and budgets behind them in *Skardu-ELF specification*. These notes give what you need to place, clock, reset, power and connect the block.
+Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is a rectangle about 183 um wide and 227 um tall (the LEF gives the exact outline), with signal pins on M4 to M7 and supply pins on M9. Eight of these slices sit on the emulation interconnect die. Each slice connects two local emulation dies on its west edge to SerDes link adapter A on its north edge and adapter B on its south edge. The block is built with ``NUM_DIES`` = 32 tracked dies. The signals at the pins, the flit format and the register map are given in *Skardu-ELF interface*, and the structure and budgets behind them in *Skardu-ELF specification*. These notes give what you need to place, clock, reset, power and connect the block.
+
+Every figure below names the run that made it. The runs are listed in *Runs* and *Sign-off records*. "The clean rebuild" is the rebuild of commit cdc03d3 from a clean checkout, whose flow and constraints are those of run 10b (commit e96a55b) and of the current commit.
+
+Hand-off views
+--------------
+
+``make views`` builds every view into ``build/views/`` from a clean checkout, running the flow as far as it needs. ``make check-handoff`` then reads the views back. Every view comes from the same final layout.
+
+===================  ==========================================================================
+View                 Contents
+===================  ==========================================================================
+GDS                  The final layout with the kit's cell layouts merged. The kit has no layout
+                     for ``fakeram_256x64``, so its 16 instances are empty cells that your merge
+                     must fill.
+LEF                  Abstract with the outline, the signal pins by edge and layer, the
+                     obstructions, and the M9 straps as supply pins.
+Netlist              Final Verilog netlist with the scan chains stitched.
+SPEF                 Parasitics of the routed layout at SS with maximum RC and at FF with
+                     minimum RC.
+Liberty              Timing models at SS and FF for each mode, ``func`` and ``shift``.
+SDC                  Hand-off constraints of ``func`` and ``shift`` in plain SDC. The port budgets
+                     that count from a mean clock arrival name their reference register pin.
+Lane skew report     Per-lane skew of both directions of both die ports, at SS and FF.
+===================  ==========================================================================
 
 Pins
 ----
 
-============  ==========  ==================================================================  =====
-Edge          Layers      Ports                                                               Pins
-============  ==========  ==================================================================  =====
-west, upper   M4, M6      ``rxa_clk``, ``rxa_rst_n``, ``rxa_data[63:0]``, ``rxa_frame``,      133
-                          ``txa_clk``, ``txa_data[63:0]``, ``txa_frame``
-west, lower   M4, M6      ``rxb_*``, ``txb_*``, as for die port A                             133
-north         M5, M7      ``adpa_in_flit[287:0]``, ``adpa_in_valid``, ``adpa_in_ready``,      580
-                          ``adpa_out_flit[287:0]``, ``adpa_out_valid``, ``adpa_out_ready``
-south         M5, M7      ``adpb_*``, as for adapter A                                        580
-east          M4, M6      ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``,              37
-                          ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
-top           M9          ``VDD``, ``VSS`` straps
-============  ==========  ==================================================================  =====
+================  ======  ====================================================================  =====
+Edge              Layers  Ports, in order along the edge                                        Pins
+================  ======  ====================================================================  =====
+west, upper half  M4, M6  ``rxa_data[63:0]``, ``rxa_frame`` and ``rxa_clk`` toward the middle,   132
+                          ``txa_data[63:0]``, ``txa_frame`` and ``txa_clk`` toward the corner
+west, lower half  M4, M6  ``rxb_*`` toward the middle, ``txb_*`` toward the corner, as for A    132
+north             M5, M7  ``adpa_in_flit[287:0]``, ``adpa_in_valid``, ``adpa_in_ready`` in the    580
+                          west half, ``adpa_out_flit[287:0]``, ``adpa_out_ready``,
+                          ``adpa_out_valid`` in the east half
+south             M5, M7  ``adpb_*``, as for adapter A                                          580
+east, middle      M4, M6  ``scan_in[15:0]``, ``core_clk``, ``scan_clk``, ``scan_en``,              39
+80 um                     ``scan_mode``, ``core_rst_n``, ``rxa_rst_n``, ``rxb_rst_n``,
+                          ``scan_out[15:0]``
+top               M9      ``VDD`` and ``VSS`` straps
+================  ======  ====================================================================  =====
 
-Each receive clock pin sits in the middle of its own port's lanes. The order of the other pins along each edge is given in the LEF. Route signals to the block on M1 to M7 only, because M8 and M9 over the block carry its power grid.
+The pins of an edge alternate between its two layers. Each forwarded clock pin sits in the middle of its own group of lanes, and ``adp*_out_ready`` sits in the middle of its output bus. The three resets enter on the east edge. The LEF gives each pin's place. Connect to the pins at the edge and route nothing over the block, because its signals use M2 to M7 and its grid fills M8 and M9.
 
 Clocks
 ------
 
+Insertion is the delay from the block's clock pin to the clock pins of its registers, midway between the early and the late analysis, from the final stage report of the clean rebuild.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 22 12 20 20 12
 
    * - Clock
-     - How to drive it
+     - Source
+     - Period
+     - Insertion at SS
+     - Insertion at FF
+     - Skew at SS, FF
    * - ``core_clk``
-     - From the chip PLL at 1.35 GHz. The block's own tree adds about 380 ps of insertion delay with at most 60 ps of skew. The adapter ports are timed against the mean arrival of ``core_clk`` at the block's registers, so balance the adapters' clock to that point and not to the ``core_clk`` pin.
-   * - ``rxa_clk``, ``rxb_clk``
-     - Forwarded by each emulation die with its data, 1.35 GHz within 200 ppm, asynchronous to ``core_clk`` and to each other. Center the clock in the eye: data must be valid from 220 ps before to 220 ps after each rising edge at the block's pins. Inside the block each lane is matched to the 200 ps receive clock insertion within 70 ps. The ±220 ps window applies at the block's pins, so take any skew of the package or chip routing between the die and the pins out of the die's own eye.
+     - chip PLL
+     - 740.7 ps
+     - mean 300.3 ps (285.0 to 320.2)
+     - mean 178.7 ps (168.5 to 195.0)
+     - 35.2 ps, 26.5 ps
+   * - ``rxa_clk``
+     - forwarded by die A
+     - 740.5 ps
+     - mean 190.2 ps (182.7 to 194.3)
+     - mean 111.9 ps (107.6 to 114.7)
+     - 11.6 ps, 7.2 ps
+   * - ``rxb_clk``
+     - forwarded by die B
+     - 740.5 ps
+     - mean 189.8 ps (185.9 to 191.5)
+     - mean 111.4 ps (108.3 to 114.5)
+     - 5.6 ps, 6.2 ps
    * - ``txa_clk``, ``txb_clk``
-     - Outputs, ``core_clk`` inverted. The data lanes change within 60 ps of the forwarded clock's falling edge at the pins. Sample them on the rising edge, in the middle of the word.
+     - output, ``core_clk`` inverted
+     - 740.7 ps
+     - leaves with its lanes
+     -
+     -
    * - ``scan_clk``
-     - 100 MHz, used only in scan shift, with ``scan_mode`` and ``scan_en`` high. Hold ``scan_mode`` and ``scan_en`` low in functional operation.
+     - tester, ``shift`` only
+     - 10 ns
+     - reaches every register through the clock muxes
+     -
+     -
+
+``core_clk`` is the only clock that your tree must balance. The adapter ports are timed against the mean arrival of ``core_clk`` at the block's registers, so balance the adapters' own registers to that point and not to the ``core_clk`` pin. That point lies 300 ps after the pin at SS and 179 ps at FF, and the hand-off SDC names the register whose arrival is nearest it. The block's adapter edge registers arrive within 19.9 ps (SS) and 16.3 ps (FF) of the mean. Note that the insertion scales by about 120 ps between the corners, so a chip tree that balances the adapters at one corner only spends the difference at the other out of the adapters' 480 ps.
+
+The receive and transmit clocks travel with their lanes and need no balancing against ``core_clk``. The receive clocks are asynchronous to ``core_clk`` and to each other, at 1.35 GHz within 200 ppm. Route each die's forwarded clock and its lanes as a matched group in both directions. Hold ``scan_clk`` low in functional operation.
+
+Port budgets
+------------
+
+All budgets hold at the block's pins, with 22 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Ports
+     - Counted from
+     - Budget
+   * - ``rx*_data``, ``rx*_frame``
+     - each rising edge of ``rx*_clk`` at its pin
+     - Data valid from 220 ps before to 220 ps after the edge (input delay 220 ps minimum, 520 ps maximum). Center the clock in the eye.
+   * - ``tx*_data``, ``tx*_frame``
+     - each falling edge of ``tx*_clk`` at its pin
+     - The lanes change within 60 ps of the falling edge (output delay ±310 ps against the inverted generated clock). Sample them on the rising edge, in the middle of the word.
+   * - ``adp*_in_flit``, ``adp*_in_valid``, ``adp*_out_ready``
+     - mean ``core_clk`` arrival at the block's registers
+     - Valid at the pins at most 480 ps after the edge and stable until the next edge (input delay 0 ps minimum, 480 ps maximum). Flit and valid go straight into edge registers. ``adp*_out_ready`` enables the clock gates of the output register within the 238 ps left inside the block.
+   * - ``adp*_in_ready``, ``adp*_out_flit``, ``adp*_out_valid``
+     - mean ``core_clk`` arrival at the block's registers
+     - Driven from registers, valid at the pins within 260 ps of the edge, which leaves the adapter 480 ps. They hold until after the edge (output delay 0 ps minimum), so the adapter's registers must need no hold time beyond the edge at the mean arrival.
+   * - every input and output in ``shift``
+     - mean ``scan_clk`` arrival at the block's registers
+     - 0 to 4 ns for the tester on every input and output.
+   * - ``core_rst_n``, ``rxa_rst_n``, ``rxb_rst_n``
+     - asynchronous
+     - Each reaches its synchronizer within one core period (740 ps).
+
+The budgets assume the following outside the block:
+
+- every input is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 10 fF,
+- the adapters' registers are clocked at the mean ``core_clk`` arrival above,
+- the ±220 ps receive window applies at the block's pins, so any skew of the package or the chip's routing between a die and the pins comes out of that die's own eye, and likewise out of the die's receive window on the transmit side.
+
+The forwarded clock and the transmit lanes are matched into 10 fF. A different load on the clock or on some lanes moves them apart. On the layout of run 10b, sign-off passed every port budget in both modes at SS, TT and FF, with worst setup +6.4 ps (``func``, SS) and worst hold +5.4 ps (``shift``, FF). The clean rebuild's lane timing gives the transmit lanes +10.3 ps of setup and +19.2 ps of hold at SS, and the receive lanes +98.6 ps and +175.4 ps at worst over both corners.
+
+Adapter handshake
+-----------------
+
+Each adapter interface is valid/ready in each direction on ``core_clk``. A flit moves at a rising edge at which valid and ready are both high. Valid does not wait for ready. Once ``adp*_out_valid`` is high it stays high, with the flit unchanged, until the flit is taken. Because ``adp*_out_ready`` is used in the same cycle, the block offers the next flit at the edge after a transfer and runs at one flit per cycle while ready stays high. Crossbar flits and the block's credit flits alternate at each adapter output when both wait, so crossbar traffic gets at least half of the output cycles.
 
 Resets
 ------
 
-Each clock domain has its own active-low reset: ``core_rst_n`` for ``core_clk`` and ``rxa_rst_n`` and ``rxb_rst_n`` for the receive clocks. You can assert each one asynchronously, and the block releases it through its own synchronizer. Follow these rules:
+Each clock domain has its own active-low reset: ``core_rst_n`` for ``core_clk``, and ``rxa_rst_n`` and ``rxb_rst_n`` for the receive clocks. You can assert each one asynchronously, and the block releases it through its own synchronizer and two timed register stages. Follow these rules:
 
-- Hold a reset low for at least 3 cycles of its own clock.
-- Keep that clock running while the reset is low.
+- Hold a reset low for at least 3 cycles of its own clock, with that clock running.
 - Assert and release the three resets in any order. Each can also be asserted alone during traffic.
 
-While ``core_rst_n`` is low, ``adpa_in_ready`` and ``adpb_in_ready`` are low and ``adp*_out_valid`` goes low, so no adapter transfer takes place. Both receive FIFOs close and drop incoming words. A receive FIFO reopens within 24 cycles of the slower clock after the later of its two resets ends. The outcome of each reset alone is given in *Skardu-ELF interface*, section "Resets".
+Counting the first rising edge after a reset input falls as edge 1, the adapter ready registers take the reset at edge 2 and the rest of the domain at edge 3. A reset of each domain alone does the following at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - At the ports
+   * - ``core_rst_n``
+     - ``adp*_in_ready`` is low from edge 3 and ``adp*_out_valid`` from edge 4, so no adapter transfer takes place. A flit accepted at edge 1 or 2 is lost with the rest of the core's state. Both receive FIFOs close and drop incoming words. The transmit lanes go idle, and both die ports restart their links (below). The registers return to their reset values.
+   * - ``rxa_rst_n``
+     - Die port A's receive FIFO closes on both sides and drops a partly received flit. Complete flits already in the packer go on, and the adapters are not affected. Die port A then restarts its link.
+   * - ``rxb_rst_n``
+     - As for ``rxa_rst_n``, for die port B.
+
+The first access after a reset is as follows. On an adapter, transfer the first flit at an edge at which ``adp*_in_ready`` is high. Ready rises one edge after the logic behind it leaves reset, so wait for it rather than counting edges. On a die port, the first flit that counts is the one after your link acknowledgment. The slice drops every word from its restart word until that acknowledgment, and the receive FIFO reopens within 24 cycles of the slower clock after the later of its two resets ends. After a core reset the registers hold their reset values, and ``MASK_A`` and ``MASK_B`` are zero, so no frame is released until you configure the slice through configuration flits from the die ports. Write ``CONTROL.load_credit`` only after a core reset and before the die sends its first data or marker flit.
 
 Link restart
 ------------
@@ -65,63 +181,73 @@ After a core reset the slice's transmit lanes stay idle for 1,040 cycles after t
 
 To keep one flit per five cycles on a receive port, send your next header word within 16 cycles of sampling a returned link credit. The slice uses the other 14 of the 30 cycles that 6 credits cover.
 
-Adapter ports
--------------
-
-Each adapter interface is valid/ready in each direction on ``core_clk``. A flit moves at a rising edge at which valid and ready are both high.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Signal
-     - Rule
-   * - ``adp*_in_flit``, ``adp*_in_valid``
-     - Driven by the adapter, valid at the block's pins at most 480 ps after a clock edge and stable until the next edge. They go straight into edge registers.
-   * - ``adp*_in_ready``
-     - Driven from a register. The block takes the flit at this edge if valid is high.
-   * - ``adp*_out_flit``, ``adp*_out_valid``
-     - Driven from registers, valid at the pins within 260 ps of the clock edge, which leaves the adapter 480 ps. Once valid is high it stays high, with the flit unchanged, until the flit is taken. Valid does not wait for ready.
-   * - ``adp*_out_ready``
-     - Must reach the block's pin at most 480 ps after the clock edge. It is used before a register, because it enables the clock gates of the output register within the 238 ps left inside the block, so the block offers the next flit at the edge after a transfer.
-
-The I/O delays are set against the mean arrival of ``core_clk`` at the block's registers, with 480 ps maximum and 0 ps minimum, a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output. Crossbar flits and the block's credit flits alternate at each adapter output when both wait, so crossbar traffic gets at least half of the output cycles.
-
 Power
 -----
 
-The supply pins are the block's M9 straps. The block's grid is designed to be fed from the die's micro-bumps over the slice: a 40 um array with VDD and VSS on alternate sites, each bump on a 16 um pad on M9. Place the bumps over the block on that array so that every pad lands on the block's M9 straps of its own rail.
+The supply pins are the block's M9 straps, which run north to south, VDD and VSS alternating every 5 um. The block is fed from the die's micro-bumps over the slice, and its static drop was computed for this bump plan:
 
-The block's static drop is held within 2% of the supply on each rail, measured from those bumps down to the cells and macros. The drop in the package, the bumps and the chip's grid above the block comes on top of it, because drops along a supply path add. Give your levels the remainder of the chip's budget and not the full figure.
+====================  ==========================================================================
+Item                  Assumption
+====================  ==========================================================================
+Bump array            40 um pitch, sites at (20 + 40 *i*, 20 + 40 *j*) um from the block's
+                      lower-left corner, 5 columns and 6 rows
+Rails                 VDD on the sites where *i* + *j* is even, VSS on the others, 15 bumps each
+Pads                  16 um square, each feeding only the M9 straps of its own rail under it
+====================  ==========================================================================
 
-The 16 macros' clocks are not gated, and they draw about 3.6 mW each at 1.35 GHz, 58 mW in all, over two arrays in the west half of the block. The standard cells' power at the workload's activity is recorded with the routed results.
+A 16 um pad covers straps of both rails, so each bump must connect only to the straps of its own rail. The drop assumes exactly that.
+
+===========================  ===============  ===================================================
+Figure                       Value            Run
+===========================  ===============  ===================================================
+Power on the workload, TT    126.1 mW         whole sign-off on commit e699a3c (run 9)
+Static drop, VDD             0.91% of supply  whole sign-off on commit e699a3c (run 9)
+Static drop, VSS             0.95% of supply  whole sign-off on commit e699a3c (run 9)
+===========================  ===============  ===================================================
+
+The workload is the testbench run ``workload``. It streams flits through both adapters back to back, then runs four emulated cycles with both local dies and both adapters busy, 256-flit frames and adapter transit at 80% of the cycles, and ends with the barrier latency measurement. The 16 macros' clocks are not gated, and each draws about 3.6 mW at 1.35 GHz, 58 mW in all, which is nearly half of the total.
+
+The specification's limit is 2% of the supply on each rail. Drops along a supply path add, so in the die the limit covers the block's own drop and the drop of every level above it together. The block's drop from the bumps to its cells and macros uses 0.91% on VDD and 0.95% on VSS. The bumps, the package and the die's grid above the block must therefore stay within the remaining 1.09% on VDD and 1.05% on VSS, and not the full 2%.
 
 Scan
 ----
 
-The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``: 14 on ``core_clk`` and one on each receive clock. The scan cells have inverting outputs, so a chain of odd length returns its input inverted. Shift at 100 MHz with ``scan_mode`` and ``scan_en`` high. The shift constraints give the tester 0 to 4 ns on every input and output, counted from the mean ``scan_clk`` arrival at the registers, as the adapter budgets count from the mean ``core_clk`` arrival. Each scan input carries its own port buffer and hold delay, and the functional inputs may change freely while the chains shift. The chain lengths and order are in the netlist.
+Every register outside the reset synchronizers is a scan flip-flop. The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. The lengths below are from the chain report of the clean rebuild's placement.
 
-Hand-off views
---------------
+=========  ============  =================
+Chains     Domain        Flip-flops
+=========  ============  =================
+0 to 5     ``core_clk``  1,353 each
+6          ``core_clk``  1,363
+7          ``core_clk``  1,369
+8          ``core_clk``  1,355
+9 to 13    ``core_clk``  1,353 each
+14         ``rxa_clk``   1,231
+15         ``rxb_clk``   1,231
+=========  ============  =================
 
-=======================  =====================================================================
-View                     Contents
-=======================  =====================================================================
-GDS                      Layout of the block with the macros merged
-LEF                      Outline, pins by edge and layer, routing blockages and supply pins
-Liberty                  Timing model of the block at SS and FF, one for ``func`` and one for
-                         ``shift`` at the tester's 100 MHz
-netlist                  Routed Verilog netlist with the scan chains stitched
-SPEF                     Parasitics extracted from the routed layout, at SS and FF
-SDC                      Constraints for ``func`` and for ``shift`` in plain SDC, with the port
-                         budgets' reference register written out, one file for each corner
-                         where no one register serves both (``constraints.txt`` lists them)
-lane skew report         Per-lane skew of both directions of both die ports, at SS and FF
-=======================  =====================================================================
+The scan flip-flop has a QN output only, so every stage inverts, and a chain of odd length returns its input inverted. Every chain above is of odd length. The order of the flip-flops in each chain is in the netlist.
 
-``make views`` builds every view into ``build/views/`` from a clean checkout.
+To shift, hold ``core_clk``, ``rxa_clk`` and ``rxb_clk`` low and every reset high, then set ``scan_mode`` and ``scan_en`` high. ``scan_mode`` switches the clock mux at the root of each of the three register clocks to ``scan_clk``, and ``scan_en`` selects the scan input of every flip-flop and opens every clock gate. Shift at 100 MHz. The tester has 0 to 4 ns on every input and output, counted from the mean ``scan_clk`` arrival at the registers, as the adapter budgets count from the mean ``core_clk`` arrival. Each scan input carries its own port buffer and hold delay, and the functional inputs may change freely while the chains shift. Loading the longest chain takes 1,369 cycles, 13.7 us.
+
+The shift constraints time the shift only. A capture with ``scan_en`` low under ``scan_clk`` is not constrained.
 
 Estimates
 ---------
 
-The ``fakeram_256x64`` macros have a typical-corner Liberty view only. Sign-off derates its timing by 10%, and its clock power of 1.345 pJ per edge stands for the specified 3.5 mW per active macro. Every figure that rests on the macros is therefore an estimate: timing through the macros and their read-data registers, the block's Liberty arcs through those paths, the macro power and the static IR drop that includes it. Check those paths again if a characterized macro replaces this model.
+The ``fakeram_256x64`` macros have a typical-corner Liberty view only. Sign-off derates its timing by 10%, and its clock power of 1.345 pJ per edge stands for the specified 3.5 mW per active macro. Every figure that rests on the macros is therefore an estimate:
+
+- timing of the macro read paths (the macro's 218 ps clock-to-output into the read data registers in its channel, and the write data, address and enable paths into it), and the block's Liberty arcs through those paths,
+- the macros' share of the power on the workload, about 58 mW of 126.1 mW,
+- the static drop on both rails, which includes that current.
+
+Check those paths and figures again if a characterized macro replaces this model.
+
+Known weaknesses
+----------------
+
+- The block is not signed off. No whole sign-off run has yet passed on the layout that the current commit builds (run 10b). The whole run on the layout of run 9 failed only on the slew of two pins, which run 10b fixes, and on run 10b only sign-off's slack and electrical checks ran. The power and drop figures above come from run 9.
+- The match of the receive lanes to their clock depends on the clock tree stage. In runs 9 to 9c die B's lanes came out of that stage 40 to 55 ps early at SS and reached 82 to 85 ps against the ±70 ps window, and the cause was not isolated. The current flow holds them within 50 ps, and the issue is being worked on. Read the lane skew report of every new layout.
+- The macro model is typical-only, as described above.
+- The margins are small. The flow's setup slack at SS is +0.2 ps, on the adapter inputs, and sign-off's worst setup is +6.4 ps. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival spends them at once.
+- In ``shift``, the paths into the flip-flops' D pins and the clock gates' enables are false paths. The scan shift simulation, which drives every functional input with new random values on each shift cycle and still flushes every chain, is the evidence for them.
