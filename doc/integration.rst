@@ -3,7 +3,7 @@ Skardu-ELF integration notes
 
 Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is a rectangle about 183 um wide and 227 um tall (the LEF gives the exact outline), with signal pins on M4 to M7 and supply pins on M9. Eight of these slices sit on the emulation interconnect die. Each slice connects two local emulation dies on its west edge to SerDes link adapter A on its north edge and adapter B on its south edge. The block is built with ``NUM_DIES`` = 32 tracked dies. The signals at the pins, the flit format and the register map are given in *Skardu-ELF interface*, and the structure and budgets behind them in *Skardu-ELF specification*. These notes give what you need to place, clock, reset, power and connect the block.
 
-Every figure below names the run that made it. The runs are listed in *Runs* and *Sign-off records*. "The clean rebuild" is the rebuild of commit cdc03d3 from a clean checkout, whose flow and constraints are those of run 10b (commit e96a55b) and of the current commit.
+Each figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. "The clean rebuild" is the rebuild of commit cdc03d3 from a clean checkout, whose flow and constraints are those of run 10b (commit e96a55b) and of the current commit.
 
 Hand-off views
 --------------
@@ -247,7 +247,7 @@ Known weaknesses
 ----------------
 
 - The block is not signed off. No whole sign-off run has yet passed on the layout that the current commit builds (run 10b). The whole run on the layout of run 9 failed only on the slew of two pins, which run 10b fixes, and on run 10b only sign-off's slack and electrical checks ran. The power and drop figures above come from run 9.
-- The match of the receive lanes to their clock depends on the clock tree stage. In runs 9 to 9c die B's lanes came out of that stage 40 to 55 ps early at SS and reached 82 to 85 ps against the ±70 ps window, and the cause was not isolated. The current flow holds them within 50 ps, and the issue is being worked on. Read the lane skew report of every new layout.
+- The match of the receive lanes to their clock depends on the clock tree stage. From run 9 on, die B's lanes 0 to 9 came out of that stage 40 to 55 ps early at SS, and in runs 9b and 9c nine lanes ended at up to 82 and 85 ps against the ±70 ps window. The cause was not isolated, and it is being worked on. Since run 9d the lanes stay within 50 ps (36.4 ps at most in run 10b). Read the lane skew report of every new layout.
 - The macro model is typical-only, as described above.
-- The margins are small. The flow's setup slack at SS is +0.2 ps, on the adapter inputs, and sign-off's worst setup is +6.4 ps. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival spends them at once.
+- The margins are small. The worst setup slack at SS is +0.2 ps in the flow (run 10b and the clean rebuild, on an input of adapter A) and +6.4 ps in sign-off (run 10b). A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
 - In ``shift``, the paths into the flip-flops' D pins and the clock gates' enables are false paths. The scan shift simulation, which drives every functional input with new random values on each shift cycle and still flushes every chain, is the evidence for them.
