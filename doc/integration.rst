@@ -3,7 +3,7 @@ Skardu-ELF integration notes
 
 Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is a rectangle about 183 um wide and 227 um tall (the LEF gives the exact outline), with signal pins on M4 to M7 and supply pins on M9. Eight of these slices sit on the emulation interconnect die. Each slice connects two local emulation dies on its west edge to SerDes link adapter A on its north edge and adapter B on its south edge. The block is built with ``NUM_DIES`` = 32 tracked dies. The signals at the pins, the flit format and the register map are given in *Skardu-ELF interface*, and the structure and budgets behind them in *Skardu-ELF specification*. These notes give what you need to place, clock, reset, power and connect the block.
 
-Each figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. "The clean rebuild" is the rebuild of commit cdc03d3 from a clean checkout, whose flow and constraints are those of run 10b (commit e96a55b) and of the current commit.
+Each figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. "The clean rebuild" is ``make signoff`` from a clean checkout of commit cdc03d3, whose flow and constraints are those of run 10b (commit e96a55b) and of the current commit. It reproduced run 10b's layout (90,846 placed cells, the same slacks), and the whole sign-off passed on it with 28 checks, as did the project's own checks.
 
 Hand-off views
 --------------
@@ -51,36 +51,36 @@ The pins of an edge alternate between its two layers. Each forwarded clock pin s
 Clocks
 ------
 
-Insertion is the delay from the block's clock pin to the clock pins of its registers, midway between the early and the late analysis, from the final stage report of the clean rebuild.
+Insertion is the delay from the block's clock pin to the clock pins of its registers. The mean arrival is sign-off's, the one that the port budgets count from. The range and skew are from the project's clock checks, over the early and the late bound of the extracted wires and with the macros' clock pins included for ``core_clk``. All figures are from the clean rebuild.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 12 20 20 12
+   :widths: 13 19 10 18 26 14
 
    * - Clock
      - Source
      - Period
-     - Insertion at SS
-     - Insertion at FF
+     - Mean arrival at SS, FF
+     - Range at SS, FF
      - Skew at SS, FF
    * - ``core_clk``
      - chip PLL
      - 740.7 ps
-     - mean 300.3 ps (285.0 to 320.2)
-     - mean 178.7 ps (168.5 to 195.0)
-     - 35.2 ps, 26.5 ps
+     - 296.1 ps, 177.2 ps
+     - 274.8 to 331.3 ps, 162.8 to 201.2 ps
+     - 37.3 ps, 27.5 ps
    * - ``rxa_clk``
      - forwarded by die A
      - 740.5 ps
-     - mean 190.2 ps (182.7 to 194.3)
-     - mean 111.9 ps (107.6 to 114.7)
-     - 11.6 ps, 7.2 ps
+     - 186.2 ps, 110.0 ps
+     - 175.1 to 201.6 ps, 103.3 to 118.8 ps
+     - 12.0 ps, 7.4 ps
    * - ``rxb_clk``
      - forwarded by die B
      - 740.5 ps
-     - mean 189.8 ps (185.9 to 191.5)
-     - mean 111.4 ps (108.3 to 114.5)
-     - 5.6 ps, 6.2 ps
+     - 185.0 ps, 109.0 ps
+     - 178.5 to 198.4 ps, 104.2 to 118.6 ps
+     - 5.9 ps, 6.6 ps
    * - ``txa_clk``, ``txb_clk``
      - output, ``core_clk`` inverted
      - 740.7 ps
@@ -90,11 +90,11 @@ Insertion is the delay from the block's clock pin to the clock pins of its regis
    * - ``scan_clk``
      - tester, ``shift`` only
      - 10 ns
-     - reaches every register through the clock muxes
+     - 340.9 ps, 206.8 ps
      -
      -
 
-``core_clk`` is the only clock that your tree must balance. The adapter ports are timed against the mean arrival of ``core_clk`` at the block's registers, so balance the adapters' own registers to that point and not to the ``core_clk`` pin. That point lies 300 ps after the pin at SS and 179 ps at FF, and the hand-off SDC names the register whose arrival is nearest it. The block's adapter edge registers arrive within 19.9 ps (SS) and 16.3 ps (FF) of the mean. Note that the insertion scales by about 120 ps between the corners, so a chip tree that balances the adapters at one corner only spends the difference at the other out of the adapters' 480 ps.
+``core_clk`` is the only clock that your tree must balance. The adapter ports are timed against the mean arrival of ``core_clk`` at the block's registers, so balance the adapters' own registers to that point and not to the ``core_clk`` pin. That point lies 296 ps after the pin at SS, 220 ps at TT and 177 ps at FF, and the hand-off SDC names the register whose arrival is nearest it. The block's adapter edge registers arrive within 22.5 ps (SS) and 18.0 ps (FF) of the mean. Note that the insertion changes by about 120 ps between the corners, so a chip tree that balances the adapters at one corner only spends the difference at the other out of the adapters' 480 ps.
 
 The receive and transmit clocks travel with their lanes and need no balancing against ``core_clk``. The receive clocks are asynchronous to ``core_clk`` and to each other, at 1.35 GHz within 200 ppm. Route each die's forwarded clock and its lanes as a matched group in both directions. Hold ``scan_clk`` low in functional operation.
 
@@ -135,7 +135,21 @@ The budgets assume the following outside the block:
 - the adapters' registers are clocked at the mean ``core_clk`` arrival above,
 - the ±220 ps receive window applies at the block's pins, so any skew of the package or the chip's routing between a die and the pins comes out of that die's own eye, and likewise out of the die's receive window on the transmit side.
 
-The forwarded clock and the transmit lanes are matched into 10 fF. A different load on the clock or on some lanes moves them apart. On the layout of run 10b, sign-off passed every port budget in both modes at SS, TT and FF, with worst setup +6.4 ps (``func``, SS) and worst hold +5.4 ps (``shift``, FF). The clean rebuild's lane timing gives the transmit lanes +10.3 ps of setup and +19.2 ps of hold at SS, and the receive lanes +98.6 ps and +175.4 ps at worst over both corners.
+The forwarded clock and the transmit lanes are matched into 10 fF. A different load on the clock or on some lanes moves them apart.
+
+Sign-off on the clean rebuild passed timing in both modes at SS, TT and FF, port budgets included. Its worst slacks, which match those of run 10b, are:
+
+=====================================  ==========  ====================================
+Worst slack                            Value       Where
+=====================================  ==========  ====================================
+setup, ``func``                        +6.4 ps     ``adpa_in_flit[186]``, SS
+hold, ``func``                         +7.0 ps     inside the crossbar, FF
+transmit lanes, setup                  +10.7 ps    ``txb_data[9]``, SS
+transmit lanes, hold                   +18.6 ps    ``txa_data[32]``, SS
+hold, ``shift``                        +5.4 ps     ``scan_in[9]``, FF
+=====================================  ==========  ====================================
+
+The clean rebuild's lane skew report puts all 130 receive lanes within 36.4 ps of their capture clock (window ±70 ps) and all 130 transmit lanes within 16.4 ps of the forwarded clock's falling edge (window ±60 ps), at SS and FF.
 
 Adapter handshake
 -----------------
@@ -164,6 +178,8 @@ Counting the first rising edge after a reset input falls as edge 1, the adapter 
      - Die port A's receive FIFO closes on both sides and drops a partly received flit. Complete flits already in the packer go on, and the adapters are not affected. Die port A then restarts its link.
    * - ``rxb_rst_n``
      - As for ``rxa_rst_n``, for die port B.
+
+In a four-state simulation from unknown state, ``adp*_out_flit`` stays unknown after a reset while ``adp*_out_valid`` is low (the clean rebuild's reset check), so qualify the flit with valid.
 
 The first access after a reset is as follows. On an adapter, transfer the first flit at an edge at which ``adp*_in_ready`` is high. Ready rises one edge after the logic behind it leaves reset, so wait for it rather than counting edges. On a die port, the first flit that counts is the one after your link acknowledgment. The slice drops every word from its restart word until that acknowledgment, and the receive FIFO reopens within 24 cycles of the slower clock after the later of its two resets ends. After a core reset the registers hold their reset values, and ``MASK_A`` and ``MASK_B`` are zero, so no frame is released until you configure the slice through configuration flits from the die ports. Write ``CONTROL.load_credit`` only after a core reset and before the die sends its first data or marker flit.
 
@@ -197,17 +213,18 @@ Pads                  16 um square, each feeding only the M9 straps of its own r
 
 A 16 um pad covers straps of both rails, so each bump must connect only to the straps of its own rail. The drop assumes exactly that.
 
-===========================  ===============  ===================================================
-Figure                       Value            Run
-===========================  ===============  ===================================================
-Power on the workload, TT    126.1 mW         whole sign-off on commit e699a3c (run 9)
-Static drop, VDD             0.91% of supply  whole sign-off on commit e699a3c (run 9)
-Static drop, VSS             0.95% of supply  whole sign-off on commit e699a3c (run 9)
-===========================  ===============  ===================================================
+==========================  =====================  =====================
+Figure                      Clean rebuild          Run 9 (e699a3c)
+==========================  =====================  =====================
+Power on the workload, TT   126.7 mW               126.1 mW
+of which the macros         60.4 mW
+Static drop, VDD            0.99% (6.90 mV)        0.91%
+Static drop, VSS            0.95% (6.68 mV)        0.95%
+==========================  =====================  =====================
 
-The workload is the testbench run ``workload``. It streams flits through both adapters back to back, then runs four emulated cycles with both local dies and both adapters busy, 256-flit frames and adapter transit at 80% of the cycles, and ends with the barrier latency measurement. The 16 macros' clocks are not gated, and each draws about 3.6 mW at 1.35 GHz, 58 mW in all, which is nearly half of the total.
+The figures come from the whole sign-off of each run, at the typical corner (0.7 V). The workload is the testbench run ``workload``, 5.4 us long. It streams flits through both adapters back to back, then runs four emulated cycles with both local dies and both adapters busy, 256-flit frames and adapter transit at 80% of the cycles, and ends with the barrier latency measurement. The 16 macros' clocks are not gated, so they draw nearly half of the total. The largest drop of each rail lies about 18 um inside the north edge, on VDD near the middle of the block and on VSS over frame assembler A's macros.
 
-The specification's limit is 2% of the supply on each rail. Drops along a supply path add, so in the die the limit covers the block's own drop and the drop of every level above it together. The block's drop from the bumps to its cells and macros uses 0.91% on VDD and 0.95% on VSS. The bumps, the package and the die's grid above the block must therefore stay within the remaining 1.09% on VDD and 1.05% on VSS, and not the full 2%.
+The specification's limit is 2% of the supply on each rail. Drops along a supply path add, so in the die the limit covers the block's own drop and the drop of every level above it together. On the clean rebuild the block's drop from the bumps to its cells and macros uses 0.99% on VDD and 0.95% on VSS. The bumps, the package and the die's grid above the block must therefore stay within the remaining 1.01% on VDD (7.1 mV) and 1.05% on VSS (7.3 mV), and not the full 2%.
 
 Scan
 ----
@@ -226,9 +243,9 @@ Chains     Domain        Flip-flops
 15         ``rxb_clk``   1,231
 =========  ============  =================
 
-The scan flip-flop has a QN output only, so every stage inverts, and a chain of odd length returns its input inverted. Every chain above is of odd length. The order of the flip-flops in each chain is in the netlist.
+The scan flip-flop has a QN output only, so every stage inverts, and a chain of odd length returns its input inverted. Every chain above is of odd length, and the clean rebuild's scan check traced all 16 as inverting in the final netlist and flushed a pattern through each. The order of the flip-flops in each chain is in the netlist.
 
-To shift, hold ``core_clk``, ``rxa_clk`` and ``rxb_clk`` low and every reset high, then set ``scan_mode`` and ``scan_en`` high. ``scan_mode`` switches the clock mux at the root of each of the three register clocks to ``scan_clk``, and ``scan_en`` selects the scan input of every flip-flop and opens every clock gate. Shift at 100 MHz. The tester has 0 to 4 ns on every input and output, counted from the mean ``scan_clk`` arrival at the registers, as the adapter budgets count from the mean ``core_clk`` arrival. Each scan input carries its own port buffer and hold delay, and the functional inputs may change freely while the chains shift. Loading the longest chain takes 1,369 cycles, 13.7 us.
+To shift, hold ``core_clk``, ``rxa_clk`` and ``rxb_clk`` low and every reset high, then set ``scan_mode`` and ``scan_en`` high. ``scan_mode`` switches the clock mux at the root of each of the three register clocks to ``scan_clk``, and ``scan_en`` selects the scan input of every flip-flop and opens every clock gate. Shift at 100 MHz. The tester has 0 to 4 ns on every input and output, counted from the mean ``scan_clk`` arrival at the registers (340.9 ps after the pin at SS in the clean rebuild), as the adapter budgets count from the mean ``core_clk`` arrival. Each scan input carries its own port buffer and hold delay, and the functional inputs may change freely while the chains shift. Loading the longest chain takes 1,369 cycles, 13.7 us.
 
 The shift constraints time the shift only. A capture with ``scan_en`` low under ``scan_clk`` is not constrained.
 
@@ -238,7 +255,7 @@ Estimates
 The ``fakeram_256x64`` macros have a typical-corner Liberty view only. Sign-off derates its timing by 10%, and its clock power of 1.345 pJ per edge stands for the specified 3.5 mW per active macro. Every figure that rests on the macros is therefore an estimate:
 
 - timing of the macro read paths (the macro's 218 ps clock-to-output into the read data registers in its channel, and the write data, address and enable paths into it), and the block's Liberty arcs through those paths,
-- the macros' share of the power on the workload, about 58 mW of 126.1 mW,
+- the macros' share of the power on the workload, 60.4 mW of 126.7 mW in the clean rebuild,
 - the static drop on both rails, which includes that current.
 
 Check those paths and figures again if a characterized macro replaces this model.
@@ -246,8 +263,8 @@ Check those paths and figures again if a characterized macro replaces this model
 Known weaknesses
 ----------------
 
-- The block is not signed off. No whole sign-off run has yet passed on the layout that the current commit builds (run 10b). The whole run on the layout of run 9 failed only on the slew of two pins, which run 10b fixes, and on run 10b only sign-off's slack and electrical checks ran. The power and drop figures above come from run 9.
+- The whole sign-off passed once on the layout that the current commit builds, in the clean rebuild. That run was not recorded, so *Sign-off records* and the recorded figures are still those of run 9.
 - The match of the receive lanes to their clock depends on the clock tree stage. From run 9 on, die B's lanes 0 to 9 came out of that stage 40 to 55 ps early at SS, and in runs 9b and 9c nine lanes ended at up to 82 and 85 ps against the ±70 ps window. The cause was not isolated, and it is being worked on. Since run 9d the lanes stay within 50 ps (36.4 ps at most in run 10b). Read the lane skew report of every new layout.
 - The macro model is typical-only, as described above.
-- The margins are small. The worst setup slack at SS is +0.2 ps in the flow (run 10b and the clean rebuild, on an input of adapter A) and +6.4 ps in sign-off (run 10b). A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
+- The margins are small. The worst setup slack at SS is +0.2 ps in the flow and +6.4 ps in sign-off, both on an input of adapter A in the clean rebuild and the same in run 10b. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
 - In ``shift``, the paths into the flip-flops' D pins and the clock gates' enables are false paths. The scan shift simulation, which drives every functional input with new random values on each shift cycle and still flushes every chain, is the evidence for them.
