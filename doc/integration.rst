@@ -3,7 +3,7 @@ Skardu-ELF integration notes
 
 Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is a rectangle about 183 um wide and 227 um tall (the LEF gives the exact outline), with signal pins on M4 to M7 and supply pins on M9. Eight of these slices sit on the emulation interconnect die. Each slice connects two local emulation dies on its west edge to SerDes link adapter A on its north edge and adapter B on its south edge. The block is built with ``NUM_DIES`` = 32 tracked dies. The signals at the pins, the flit format and the register map are given in *Skardu-ELF interface*, and the structure and budgets behind them in *Skardu-ELF specification*. These notes give what you need to place, clock, reset, power and connect the block.
 
-Each figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. "The clean rebuild" is ``make signoff`` from a clean checkout of commit cdc03d3, whose flow and constraints are those of run 10b (commit e96a55b) and of the current commit. It reproduced run 10b's layout (90,846 placed cells, the same slacks), and the whole sign-off passed on it with 28 checks, as did the project's own checks.
+Each measured figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. "The clean rebuild" is ``make signoff`` from a clean checkout of commit cdc03d3, whose flow and constraints are those of run 10b (commit e96a55b) and of the current commit. It reproduced run 10b's layout (90,846 placed cells, the same slacks), and the whole sign-off passed on it with 28 checks, as did the project's own checks.
 
 Hand-off views
 --------------
@@ -40,13 +40,13 @@ north             M5, M7  ``adpa_in_flit[287:0]``, ``adpa_in_valid``, ``adpa_in_
                           west half, ``adpa_out_flit[287:0]``, ``adpa_out_ready``,
                           ``adpa_out_valid`` in the east half
 south             M5, M7  ``adpb_*``, as for adapter A                                          580
-east, middle      M4, M6  ``scan_in[15:0]``, ``core_clk``, ``scan_clk``, ``scan_en``,              39
-80 um                     ``scan_mode``, ``core_rst_n``, ``rxa_rst_n``, ``rxb_rst_n``,
-                          ``scan_out[15:0]``
+east, middle      M4, M6  from south to north ``scan_in[10:0]``, ``core_clk``,                    39
+                          ``scan_in[15:11]``, ``scan_clk``, ``scan_en``, ``scan_mode``,
+                          ``core_rst_n``, ``rxa_rst_n``, ``rxb_rst_n``, ``scan_out[15:0]``
 top               M9      ``VDD`` and ``VSS`` straps
 ================  ======  ====================================================================  =====
 
-The pins of an edge alternate between its two layers. Each forwarded clock pin sits in the middle of its own group of lanes, and ``adp*_out_ready`` sits in the middle of its output bus. The three resets enter on the east edge. The LEF gives each pin's place. Connect to the pins at the edge and route nothing over the block, because its signals use M2 to M7 and its grid fills M8 and M9.
+The pins of an edge alternate between its two layers. Each forwarded clock pin sits in the middle of its own group of lanes, and ``adp*_out_ready`` sits in the middle of its output bus. The east pins, the three resets among them, take the middle 80 um of that edge. The LEF gives each pin's place. Connect to the pins at the edge and route nothing over the block, because its signals use M2 to M7 and its grid fills M8 and M9.
 
 Clocks
 ------
