@@ -3,12 +3,12 @@ Skardu-ELF integration notes
 
 Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is a rectangle about 183 um wide and 227 um tall (the LEF gives the exact outline), with signal pins on M4 to M7 and supply pins on M9. Eight of these slices sit on the emulation interconnect die. Each slice connects two local emulation dies on its west edge to SerDes link adapter A on its north edge and adapter B on its south edge. The block is built with ``NUM_DIES`` = 32 tracked dies. The signals at the pins, the flit format and the register map are given in *Skardu-ELF interface*, and the structure and budgets behind them in *Skardu-ELF specification*. These notes give what you need to place, clock, reset, power and connect the block.
 
-Each measured figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. "The clean rebuild" is ``make signoff`` from a clean checkout of commit cdc03d3, whose flow and constraints are those of run 10b (commit e96a55b) and of the current commit. It reproduced run 10b's layout (90,846 placed cells, the same slacks), and the whole sign-off passed on it with 28 checks, as did the project's own checks.
+Each measured figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. "The clean rebuild" is ``make signoff`` from a clean checkout of commit cdc03d3, whose flow is that of run 10b (commit e96a55b). It reproduced run 10b's layout (90,846 placed cells, the same slacks), and the whole sign-off passed on it with 28 checks, as did the project's own checks. The current commit builds the layout of run 12 (commit dee08e0). It keeps run 10b's placement and core clock tree, but puts each receive lane's port buffer and reset gate at its pin, pads the lanes against their own paths and repeats the ECO. Run 12 has passed the flow and the project's own checks, and sign-off has not yet run on it.
 
 Hand-off views
 --------------
 
-``make views`` builds every view into ``build/views/`` from a clean checkout, running the flow as far as it needs. ``make check-handoff`` then reads the views back. Every view comes from the same final layout.
+``make views`` builds every view into ``build/views/`` from a clean checkout, running the flow as far as it needs, and ``make check-handoff`` reads them back. It checks the views against each other and against the flat block: the pins with their edges and layers, the names in the SDC, and the port slacks of the hand-off SDC and of the timing models. Every view comes from the same final layout.
 
 ===================  ==========================================================================
 View                 Contents
@@ -21,9 +21,12 @@ LEF                  Abstract with the outline, the signal pins by edge and laye
 Netlist              Final Verilog netlist with the scan chains stitched.
 SPEF                 Parasitics of the routed layout at SS with maximum RC and at FF with
                      minimum RC.
-Liberty              Timing models at SS and FF for each mode, ``func`` and ``shift``.
-SDC                  Hand-off constraints of ``func`` and ``shift`` in plain SDC. The port budgets
-                     that count from a mean clock arrival name their reference register pin.
+Liberty              Timing models at SS and FF for each mode, ``func`` and ``shift`` (the
+                     latter at the tester's 100 MHz).
+SDC                  Hand-off constraints of ``func`` and ``shift`` in plain SDC. The port
+                     budgets that count from a mean clock arrival name their reference register
+                     pin. Where no one register serves both corners, each corner has its own
+                     file, and ``constraints.txt`` names the file for each mode and corner.
 Lane skew report     Per-lane skew of both directions of both die ports, at SS and FF.
 ===================  ==========================================================================
 
@@ -94,7 +97,7 @@ Insertion is the delay from the block's clock pin to the clock pins of its regis
      -
      -
 
-``core_clk`` is the only clock that your tree must balance. The adapter ports are timed against the mean arrival of ``core_clk`` at the block's registers, so balance the adapters' own registers to that point and not to the ``core_clk`` pin. That point lies 296 ps after the pin at SS, 220 ps at TT and 177 ps at FF, and the hand-off SDC names the register whose arrival is nearest it. The block's adapter edge registers arrive within 22.5 ps (SS) and 18.0 ps (FF) of the mean. Note that the insertion changes by about 120 ps between the corners, so a chip tree that balances the adapters at one corner only spends the difference at the other out of the adapters' 480 ps.
+``core_clk`` is the only clock that your tree must balance. The adapter ports are timed against the mean arrival of ``core_clk`` at the block's registers, so balance the adapters' own registers to that point and not to the ``core_clk`` pin. That point lies 296 ps after the pin at SS, 220 ps at TT and 177 ps at FF, and the hand-off SDC names the register whose arrival is nearest it. The block's adapter edge registers arrive within 22.5 ps (SS) and 18.0 ps (FF) of the mean. Run 12 keeps this core tree, and its clock check read 37.1 ps of skew and 331.2 ps at the latest sink. Note that the insertion changes by about 120 ps between the corners, so a chip tree that balances the adapters at one corner only spends the difference at the other out of the adapters' 480 ps.
 
 The receive and transmit clocks travel with their lanes and need no balancing against ``core_clk``. The receive clocks are asynchronous to ``core_clk`` and to each other, at 1.35 GHz within 200 ppm. Route each die's forwarded clock and its lanes as a matched group in both directions. Hold ``scan_clk`` low in functional operation.
 
@@ -149,7 +152,7 @@ transmit lanes, hold                   +18.6 ps    ``txa_data[32]``, SS
 hold, ``shift``                        +5.4 ps     ``scan_in[9]``, FF
 =====================================  ==========  ====================================
 
-The clean rebuild's lane skew report puts all 130 receive lanes within 36.4 ps of their capture clock (window ±70 ps) and all 130 transmit lanes within 16.4 ps of the forwarded clock's falling edge (window ±60 ps), at SS and FF.
+The clean rebuild's lane skew report puts all 130 receive lanes within 36.4 ps of their capture clock (window ±70 ps) and all 130 transmit lanes within 16.4 ps of the forwarded clock's falling edge (window ±60 ps), at SS and FF. On run 12 the receive lanes lie between -24.4 and +18.5 ps.
 
 Adapter handshake
 -----------------
@@ -229,7 +232,7 @@ The specification's limit is 2% of the supply on each rail. Drops along a supply
 Scan
 ----
 
-Every register outside the reset synchronizers is a scan flip-flop. The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. The lengths below are from the chain report of the clean rebuild's placement.
+Every register outside the reset synchronizers is a scan flip-flop. The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. The lengths below are from the chain report of the clean rebuild's placement, which run 12 shares.
 
 =========  ============  =================
 Chains     Domain        Flip-flops
@@ -263,8 +266,8 @@ Check those paths and figures again if a characterized macro replaces this model
 Known weaknesses
 ----------------
 
-- The whole sign-off passed once on the layout that the current commit builds, in the clean rebuild. That run was not recorded, so *Sign-off records* and the recorded figures are still those of run 9.
-- The match of the receive lanes to their clock depends on the clock tree stage. From run 9 on, die B's lanes 0 to 9 came out of that stage 40 to 55 ps early at SS, and in runs 9b and 9c nine lanes ended at up to 82 and 85 ps against the ±70 ps window. The cause was not isolated, and it is being worked on. Since run 9d the lanes stay within 50 ps (36.4 ps at most in run 10b). Read the lane skew report of every new layout.
+- The whole sign-off passed on run 10b's layout in the clean rebuild, which was not recorded, so *Sign-off records* and the recorded figures are still those of run 9. It has not run on run 12's layout, which the current commit builds. Sign-off's slack, power and drop above are those of run 10b's layout.
+- The match of the receive lanes to their clock depended on the clock tree stage. In trials 9 to 9c die B's lanes came out of that stage 40 to 55 ps early at SS, and in two of them nine lanes ended at up to 85 ps against the ±70 ps window. The flow's lane offset had read the receive reset path through each lane's reset gate. Run 12 times the offset on the lane's own path and fixes the lane cells at the pins (24.4 ps at most), but the fix has not been through sign-off. Read the lane skew report of every new layout.
 - The macro model is typical-only, as described above.
-- The margins are small. The worst setup slack at SS is +0.2 ps in the flow and +6.4 ps in sign-off, both on an input of adapter A in the clean rebuild and the same in run 10b. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
+- The margins are small. The worst setup slack at SS is +0.2 ps in the flow and +6.4 ps in sign-off, both on an input of adapter A in the clean rebuild and the same in run 10b, and +0.1 ps in the flow on run 12. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
 - In ``shift``, the paths into the flip-flops' D pins and the clock gates' enables are false paths. The scan shift simulation, which drives every functional input with new random values on each shift cycle and still flushes every chain, is the evidence for them.
