@@ -32,7 +32,7 @@ The flow, `make checks` and `make equiv` figures come from commit e96a55b (run 1
 
 ## Status
 
-The block is **not signed off**, because no whole sign-off run has yet passed on the layout that this repository builds (run 10b, commit e96a55b).
+The block is **not signed off**, because no whole sign-off run has yet passed on the layout that this repository builds (run 12, commit dee08e0). A whole `make signoff` from a clean checkout of commit cdc03d3 passed on run 10b's layout (28 checks, lock, frozen, antenna, rebuilt, levels and faults not applicable, then the project's own checks), without `--record`.
 
 The whole `signoff run signoff/skardu_elf.toml --record` on the layout of e699a3c (run 9) took 99 minutes and passed 27 checks in both modes at SS, TT and FF: lock, size, design, structure, placement, bench, coverage, grid, macros, crossings, equivalence, the RTL check, LVS (against the kit's cell layouts, with the macro as a black box), gate-level simulation (20 of 20 runs on the synthesized and final netlists), parasitics, slack, corners, power, DRC, mutants, the static drop, routing, exceptions, constrained, clocks, sdc and goals. It failed only on the slew of two receive clock mux inputs, 0.343 ns against 0.32 ns, on the inverted `scan_mode` net. Run 10b drives that net and the mux's other test input nets from a strong buffer with repeaters, and `signoff run --only slack,electrical` passes on its layout; the other checks have not run on it. `signoff/pending` is empty, since no miss is known on this layout. The next step is one whole run on commit e96a55b. Records and report lines are in `runs/signoff.rst`, and the figures of the run 9 record in `runs/signoff.csv` (written by `signoff run --record`).
 
