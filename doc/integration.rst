@@ -3,7 +3,7 @@ Skardu-ELF integration notes
 
 Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is a rectangle about 183 um wide and 227 um tall (the LEF gives the exact outline), with signal pins on M4 to M7 and supply pins on M9. Eight of these slices sit on the emulation interconnect die. Each slice connects two local emulation dies on its west edge to SerDes link adapter A on its north edge and adapter B on its south edge. The block is built with ``NUM_DIES`` = 32 tracked dies. The signals at the pins, the flit format and the register map are given in *Skardu-ELF interface*, and the structure and budgets behind them in *Skardu-ELF specification*. These notes give what you need to place, clock, reset, power and connect the block.
 
-Each measured figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. "The clean rebuild" is ``make signoff`` from a clean checkout of commit cdc03d3, whose flow is that of run 10b (commit e96a55b). It reproduced run 10b's layout (90,846 placed cells, the same slacks), and the whole sign-off passed on it with 28 checks, as did the project's own checks. The current commit builds the layout of run 12 (commit dee08e0). It keeps run 10b's placement and core clock tree, but puts each receive lane's port buffer and reset gate at its pin, pads the lanes against their own paths and repeats the ECO. Run 12 has passed the flow and the project's own checks, and sign-off has not yet run on it.
+Each measured figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. "The clean rebuild" is ``make signoff`` from a clean checkout of commit cdc03d3, whose flow is that of run 10b (commit e96a55b). It reproduced run 10b's layout (90,846 placed cells, the same slacks), and the whole sign-off passed on it with 28 checks, as did the project's own checks. The current commit builds the layout of run 12 (commit dee08e0). It keeps run 10b's placement and core clock tree, but puts each receive lane's port buffer and reset gate at its pin, pads the lanes against their own paths and repeats the ECO. Run 12 has passed the flow and the project's clock and lane checks, and sign-off has not yet run on it.
 
 Hand-off views
 --------------
@@ -97,7 +97,7 @@ Insertion is the delay from the block's clock pin to the clock pins of its regis
      -
      -
 
-``core_clk`` is the only clock that your tree must balance. The adapter ports are timed against the mean arrival of ``core_clk`` at the block's registers, so balance the adapters' own registers to that point and not to the ``core_clk`` pin. That point lies 296 ps after the pin at SS, 220 ps at TT and 177 ps at FF, and the hand-off SDC names the register whose arrival is nearest it. The block's adapter edge registers arrive within 22.5 ps (SS) and 18.0 ps (FF) of the mean. Run 12 keeps this core tree, and its clock check read 37.1 ps of skew and 331.2 ps at the latest sink. Note that the insertion changes by about 120 ps between the corners, so a chip tree that balances the adapters at one corner only spends the difference at the other out of the adapters' 480 ps.
+``core_clk`` is the only clock that your tree must balance. The adapter ports are timed against the mean arrival of ``core_clk`` at the block's registers, so balance the adapters' own registers to that point and not to the ``core_clk`` pin. That point lies 296 ps after the pin at SS, 220 ps at TT and 177 ps at FF, and the hand-off SDC names the register whose arrival is nearest it. The block's adapter edge registers arrive within 22.5 ps (SS) and 18.0 ps (FF) of the mean. Run 12 keeps this core tree, and the clock tree check on runs 12 and 12t read 37.1 ps of skew and 331.2 ps at the latest sink. Note that the insertion changes by about 120 ps between the corners, so a chip tree that balances the adapters at one corner only spends the difference at the other out of the adapters' 480 ps.
 
 The receive and transmit clocks travel with their lanes and need no balancing against ``core_clk``. The receive clocks are asynchronous to ``core_clk`` and to each other, at 1.35 GHz within 200 ppm. Route each die's forwarded clock and its lanes as a matched group in both directions. Hold ``scan_clk`` low in functional operation.
 
