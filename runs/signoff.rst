@@ -1,6 +1,66 @@
 Sign-off records
 ================
 
+Layout of run 10b, clean checkout of cdc03d3
+--------------------------------------------
+
+``make signoff`` ran from a clean checkout of commit cdc03d3 with an empty ``build/``: the flow reproduced run 10b's layout (90,846 placed cells, the same flow slacks), then ``signoff run signoff/skardu_elf.toml -j 12`` ran every check in both modes at SS, TT and FF with no open item, and the project's own checks followed. It took 103 minutes for sign-off, of which the timing audit took 62 after the other checks. The lock check had nothing to compare, since the checkout stood outside the project's folder; it passes in the project's own checkout. Its lines, as printed, with the notes cut:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 71 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 104 s
+   PASS  design       14 of 14 items passed, 109 s
+   PASS  bench        15 of 15 items passed, 123 s
+   PASS  placement    4 of 4 items passed, 171 s
+   PASS  coverage     3 of 3 items passed, 180 s
+   PASS  grid         7 of 7 items passed, 209 s
+   PASS  macros       7 of 7 items passed, 262 s
+   PASS  crossings    6 of 6 items passed, 409 s
+   PASS  equiv        6 of 6 items passed, 475 s
+   PASS  rtl          6 of 6 items passed, 885 s
+   PASS  lvs          7 of 7 items passed, 1075 s
+   PASS  gatesim      20 of 20 items passed, 1323 s
+   PASS  electrical   13 of 13 items passed, 1722 s
+   PASS  parasitics   3 of 3 items passed, 1728 s
+   PASS  slack        39 of 39 items passed, 1738 s
+   PASS  corners      11 of 11 items passed, 1739 s
+   PASS  power        5 of 5 items passed, 1989 s
+   PASS  drc          3 of 3 items passed, 2216 s
+   PASS  mutants      2 of 2 items passed, 2267 s
+   PASS  ir           2 of 2 items passed, 2380 s
+   PASS  routing      5 of 5 items passed, 2478 s
+   PASS  exceptions   3 of 3 items passed, 6171 s
+   PASS  constrained  19 of 19 items passed, 6174 s
+   PASS  clocks       16 of 16 items passed, 6174 s
+   PASS  sdc          24 of 24 items passed, 6177 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS skardu_elf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The worst slack of each kind:
+
+=====================  ==========  ==========  ==========
+Item                   SS (ps)     TT (ps)     FF (ps)
+=====================  ==========  ==========  ==========
+setup, func            +6.4        +82.7       +117.0
+hold, func             +32.7       +16.7       +7.0
+transmit lanes, setup  +10.7       +15.6       +19.2
+transmit lanes, hold   +18.6       +34.8       +42.6
+setup, shift           +5,588      +5,713      +5,784
+hold, shift            +20.9       +12.5       +5.4
+=====================  ==========  ==========  ==========
+
+Coverage was 99.7% of lines and 97.8% of branches, mutants 28 of 30 and 17 of 20, power 126.7 mW on the workload at TT (60.4 mW of it in the macros), and the static drop 0.99% on VDD and 0.95% on VSS. The record check compared the figures with those of run 9 in ``runs/signoff.csv`` and all were within 2%. The project's own checks then all passed: utilization 62.03%, SLVT 18.1% of logic cells, all 16 chains flushed, no control output unknown after reset, core_clk skew 37.3 ps and insertion 331.3 ps, receive clock insertion on plan, receive lanes within 36.4 ps and transmit lanes within 16.4 ps.
+
+The layout that the repository builds moved on after this run (runs 12 and 13 in the table of runs), so this pass is not the sign-off of the current layout.
+
 Layout of e699a3c (run 9)
 -------------------------
 
