@@ -131,7 +131,7 @@ The die tells payload from header words by counting: after a frame header word i
 Link restart
 ~~~~~~~~~~~~
 
-A reset loses the words in a receive buffer, and with them their link credits, so both ends restart the link. After a core reset the transmit lanes stay idle for ``RESTART_IDLE_CYCLES`` = 1,040 cycles, longer than any frame's payload, so that a die cut in the middle of a frame ends its count. The slice then sends a restart word, before any frame, even one that became ready during the gap. After a reset of a receive domain alone the restart word is sent between frames, as soon as the receive buffer behind the port is empty. Link credits not yet returned are discarded when the restart word is sent.
+A reset loses the words in a receive buffer, and with them their link credits, so both ends restart the link. After a core reset the transmit lanes stay idle for ``RESTART_IDLE_CYCLES`` = 1,040 cycles, longer than any frame's payload, so that a die cut in the middle of a frame ends its count. The slice then sends a restart word, before any frame, even one that became ready during the gap. Single-word kinds may go before it if the die sent flits during the gap, as described in *Skardu-ELF specification*, section "Link restart". After a reset of a receive domain alone the restart word is sent between frames, as soon as the receive buffer behind the port is empty. Link credits not yet returned are discarded when the restart word is sent.
 
 On a restart word the die drops any frame it was receiving, stops sending flits, sets its link credits to 6 and sends a link acknowledgment. The slice drops every received word from the restart until it sees the acknowledgment, and accepts flits from the next word on.
 

@@ -274,7 +274,7 @@ Link restart
 
 A reset loses the words in a receive buffer and with them their link credits, and without a restart the die port would hang. Both ends therefore restart the link, as given in *Skardu-ELF interface*, section "Link restart". The slice sends a restart word, the die drops any frame it was receiving, stops sending flits, sets its link credits to 6 and answers with a link acknowledgment. The slice drops every received word from the restart until the acknowledgment and accepts flits from the next word on. Link credits not yet returned when the restart word goes out are discarded.
 
-After a reset of a receive domain alone, the restart word is sent between frames as soon as the receive buffer behind the port is empty. After a core reset the die may be part way through a frame and still counting payload words. The transmit lanes therefore stay idle for ``RESTART_IDLE_CYCLES`` = 1,040 cycles after the core reset ends, longer than a 1,024-word payload, and then send the restart word. It is the first word after the gap. A die may still acknowledge a restart sent before the core reset once the reset is over, and its flits can then complete a frame inside the gap, so a frame that is ready waits until the restart word has gone out, which also waits for the receive buffer behind the port to be empty.
+After a reset of a receive domain alone, the restart word is sent between frames as soon as the receive buffer behind the port is empty. After a core reset the die may be part way through a frame and still counting payload words. The transmit lanes therefore stay idle for ``RESTART_IDLE_CYCLES`` = 1,040 cycles after the core reset ends, longer than a 1,024-word payload, and then send the restart word. A die may still acknowledge, once the core reset is over, a restart sent before it, and the slice then takes its flits, so a frame, a configuration answer or a link credit can be ready when the gap ends. A frame waits until the restart word has gone out, because the die would count a restart word inside a frame's payload as payload. While the receive buffer behind the port still holds flits, the restart word waits for it to empty, and a configuration answer, credit or link-credit word may go first. The die handles each as usual, and the restart then sets its link credits to 6.
 
 Adapter output register in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -243,4 +243,6 @@ What was not run: trials 9b and 9c themselves were not rebuilt, and run 11o's ch
 RTL freeze
 ----------
 
-The RTL is frozen at commit def4d79, whose change (``BUFx3`` as the forwarded clock's drive) came from sign-off's output timing of the transmit lanes. Runs 8 to 10b, and the two whole sign-off runs in *Sign-off records*, build that RTL. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit def4d79, whose change (``BUFx3`` as the forwarded clock's drive) came from sign-off's output timing of the transmit lanes. Runs 8 to 12, and the first three whole sign-off runs in *Sign-off records*, build that RTL. A later RTL change needs a reason from a report, a review or a failing test.
+
+One such change followed. The testbench run ``late_ack``, written while answering the surviving mutants (*Surviving mutants of the testbench*), failed on def4d79: a die that acknowledges, after a core reset, a restart word sent before the reset can have its flits complete a frame inside the 1,040-cycle gap, and that frame's header then left ahead of the restart word, which the die would count as payload. Commit ed526b4 holds frames after a core reset until the restart word has gone out (``die_tx``), and the specification and interface say so. Every bench run passes on it in both simulators, ``late_ack`` included. The RTL is frozen again at ed526b4, and run 13 builds it.
