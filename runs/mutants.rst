@@ -105,10 +105,10 @@ Cycles after the reset      Design                             Mutant 110
 2070                        restart, after the last payload    
 ==========================  =================================  =================================
 
-*Skardu-ELF interface*, section "Link restart", says that the slice sends a restart word at the end of the idle window, and the testbench's die model flags the design's frame header as a word sent before it. Every sequence that shows the mutant needs such an acknowledgment across a core reset, which the specification does not rule on, and in the one above the design fails the die model's check while the mutant passes it. With the acknowledgment followed instead by two configuration writes, the design also sends a configuration answer and a link-credit word ahead of the restart word, mutant or not. This stays an open question for the specification, and no run checks it.
+*Skardu-ELF interface*, section "Link restart", says that the slice sends a restart word at the end of the idle window, and the testbench's die model flags the design's frame header as a word sent before it. Every sequence that shows the mutant needs such an acknowledgment across a core reset, which the specification does not rule on, and in the one above the design fails the die model's check while the mutant passes it. With the acknowledgment followed instead by two configuration writes, the design also sends a configuration answer and a link-credit word ahead of the restart word, mutant or not. That sequence is now the testbench run ``late_ack``. It failed on the design of def4d79, so the design was changed (commit ed526b4): after a core reset a frame waits until the restart word has gone out. ``late_ack`` passes on the changed design, and *Skardu-ELF specification*, section "Link restart", now states that the slice takes such an acknowledgment and the flits after it, that a frame waits for the restart word, and that a configuration answer, credit or link-credit word may go first while the receive buffer still holds flits. With the change, mutant 110 no longer differs from the design in this sequence; the answer for it in the new draw is in the table below once the draw has run.
 
 Gaps in the specification
 -------------------------
 
 - It gives no time from a framing or overflow word on the pins to its ``STATUS`` bit, and no outcome for a write that clears the bit while an event is on its way.
-- It does not say whether the slice takes a link acknowledgment that arrives after a core reset and before its own restart word, nor whether it takes flits after one. The design takes both, and then lets a frame, a configuration answer or a link-credit word go ahead of the restart word.
+- It did not say whether the slice takes a link acknowledgment that arrives after a core reset and before its own restart word, nor whether it takes flits after one. It now does (see above), and the frame that went ahead of the restart word was a design fault, fixed in ed526b4.
