@@ -59,7 +59,7 @@ Run    NUM_DIES    Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC 
                                                                                                   rounds (dee08e0); lanes 24.4 ps
 12t    32          final        -0.0       -0.0        +1.5 FF    0         0      90,437         run 12's flow with trial 9's change,
                                                                                                   one ECO round; lanes 36.4 ps
-13     32          final        +0.03      0           +4.3 FF    0         0      90,751         restart before any frame after a
+13     32          final        +0.05      0           +4.3 FF    0         0      90,751         restart before any frame after a
                                                                                                   core reset (ed526b4, RTL); ECO closed
                                                                                                   in its first round; lanes 26.6 ps
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
