@@ -249,6 +249,7 @@ module die_port_model
         else
           $display("[%0d] die port %s: restart word", cycle, link.name);
         link.restart_after_core = 0;
+        link.last_restart_cycle = cycle;
         link.restart_seen();
       end
       default:

@@ -98,6 +98,7 @@ package skardu_tb_pkg;
     int       last_frame_length;
     longint   first_payload_cycle;
     longint   last_frame_header_cycle;
+    longint   last_restart_cycle;
     int       drain_cycles_max;
     int       full_frames;
 

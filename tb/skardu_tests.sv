@@ -1200,12 +1200,13 @@ module skardu_tests
 
   // Run 11: die B acknowledges the restart word of its receive reset only after a core reset that
   // came in between, then configures its mask and receives a frame inside the idle window. The
-  // first word after the window must still be the restart word.
+  // first word after the window must still be the restart word, and the frame header the next.
 
   task automatic test_late_ack();
     flit_t  die_access[2];
     flit_t  adapter_access[2];
     longint start;
+    int     frames_before;
 
     power_on();
     wait_links_up();
@@ -1236,9 +1237,28 @@ module skardu_tests
     cycles(200);
 
     phase("remote source 2 completes a frame for die B inside the idle window");
+    frames_before = dies[1].frames_seen;
     adapters[0].send(data_flit(model.local_die[1], 2, 0, 0, 8'hA8));
     adapters[0].send(marker_flit(model.local_die[1], 2, 0, 1, 8'hA9));
     wait_link_up(0, 3000);
+
+    // Wait for the frame header on die port B
+    start = cycle;
+    while (dies[1].frames_seen == frames_before) begin
+      if (cycle - start > 3000) begin
+        model.error("die port B sent no frame header after the idle window");
+        abort_test();
+      end
+      cycles(1);
+    end
+
+    // Check that the header comes straight after the restart word. The configuration answer of the
+    // mask write also waits at the end of the window, but a waiting frame may go after at most one
+    // single-word kind (Skardu-ELF interface, section "Transmit lanes"), and that one is the restart.
+    phase("the frame header follows the restart word on die port B");
+    check(dies[1].last_frame_header_cycle == dies[1].last_restart_cycle + 1,
+          $sformatf("die port B: frame header %0d cycles after the restart word, expected 1",
+                    dies[1].last_frame_header_cycle - dies[1].last_restart_cycle));
   endtask
 
 endmodule
