@@ -29,8 +29,8 @@ Sign-off's mutant check draws 30 mutants over all modules and 20 more in control
      - Survives.
    * - 110
      - ``frame_asm.sv:136``, frame assembler B, ``drain_valid && drain_first`` inverted in ``hold``
-     - No test. It shows only when a frame is released inside the idle window after a core reset, and there the design, not the mutant, departs from the specification.
-     - Survives.
+     - Run ``late_ack`` checks that die B's frame header follows the restart word in the next cycle.
+     - Fails ``late_ack`` on the RTL of ed526b4 with the mutation applied. The header comes 3 cycles after the restart word, behind a configuration answer.
 
 ``signoff run signoff/skardu_elf.toml --only design,bench,mutants -j 4`` on commit bcb443d took 10.5 minutes on 4 cores and passed all three checks. Mutant 107 is now caught by ``link_faults``, and the other four still survive with the answers below. ``make bench`` passes all ten runs in Verilator, each in at most 0.6 s, and ``make bench-four-state`` passes them in the four-state simulator.
 
@@ -40,12 +40,14 @@ Sign-off's mutant check draws 30 mutants over all modules and 20 more in control
    PASS  bench        15 of 15 items passed, 83 s
    PASS  mutants      2 of 2 items passed, 628 s
 
-===============================  ===========  ===========
-Mutants caught                   b59fa98      bcb443d
-===============================  ===========  ===========
-all modules (at least 26)        28 of 30     28 of 30
-control logic (at least 14)      17 of 20     18 of 20
-===============================  ===========  ===========
+===============================  ===========  ===========  ===========
+Mutants caught                   b59fa98      bcb443d      70b4411
+===============================  ===========  ===========  ===========
+all modules (at least 26)        28 of 30     28 of 30     28 of 30
+control logic (at least 14)      17 of 20     18 of 20     18 of 20
+===============================  ===========  ===========  ===========
+
+The design was changed at ed526b4 (see mutant 110 below). Sign-off's run of 70b4411 drew the same mutants (table above), and mutant 110 passed every run, ``late_ack`` included. ``late_ack`` now checks the frame header's place after the restart word and fails on mutant 110. This is shown on a copy of the RTL with the mutation applied, and sign-off has not yet rerun the draw with this testbench. ``make bench`` passes all 11 runs in Verilator and ``make bench-four-state`` passes them in the four-state simulator.
 
 Lane merge (mutant 3)
 ---------------------
@@ -92,20 +94,44 @@ The read side turns steps of the synchronized framing counter into pulses on ``f
 Drain in the idle window (mutant 110)
 -------------------------------------
 
-``frame_ready`` is low only during the 1,040 idle cycles after a core reset. With no drain running, the inverted term holds registers that are idle anyway and reads macro 1 of a slot, which no output uses. The mutant shows only when die B's frame is released inside the window. The drain then waits with its pipeline empty instead of with the header ready, so at the end of the window the restart word goes first and the header follows.
+The mutant inverts the drain term of ``hold`` in frame assembler B, so that while ``frame_ready`` is low the drain pipeline is held whenever no frame header waits in it, and runs on when one does. With ``frame_ready`` high the two are the same.
 
-A release needs a nonzero ``MASK_B``, which resets to zero and can only be written by a configuration flit from a die whose link is up. A die acknowledges only a restart word, and after a core reset the slice sends its restart at the end of the window. The frame can therefore be released in time only if a die acknowledges, after the core reset, a restart word that the slice sent before it. A run with a die model that held its acknowledgment across a 4-cycle core reset until 60 cycles after it, then wrote ``MASK_B`` and completed a frame of one source, gave:
+On the design of ed526b4, ``frame_ready`` is low after a core reset until the restart word has gone out, that is for the 1,040 idle cycles and then for as long as the receive buffer behind the port holds flits. If die B's frame is released in that time, the design reads words 0 and 1 and holds the header ready, and the restart word and the header leave in consecutive cycles. The mutant keeps the pipeline empty and starts to read only once the restart word has gone out, so the header leaves 3 cycles after the restart word. Any configuration answer, credit or link-credit word that waits is sent in the two cycles between. Before the restart word, while the buffer still holds flits, the mutant can also send such words where the design sends nothing, because the design's waiting header blocks them.
 
-==========================  =================================  =================================
-Cycles after the reset      Design                             Mutant 110
-==========================  =================================  =================================
-1045                        frame header                       restart
-1046                        payload word 0                     configuration answer
-1047                        payload word 1                     frame header
-2070                        restart, after the last payload    
-==========================  =================================  =================================
+A release in that time needs a nonzero ``MASK_B``, which only a configuration flit from a die whose link is up can write, and this takes a die that acknowledges after the core reset a restart sent before it. ``late_ack`` does this, and the configuration answer to its ``MASK_B`` write waits with the frame at the end of the window. Port traces of the 11 runs, on copies of the RTL with and without the mutation and without the RTL assertions, differ only in ``late_ack``, on die port B:
 
-*Skardu-ELF interface*, section "Link restart", says that the slice sends a restart word at the end of the idle window, and the testbench's die model flags the design's frame header as a word sent before it. Every sequence that shows the mutant needs such an acknowledgment across a core reset, which the specification does not rule on, and in the one above the design fails the die model's check while the mutant passes it. With the acknowledgment followed instead by two configuration writes, the design also sends a configuration answer and a link-credit word ahead of the restart word, mutant or not. That sequence is now the testbench run ``late_ack``. It failed on the design of def4d79, so the design was changed (commit ed526b4): after a core reset a frame waits until the restart word has gone out. ``late_ack`` passes on the changed design, and *Skardu-ELF specification*, section "Link restart", now states that the slice takes such an acknowledgment and the flits after it, that a frame waits for the restart word, and that a configuration answer, credit or link-credit word may go first while the receive buffer still holds flits. With the change, mutant 110 no longer differs from the design in this sequence; the answer for it in the new draw is in the table below once the draw has run.
+==================  ==========================  ==========================
+Cycle of the run    Design                      Mutant 110
+==================  ==========================  ==========================
+2165                restart                     restart
+2166                frame header                configuration answer
+2167                payload word 0              idle
+2168                payload word 1              frame header
+3190                payload word 1023           payload word 1021
+3191                configuration answer        payload word 1022
+3192                idle                        payload word 1023
+==================  ==========================  ==========================
+
+*Skardu-ELF interface*, section "Transmit lanes", sends waiting single-word kinds in the order restart, configuration answer, credit, link credit, and lets a waiting frame take its turn after at most one of them. Here that one is the restart word, so the header must follow it in the next cycle. ``late_ack`` now waits for die B's frame header after the window and checks its distance from the restart word. On the mutant it fails:
+
+::
+
+   BENCH ERROR @2168: die port B: frame header 3 cycles after the restart word, expected 1
+   BENCH FAIL
+
+==============================  =======================  =======================
+``late_ack``                    Before (70b4411)         After (987f398)
+==============================  =======================  =======================
+Result without a mutant         pass                     pass, header at 2166
+Result on mutant 110            pass                     fail, header at 2168
+==============================  =======================  =======================
+
+The mutant was applied by hand to a copy of the RTL, and sign-off's own run of the draw on this testbench is still to come.
+
+Before the change
+~~~~~~~~~~~~~~~~~
+
+On the design of def4d79, ``frame_ready`` was low only in the idle window. A run with a die model that held its acknowledgment across a 4-cycle core reset until 60 cycles after it, then wrote ``MASK_B`` and completed a frame of one source, gave the frame header at cycle 1045 after the reset and the restart word only after the last payload word, while the mutant sent the restart word first and the header 2 cycles later. The die model flagged the design's header as a word sent before the restart word. The same sequence with two configuration writes became ``late_ack``, which failed on def4d79, and the design was changed (commit ed526b4) so that after a core reset a frame waits until the restart word has gone out. *Skardu-ELF specification*, section "Link restart", now states that the slice takes such an acknowledgment and the flits after it, that a frame waits for the restart word, and that a configuration answer, credit or link-credit word may go first while the receive buffer still holds flits.
 
 Gaps in the specification
 -------------------------
