@@ -1,6 +1,64 @@
 Sign-off records
 ================
 
+Layout of run 13, clean checkout of 70b4411 (recorded)
+------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS="--record --out build/signoff_record"`` ran from a clean checkout of commit 70b4411 with an empty ``build/``: the flow built run 13's layout, then ``signoff run signoff/skardu_elf.toml -j 12 --record`` ran every check in both modes at SS, TT and FF with no open item and wrote ``runs/signoff.csv``, the figures that later runs are compared with. The project's own checks followed. Sign-off took 93 minutes, of which the timing audit took 59 after the other checks. The lock check had nothing to compare outside the project's folder; ``signoff lock`` passes in the project's own checkout. Its lines, as printed, with the notes cut:
+
+::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 100 s
+   PASS  placement    4 of 4 items passed, 109 s
+   PASS  structure    6 of 6 items passed, 134 s
+   PASS  bench        16 of 16 items passed, 146 s
+   PASS  design       14 of 14 items passed, 146 s
+   PASS  grid         7 of 7 items passed, 202 s
+   PASS  coverage     3 of 3 items passed, 229 s
+   PASS  crossings    6 of 6 items passed, 351 s
+   PASS  equiv        6 of 6 items passed, 375 s
+   PASS  rtl          6 of 6 items passed, 771 s
+   PASS  lvs          7 of 7 items passed, 906 s
+   PASS  macros       7 of 7 items passed, 995 s
+   PASS  gatesim      22 of 22 items passed, 1120 s
+   PASS  parasitics   3 of 3 items passed, 1415 s
+   PASS  electrical   13 of 13 items passed, 1415 s
+   PASS  slack        39 of 39 items passed, 1425 s
+   PASS  power        5 of 5 items passed, 1428 s
+   PASS  corners      11 of 11 items passed, 1428 s
+   PASS  drc          3 of 3 items passed, 1793 s
+   PASS  mutants      2 of 2 items passed, 1835 s
+   PASS  ir           2 of 2 items passed, 1874 s
+   PASS  routing      5 of 5 items passed, 2000 s
+   PASS  exceptions   3 of 3 items passed, 5549 s
+   PASS  constrained  19 of 19 items passed, 5550 s
+   PASS  clocks       16 of 16 items passed, 5550 s
+   PASS  sdc          24 of 24 items passed, 5553 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS skardu_elf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The worst slack of each kind:
+
+=====================  ==========  ==========  ==========
+Item                   SS (ps)     TT (ps)     FF (ps)
+=====================  ==========  ==========  ==========
+setup, func            +2.3        +76.1       +111.7
+hold, func             +21.4       +12.2       +5.1
+transmit lanes, setup  +4.6        +13.6       +19.3
+transmit lanes, hold   +1.0        +24.7       +35.7
+setup, shift           +5,609      +5,718      +5,782
+hold, shift            +21.4       +12.2       +5.1
+=====================  ==========  ==========  ==========
+
+The worst setup end is an input of adapter B (``adpb_in_flit[173]``), and the worst hold at FF is inside adapter B's output edge. The transmit lanes' hold at SS is +1.0 ps: sign-off's derates on the part of the tree that the lanes and the forwarded clock do not share take most of that window (*Runs 8 and 8a*). Coverage was 99.7% of lines and 99.1% of branches, mutants 28 of 30 and 18 of 20, power 124.4 mW on the workload at TT (60.4 mW of it in the macros), and the static drop 1.14% (8.0 mV) at worst. The project's own checks all passed: utilization, SLVT share, all 16 chains flushed, no control output unknown after reset, core_clk skew at most 39.7 ps and insertion at most 368.2 ps, receive clock insertion on plan, receive lanes within 26.6 ps and transmit lanes within 23.4 ps (``runs/lane_skew.rpt``).
+
 Layout of run 10b, clean checkout of cdc03d3
 --------------------------------------------
 
