@@ -3,7 +3,7 @@ Skardu-ELF integration notes
 
 Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is a rectangle about 183 um wide and 227 um tall (the LEF gives the exact outline), with signal pins on M4 to M7 and supply pins on M9. Eight of these slices sit on the emulation interconnect die. Each slice connects two local emulation dies on its west edge to SerDes link adapter A on its north edge and adapter B on its south edge. The block is built with ``NUM_DIES`` = 32 tracked dies. The signals at the pins, the flit format and the register map are given in *Skardu-ELF interface*, and the structure and budgets behind them in *Skardu-ELF specification*. These notes give what you need to place, clock, reset, power and connect the block.
 
-Each measured figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. "The clean rebuild" is ``make signoff`` from a clean checkout of commit cdc03d3, whose flow is that of run 10b (commit e96a55b). It reproduced run 10b's layout (90,846 placed cells, the same slacks), and the whole sign-off passed on it with 28 checks, as did the project's own checks. The current commit builds the layout of run 12 (commit dee08e0). It keeps run 10b's placement and core clock tree, but puts each receive lane's port buffer and reset gate at its pin, pads the lanes against their own paths and repeats the ECO. Run 12 has passed the flow and the project's clock and lane checks, and sign-off has not yet run on it.
+Each measured figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. The delivered layout is that of run 13, which the current commit builds. Run 13 is ``make signoff`` with ``--record`` from a clean checkout of commit 70b4411, on the RTL in which a core reset sends the restart word before any frame (*Link restart* below). It placed 90,751 cells. Its whole sign-off printed ``SIGNOFF PASS skardu_elf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. The project's own checks (utilization, SLVT share, scan shift, four-state reset, core clock tree, receive clocks and lane skew) and the check of the hand-off views passed on the same layout.
 
 Hand-off views
 --------------
@@ -19,8 +19,8 @@ GDS                  The final layout with the kit's cell layouts merged. The ki
 LEF                  Abstract with the outline, the signal pins by edge and layer, the
                      obstructions, and the M9 straps as supply pins.
 Netlist              Final Verilog netlist with the scan chains stitched.
-SPEF                 Parasitics of the routed layout at SS with maximum RC and at FF with
-                     minimum RC.
+SPEF                 Parasitics of the routed layout for SS and for FF. The two files hold the
+                     same wires (see *Known weaknesses*).
 Liberty              Timing models at SS and FF for each mode, ``func`` and ``shift`` (the
                      latter at the tester's 100 MHz).
 SDC                  Hand-off constraints of ``func`` and ``shift`` in plain SDC. The port
@@ -54,7 +54,7 @@ The pins of an edge alternate between its two layers. Each forwarded clock pin s
 Clocks
 ------
 
-Insertion is the delay from the block's clock pin to the clock pins of its registers. The mean arrival is sign-off's, the one that the port budgets count from. The range and skew are from the project's clock checks, over the early and the late bound of the extracted wires and with the macros' clock pins included for ``core_clk``. All figures are from the clean rebuild.
+Insertion is the delay from the block's clock pin to the clock pins of its registers. The mean arrival is sign-off's, the one that the port budgets count from. The range and skew are from the project's clock checks, over the early and the late bound of the extracted wires and with the macros' clock pins included for ``core_clk``. All figures are from run 13.
 
 .. list-table::
    :header-rows: 1
@@ -69,21 +69,21 @@ Insertion is the delay from the block's clock pin to the clock pins of its regis
    * - ``core_clk``
      - chip PLL
      - 740.7 ps
-     - 296.1 ps, 177.2 ps
-     - 274.8 to 331.3 ps, 162.8 to 201.2 ps
-     - 37.3 ps, 27.5 ps
+     - 334.5 ps, 202.7 ps
+     - 308.1 to 368.2 ps, 187.7 to 222.7 ps
+     - 39.7 ps, 23.5 ps
    * - ``rxa_clk``
      - forwarded by die A
      - 740.5 ps
-     - 186.2 ps, 110.0 ps
-     - 175.1 to 201.6 ps, 103.3 to 118.8 ps
-     - 12.0 ps, 7.4 ps
+     - 180.5 ps, 106.6 ps
+     - 170.6 to 194.9 ps, 100.5 to 116.1 ps
+     - 12.2 ps, 8.6 ps
    * - ``rxb_clk``
      - forwarded by die B
      - 740.5 ps
-     - 185.0 ps, 109.0 ps
-     - 178.5 to 198.4 ps, 104.2 to 118.6 ps
-     - 5.9 ps, 6.6 ps
+     - 186.4 ps, 110.2 ps
+     - 176.1 to 199.6 ps, 103.9 to 118.4 ps
+     - 9.4 ps, 6.5 ps
    * - ``txa_clk``, ``txb_clk``
      - output, ``core_clk`` inverted
      - 740.7 ps
@@ -93,11 +93,11 @@ Insertion is the delay from the block's clock pin to the clock pins of its regis
    * - ``scan_clk``
      - tester, ``shift`` only
      - 10 ns
-     - 340.9 ps, 206.8 ps
+     - 374.7 ps, 229.5 ps
      -
      -
 
-``core_clk`` is the only clock that your tree must balance. The adapter ports are timed against the mean arrival of ``core_clk`` at the block's registers, so balance the adapters' own registers to that point and not to the ``core_clk`` pin. That point lies 296 ps after the pin at SS, 220 ps at TT and 177 ps at FF, and the hand-off SDC names the register whose arrival is nearest it. The block's adapter edge registers arrive within 22.5 ps (SS) and 18.0 ps (FF) of the mean. Run 12 keeps this core tree, and the clock tree check on runs 12 and 12t read 37.1 ps of skew and 331.2 ps at the latest sink. Note that the insertion changes by about 120 ps between the corners, so a chip tree that balances the adapters at one corner only spends the difference at the other out of the adapters' 480 ps.
+``core_clk`` is the only clock that your tree must balance. The adapter ports are timed against the mean arrival of ``core_clk`` at the block's registers, so balance the adapters' own registers to that point and not to the ``core_clk`` pin. That point lies 335 ps after the pin at SS, 250 ps at TT and 203 ps at FF, and the hand-off SDC names the register whose arrival is nearest it. The block's adapter edge registers arrive within 16.5 ps (SS) and 8.8 ps (FF) of the mean. Note that the insertion changes by about 130 ps between the corners, so a chip tree that balances the adapters at one corner only spends the difference at the other out of the adapters' 480 ps.
 
 The receive and transmit clocks travel with their lanes and need no balancing against ``core_clk``. The receive clocks are asynchronous to ``core_clk`` and to each other, at 1.35 GHz within 200 ppm. Route each die's forwarded clock and its lanes as a matched group in both directions. Hold ``scan_clk`` low in functional operation.
 
@@ -140,19 +140,19 @@ The budgets assume the following outside the block:
 
 The forwarded clock and the transmit lanes are matched into 10 fF. A different load on the clock or on some lanes moves them apart.
 
-Sign-off on the clean rebuild passed timing in both modes at SS, TT and FF, port budgets included. Its worst slacks, which match those of run 10b, are:
+Sign-off on run 13 passed timing in both modes at SS, TT and FF, port budgets included. Its worst slacks are:
 
 =====================================  ==========  ====================================
 Worst slack                            Value       Where
 =====================================  ==========  ====================================
-setup, ``func``                        +6.4 ps     ``adpa_in_flit[186]``, SS
-hold, ``func``                         +7.0 ps     inside the crossbar, FF
-transmit lanes, setup                  +10.7 ps    ``txb_data[9]``, SS
-transmit lanes, hold                   +18.6 ps    ``txa_data[32]``, SS
-hold, ``shift``                        +5.4 ps     ``scan_in[9]``, FF
+setup, ``func``                        +2.3 ps     ``adpb_in_flit[173]``, SS
+hold, ``func``                         +5.1 ps     inside adapter B's output edge, FF
+transmit lanes, setup                  +4.6 ps     ``txb_data[24]``, SS
+transmit lanes, hold                   +1.0 ps     ``txa_data[34]``, SS
+hold, ``shift``                        +5.1 ps     inside adapter B's output edge, FF
 =====================================  ==========  ====================================
 
-The clean rebuild's lane skew report puts all 130 receive lanes within 36.4 ps of their capture clock (window ±70 ps) and all 130 transmit lanes within 16.4 ps of the forwarded clock's falling edge (window ±60 ps), at SS and FF. On run 12 the receive lanes lie between -24.4 and +18.5 ps.
+Run 13's lane skew report puts all 130 receive lanes within 26.6 ps of their capture clock (window ±70 ps), between -26.6 and +24.4 ps, and all 130 transmit lanes within 23.4 ps of the forwarded clock's falling edge (window ±60 ps), at SS and FF.
 
 Adapter handshake
 -----------------
@@ -182,7 +182,7 @@ Counting the first rising edge after a reset input falls as edge 1, the adapter 
    * - ``rxb_rst_n``
      - As for ``rxa_rst_n``, for die port B.
 
-In a four-state simulation from unknown state, ``adp*_out_flit`` stays unknown after a reset while ``adp*_out_valid`` is low (the clean rebuild's reset check), so qualify the flit with valid.
+In a four-state simulation from unknown state, ``adp*_out_flit`` stays unknown after a reset while ``adp*_out_valid`` is low (run 13's reset check), so qualify the flit with valid.
 
 The first access after a reset is as follows. On an adapter, transfer the first flit at an edge at which ``adp*_in_ready`` is high. Ready rises one edge after the logic behind it leaves reset, so wait for it rather than counting edges. On a die port, the first flit that counts is the one after your link acknowledgment. The slice drops every word from its restart word until that acknowledgment, and the receive FIFO reopens within 24 cycles of the slower clock after the later of its two resets ends. After a core reset the registers hold their reset values, and ``MASK_A`` and ``MASK_B`` are zero, so no frame is released until you configure the slice through configuration flits from the die ports. Write ``CONTROL.load_credit`` only after a core reset and before the die sends its first data or marker flit.
 
@@ -196,7 +196,7 @@ A reset loses the flits in a receive buffer together with their link credits, so
 3. On a restart word, drop any frame you are receiving, stop sending flits, set your link credits to 6 and send one link acknowledgment word (frame lane high, ``data[63:60]`` = 1).
 4. Send flits again from the word after the acknowledgment.
 
-After a core reset the slice's transmit lanes stay idle for 1,040 cycles after the reset ends, so that a die cut off in the middle of a frame finishes counting its payload, and then the restart word follows. After a receive reset alone the restart word comes between frames once the receive buffer is empty. The slice drops every received word from the restart until it sees your acknowledgment.
+After a core reset the slice's transmit lanes stay idle for 1,040 cycles after the reset ends, so that a die cut off in the middle of a frame finishes counting its payload, and then the restart word follows. It goes before any frame, even one that became ready during the gap. A configuration answer, credit or link-credit word can precede it only if your die sent flits during the gap, and your die handles such a word as usual (*Skardu-ELF specification*, section "Link restart"). Layouts before run 13 could send a frame ahead of the restart word in that case. After a receive reset alone the restart word comes between frames once the receive buffer is empty. The slice drops every received word from the restart until it sees your acknowledgment.
 
 To keep one flit per five cycles on a receive port, send your next header word within 16 cycles of sampling a returned link credit. The slice uses the other 14 of the 30 cycles that 6 credits cover.
 
@@ -216,39 +216,43 @@ Pads                  16 um square, each feeding only the M9 straps of its own r
 
 A 16 um pad covers straps of both rails, so each bump must connect only to the straps of its own rail. The drop assumes exactly that.
 
-==========================  =====================  =====================
-Figure                      Clean rebuild          Run 9 (e699a3c)
-==========================  =====================  =====================
-Power on the workload, TT   126.7 mW               126.1 mW
+==========================  =====================
+Figure                      Run 13
+==========================  =====================
+Power on the workload, TT   124.4 mW
 of which the macros         60.4 mW
-Static drop, VDD            0.99% (6.90 mV)        0.91%
-Static drop, VSS            0.95% (6.68 mV)        0.95%
-==========================  =====================  =====================
+Static drop, VDD            0.91% (6.38 mV)
+Static drop, VSS            1.14% (8.00 mV)
+==========================  =====================
 
-The figures come from the whole sign-off of each run, at the typical corner (0.7 V). The workload is the testbench run ``workload``, 5.4 us long. It streams flits through both adapters back to back, then runs four emulated cycles with both local dies and both adapters busy, 256-flit frames and adapter transit at 80% of the cycles, and ends with the barrier latency measurement. The 16 macros' clocks are not gated, so they draw nearly half of the total. The largest drop of each rail lies about 18 um inside the north edge, on VDD near the middle of the block and on VSS over frame assembler A's macros.
+The figures come from run 13's whole sign-off, at the typical corner (0.7 V). The workload is the testbench run ``workload``, 5.4 us long. It streams flits through both adapters back to back, then runs four emulated cycles with both local dies and both adapters busy, 256-flit frames and adapter transit at 80% of the cycles, and ends with the barrier latency measurement. The 16 macros' clocks are not gated, so they draw nearly half of the total. The largest drop on VDD lies in the lower half of the block, in the channel of frame assembler B's second slot. On VSS it lies about 18 um inside the north edge, at the end of the channel of frame assembler A's first slot.
 
-The specification's limit is 2% of the supply on each rail. Drops along a supply path add, so in the die the limit covers the block's own drop and the drop of every level above it together. On the clean rebuild the block's drop from the bumps to its cells and macros uses 0.99% on VDD and 0.95% on VSS. The bumps, the package and the die's grid above the block must therefore stay within the remaining 1.01% on VDD (7.1 mV) and 1.05% on VSS (7.3 mV), and not the full 2%.
+The specification's limit is 2% of the supply on each rail. Drops along a supply path add, so in the die the limit covers the block's own drop and the drop of every level above it together. On run 13 the block's drop from the bumps to its cells and macros uses 0.91% on VDD and 1.14% on VSS. The bumps, the package and the die's grid above the block must therefore stay within the remaining 1.09% (7.6 mV) on VDD and 0.86% (6.0 mV) on VSS, and not the full 2%.
 
 Scan
 ----
 
-Every register outside the reset synchronizers is a scan flip-flop. The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. The lengths below are from the chain report of the clean rebuild's placement, which run 12 shares.
+Every register outside the reset synchronizers is a scan flip-flop. The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. The lengths below are from the chain report of run 13's placement.
 
 =========  ============  =================
 Chains     Domain        Flip-flops
 =========  ============  =================
-0 to 5     ``core_clk``  1,353 each
-6          ``core_clk``  1,363
-7          ``core_clk``  1,369
-8          ``core_clk``  1,355
-9 to 13    ``core_clk``  1,353 each
+0 and 1    ``core_clk``  1,353 each
+2          ``core_clk``  1,355
+3          ``core_clk``  1,359
+4          ``core_clk``  1,353
+5          ``core_clk``  1,354
+6          ``core_clk``  1,367
+7          ``core_clk``  1,359
+8 to 12    ``core_clk``  1,353 each
+13         ``core_clk``  1,354
 14         ``rxa_clk``   1,231
 15         ``rxb_clk``   1,231
 =========  ============  =================
 
-The scan flip-flop has a QN output only, so every stage inverts, and a chain of odd length returns its input inverted. Every chain above is of odd length, and the clean rebuild's scan check traced all 16 as inverting in the final netlist and flushed a pattern through each. The order of the flip-flops in each chain is in the netlist.
+The scan flip-flop has a QN output only, so every stage inverts, and a chain of odd length returns its input inverted. Chains 5 and 13 are of even length and return their input unchanged, and the other 14 chains return it inverted. Run 13's scan check traced that polarity for all 16 in the final netlist and flushed a pattern through each. The order of the flip-flops in each chain is in the netlist.
 
-To shift, hold ``core_clk``, ``rxa_clk`` and ``rxb_clk`` low and every reset high, then set ``scan_mode`` and ``scan_en`` high. ``scan_mode`` switches the clock mux at the root of each of the three register clocks to ``scan_clk``, and ``scan_en`` selects the scan input of every flip-flop and opens every clock gate. Shift at 100 MHz. The tester has 0 to 4 ns on every input and output, counted from the mean ``scan_clk`` arrival at the registers (340.9 ps after the pin at SS in the clean rebuild), as the adapter budgets count from the mean ``core_clk`` arrival. Each scan input carries its own port buffer and hold delay, and the functional inputs may change freely while the chains shift. Loading the longest chain takes 1,369 cycles, 13.7 us.
+To shift, hold ``core_clk``, ``rxa_clk`` and ``rxb_clk`` low and every reset high, then set ``scan_mode`` and ``scan_en`` high. ``scan_mode`` switches the clock mux at the root of each of the three register clocks to ``scan_clk``, and ``scan_en`` selects the scan input of every flip-flop and opens every clock gate. Shift at 100 MHz. The tester has 0 to 4 ns on every input and output, counted from the mean ``scan_clk`` arrival at the registers (374.7 ps after the pin at SS in run 13), as the adapter budgets count from the mean ``core_clk`` arrival. Each scan input carries its own port buffer and hold delay, and the functional inputs may change freely while the chains shift. Loading the longest chain takes 1,367 cycles, 13.7 us.
 
 The shift constraints time the shift only. A capture with ``scan_en`` low under ``scan_clk`` is not constrained.
 
@@ -258,7 +262,7 @@ Estimates
 The ``fakeram_256x64`` macros have a typical-corner Liberty view only. Sign-off derates its timing by 10%, and its clock power of 1.345 pJ per edge stands for the specified 3.5 mW per active macro. Every figure that rests on the macros is therefore an estimate:
 
 - timing of the macro read paths (the macro's 218 ps clock-to-output into the read data registers in its channel, and the write data, address and enable paths into it), and the block's Liberty arcs through those paths,
-- the macros' share of the power on the workload, 60.4 mW of 126.7 mW in the clean rebuild,
+- the macros' share of the power on the workload, 60.4 mW of 124.4 mW in run 13,
 - the static drop on both rails, which includes that current.
 
 Check those paths and figures again if a characterized macro replaces this model.
@@ -266,8 +270,11 @@ Check those paths and figures again if a characterized macro replaces this model
 Known weaknesses
 ----------------
 
-- The whole sign-off passed on run 10b's layout in the clean rebuild, which was not recorded, so *Sign-off records* and the recorded figures are still those of run 9. It has not run on run 12's layout, which the current commit builds. Sign-off's slack, power and drop above are those of run 10b's layout.
-- The match of the receive lanes to their clock depended on the clock tree stage. In trials 9 to 9c die B's lanes came out of that stage 40 to 55 ps early at SS, and in two of them nine lanes ended at up to 85 ps against the ±70 ps window. The flow's lane offset had read the receive reset path through each lane's reset gate. Run 12 times the offset on the lane's own path and fixes the lane cells at the pins (24.4 ps at most), but the fix has not been through sign-off. Read the lane skew report of every new layout.
+- The match of the receive lanes to their clock depended on the clock tree stage. In trials 9 to 9c die B's lanes came out of that stage 40 to 55 ps early at SS, and in two of them nine lanes ended at up to 85 ps against the ±70 ps window. The flow's lane offset had read the receive reset path through each lane's reset gate. The flow now times the offset on the lane's own path and fixes the lane cells at the pins, and run 13's lanes end within 26.6 ps. Read the lane skew report of every new layout.
 - The macro model is typical-only, as described above.
-- The margins are small. The worst setup slack at SS is +0.2 ps in the flow and +6.4 ps in sign-off, both on an input of adapter A in the clean rebuild and the same in run 10b, and +0.1 ps in the flow on run 12. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
+- The margins are small. The worst setup slack at SS is +0.05 ps in the flow, on ``adpb_in_flit[246]``, and +2.3 ps in sign-off, on ``adpb_in_flit[173]``, both in run 13. Sign-off puts the hold of the transmit lanes at +1.0 ps at SS (``txa_data[34]``), and the latest ``core_clk`` sink arrives 368.2 ps after the pin at SS against the specification's 380 ps. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
 - In ``shift``, the paths into the flip-flops' D pins and the clock gates' enables are false paths. The scan shift simulation, which drives every functional input with new random values on each shift cycle and still flushes every chain, is the evidence for them.
+- The timing models are pessimistic against the flat block. In run 13's views check a port's slack through the model is lower than on the flat block by up to 58.5 ps in ``func`` at SS (the setup of ``core_rst_n``), 30 to 35 ps on the adapter outputs and ``adp*_in_ready``, 4 to 8 ps on the adapter inputs and 13 to 16 ps on the transmit lanes' setup. In ``shift`` the difference reaches 122.9 ps at SS (``txa_data[32]``). At FF the largest differences are 34.6 ps in ``func`` and 67.5 ps in ``shift``. A top timed through the models therefore sees 25 slacks in ``func`` at SS that are negative through the model and met on the flat block (the setup of 23 adapter inputs, 22 of them on adapter B, the setup of ``txb_data[24]`` and the hold of ``txa_data[34]``), and in ``shift`` the hold of 6 ``scan_in`` ports at SS and 14 at FF. Time these ports on the flat block, with the netlist, the SPEF and the hand-off SDC, before you treat them as misses.
+- The ``shift`` models leave out the exceptions that name inner pins with ``-to`` or ``-through``, among them the false paths to the D pins and clock gate enables above. A top that times the ``shift`` models therefore sees paths that the flat block does not time (2,578 port slacks in run 13's views check), and a miss on them is not a miss of the block.
+- The SPEF for FF is the same as the one for SS, because the kit has one set of extraction rules. The FF timing of the views and of sign-off uses the same wire values as SS.
+- The block's constraints bound each reset input by one core period with ``-ignore_clock_latency``, and the models' checks on the reset ports include the clock insertion of the register that they reach. A top that uses the models must therefore shorten that bound on each reset port by the model's late insertion of that port's clock (364.8 ps for ``core_rst_n``, 186.0 ps for ``rxa_rst_n`` and 189.9 ps for ``rxb_rst_n`` at SS, and 221.0, 112.1 and 114.0 ps at FF in run 13's views check).
