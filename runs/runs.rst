@@ -61,7 +61,8 @@ Run    NUM_DIES    Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC 
                                                                                                   one ECO round; lanes 36.4 ps
 13     32          final        +0.05      0           +4.3 FF    0         0      90,751         restart before any frame after a
                                                                                                   core reset (ed526b4, RTL); ECO closed
-                                                                                                  in its first round; lanes 26.6 ps
+                                                                                                  in its first round; lanes 26.6 ps;
+                                                                                                  whole sign-off passes (70b4411)
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
 
 Placement of the transmit lanes

@@ -57,7 +57,7 @@ setup, shift           +5,609      +5,718      +5,782
 hold, shift            +21.4       +12.2       +5.1
 =====================  ==========  ==========  ==========
 
-The worst setup end is an input of adapter B (``adpb_in_flit[173]``), and the worst hold at FF is inside adapter B's output edge. The transmit lanes' hold at SS is +1.0 ps: sign-off's derates on the part of the tree that the lanes and the forwarded clock do not share take most of that window (*Runs 8 and 8a*). Coverage was 99.7% of lines and 99.1% of branches, mutants 28 of 30 and 18 of 20, power 124.4 mW on the workload at TT (60.4 mW of it in the macros), and the static drop 1.14% (8.0 mV) at worst. The project's own checks all passed: utilization, SLVT share, all 16 chains flushed, no control output unknown after reset, core_clk skew at most 39.7 ps and insertion at most 368.2 ps, receive clock insertion on plan, receive lanes within 26.6 ps and transmit lanes within 23.4 ps (``runs/lane_skew.rpt``).
+The worst setup end is an input of adapter B (``adpb_in_flit[173]``), and the worst hold at FF is inside adapter B's output edge. The transmit lanes' hold at SS is +1.0 ps: sign-off's derates on the part of the tree that the lanes and the forwarded clock do not share take most of that window (*Runs 8 and 8a*). Coverage was 99.7% of lines and 99.1% of branches, mutants 28 of 30 and 18 of 20, power 124.4 mW on the workload at TT (60.4 mW of it in the macros), and the static drop 1.14% (8.0 mV) at worst. The project's own checks all passed: utilization, SLVT share, all 16 chains flushed, no control output unknown after reset, core_clk skew at most 39.7 ps and insertion at most 368.2 ps, receive clock insertion on plan, receive lanes within 26.6 ps and transmit lanes within 23.4 ps (``runs/lane_skew.rpt``). The views check (``make check-handoff``) then passed in 769 s: the hand-off SDC gave the port slacks of the project's SDC within 0.09 ps in every mode and corner, and the timing models were at most 0.97 ps optimistic against the flat block and at most 123 ps pessimistic (``shift`` at SS). The whole ``make signoff`` ended with exit status 0 after 121 minutes.
 
 Layout of run 10b, clean checkout of cdc03d3
 --------------------------------------------
