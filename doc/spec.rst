@@ -318,13 +318,13 @@ The core is a rectangle 1.25 times as tall as it is wide, about 176 um wide and 
 ============  ==========  ====================================================================
 Edge          Layers      Ports
 ============  ==========  ====================================================================
-west, upper   M4, M6      ``rxa_clk``, ``rxa_rst_n``, ``rxa_data``, ``rxa_frame``, ``txa_clk``,
-                          ``txa_data``, ``txa_frame``
-west, lower   M4, M6      ``rxb_*``, ``txb_*``
+west, upper   M4, M6      ``rxa_clk``, ``rxa_data``, ``rxa_frame``, ``txa_clk``, ``txa_data``,
+                          ``txa_frame``
+west, lower   M4, M6      ``rxb_*`` but ``rxb_rst_n``, ``txb_*``
 north         M5, M7      ``adpa_*``
 south         M5, M7      ``adpb_*``
-east          M4, M6      ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``, ``scan_mode``,
-                          ``scan_in``, ``scan_out``
+east          M4, M6      ``core_clk``, ``core_rst_n``, ``rxa_rst_n``, ``rxb_rst_n``, ``scan_clk``,
+                          ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 ============  ==========  ====================================================================
 
 Signals route on M1 to M7. M8 and M9 carry only the power grid.
