@@ -62,7 +62,8 @@ Run    NUM_DIES    Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC 
 13     32          final        +0.05      0           +4.3 FF    0         0      90,751         restart before any frame after a
                                                                                                   core reset (ed526b4, RTL); ECO closed
                                                                                                   in its first round; lanes 26.6 ps;
-                                                                                                  whole sign-off passes (70b4411)
+                                                                                                  whole sign-off passes (70b4411),
+                                                                                                  and the release run of 2b626df
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
 
 Placement of the transmit lanes

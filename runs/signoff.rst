@@ -1,6 +1,51 @@
 Sign-off records
 ================
 
+Release 1.0, clean checkout of 2b626df
+--------------------------------------
+
+``make release`` ran from a clean checkout of commit 2b626df, inside the project's folder so that the lock check compared the locked files, with an empty ``build/``. The flow rebuilt run 13's layout byte for byte (the same final DEF as the recorded run), then ``signoff run signoff/skardu_elf.toml -j 12 --release`` ran every check with the release bars, under which any open item fails, and compared its figures with ``runs/signoff.csv``. Sign-off took 81 minutes. Its lines, as printed, with the notes cut:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  structure    6 of 6 items passed, 88 s
+   PASS  design       14 of 14 items passed, 90 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 138 s
+   PASS  placement    4 of 4 items passed, 170 s
+   PASS  coverage     3 of 3 items passed, 209 s
+   PASS  crossings    6 of 6 items passed, 292 s
+   PASS  equiv        6 of 6 items passed, 399 s
+   PASS  rtl          6 of 6 items passed, 532 s
+   PASS  grid         7 of 7 items passed, 663 s
+   PASS  lvs          7 of 7 items passed, 678 s
+   PASS  macros       7 of 7 items passed, 732 s
+   PASS  electrical   13 of 13 items passed, 897 s
+   PASS  parasitics   3 of 3 items passed, 899 s
+   PASS  slack        39 of 39 items passed, 905 s
+   PASS  corners      11 of 11 items passed, 905 s
+   PASS  power        5 of 5 items passed, 1068 s
+   PASS  gatesim      22 of 22 items passed, 1182 s
+   PASS  ir           2 of 2 items passed, 1373 s
+   PASS  mutants      2 of 2 items passed, 1388 s
+   PASS  drc          3 of 3 items passed, 1404 s
+   PASS  routing      5 of 5 items passed, 1472 s
+   PASS  exceptions   3 of 3 items passed, 4849 s
+   PASS  constrained  19 of 19 items passed, 4850 s
+   PASS  clocks       16 of 16 items passed, 4850 s
+   PASS  sdc          24 of 24 items passed, 4851 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slacks equal those of the recorded run. The testbench of 2b626df includes the check that ``late_ack`` gained for mutant 110, which the draw now counts as caught: mutants 28 of 30 and 19 of 20. The project's own checks passed after it, and the views check (`make check-handoff`) passed.
+
 Layout of run 13, clean checkout of 70b4411 (recorded)
 ------------------------------------------------------
 
