@@ -44,7 +44,7 @@ Release 1.0, clean checkout of 2b626df
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The slacks equal those of the recorded run. The testbench of 2b626df includes the check that ``late_ack`` gained for mutant 110, which the draw now counts as caught: mutants 28 of 30 and 19 of 20. The project's own checks passed after it, and the views check (`make check-handoff`) passed.
+The slacks equal those of the recorded run. The testbench of 2b626df includes the check that ``late_ack`` gained for mutant 110, which the draw now counts as caught: mutants 28 of 30 and 19 of 20. The project's own checks passed after it, and the views check (``make check-handoff``) passed.
 
 Layout of run 13, clean checkout of 70b4411 (recorded)
 ------------------------------------------------------
