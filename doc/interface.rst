@@ -176,12 +176,17 @@ Address             Name                 Access  Reset        Bits
 0x005               ``CREDIT_INIT``      RW      0x0004_0004  [8:0] die A, [24:16] die B: parity-0 credit
                                                               of every destination after a reset or load
 0x006               ``CONTROL``          WO      0            [0] load_credit A, [1] load_credit B; read 0
+0x007               ``RELEASES_A``       RW      0            [15:0] frames released to die A since the core
+                                                              reset, modulo 65,536; any write clears it
+0x008               ``RELEASES_B``       RW      0            [15:0] the same for die B
 0x010 to 0x012      ``MASK_A``           RW      0            source mask of die A, dies 0 to 95, 32 a word
 0x018 to 0x01A      ``MASK_B``           RW      0            source mask of die B
 0x100 + *d*         ``ROUTE[d]``         RW      see below    [1:0] crossbar output of die *d*
 ==================  ===================  ======  ===========  ==============================================
 
 ``ROUTE[d]`` resets to 0 for die 0, 1 for die 1, 2 for other even dies and 3 for other odd dies. Mask bits at or above ``NUM_DIES`` read as zero.
+
+``RELEASES_A`` and ``RELEASES_B`` count each frame once, in the cycle in which the barrier releases it to the die, which is at least two core cycles before its frame header word appears on the die's transmit lanes. A count reaches 65,535 and then wraps to 0. Bits 31:16 read as zero. The two registers were added in release 1.1; in release 1.0 addresses 0x007 and 0x008 read as zero.
 
 Where requests meet
 -------------------
@@ -210,6 +215,8 @@ Two configuration flits from both dies in one     Die A's acts first, then die B
 cycle
 Flit for a die whose credit is zero               It waits at the head of its packer's queue and holds back the flits
                                                   behind it.
+Write to ``RELEASES_A`` or ``RELEASES_B`` in the   The write clears the count first and the release is counted after
+cycle in which that die's frame is released       it, so the register holds 1 and the answer gives 1.
 ================================================  ==================================================================
 
 Resets
