@@ -188,6 +188,29 @@ Address             Name                 Access  Reset        Bits
 
 ``RELEASES_A`` and ``RELEASES_B`` count each frame once, in the cycle in which the barrier releases it to the die, which is at least two core cycles before its frame header word appears on the die's transmit lanes. A count reaches 65,535 and then wraps to 0. Bits 31:16 read as zero. The two registers were added in release 1.1; in release 1.0 addresses 0x007 and 0x008 read as zero.
 
+The ``rx_overflow`` and ``rx_framing`` bits of a die port are set by events that cross from the port's receive clock to the core clock.
+
+==================================  ================================================================
+Event                               When it reaches ``STATUS``
+==================================  ================================================================
+Framing word, or word dropped       The word is counted at the second receive edge after the edge
+because the FIFO is full            that takes it at the pins. The bit is set at the fourth core
+                                    edge after the count, or at the fifth when the synchronizer
+                                    takes the count one edge late. From the word at the pins that
+                                    is more than 2 receive cycles plus 3 core cycles and at most
+                                    2 receive cycles plus 5 core cycles, or 5 to 7 core cycles to
+                                    within a picosecond.
+Such words faster than one per      Each word gives one event, and a port passes at most one event
+core cycle                          of each kind per core cycle. Events that come faster, from words
+                                    on consecutive receive edges with the receive clock faster than
+                                    the core clock, wait and reach the register one per core cycle
+                                    in order. The last of *n* such words therefore reaches it at
+                                    least *n* - 1 core cycles after the first. One more event waits
+                                    for each core cycle that takes two counts, which for a die
+                                    200 ppm fast is about one in 5,000 words. At most 15 events can
+                                    wait, and when 16 are waiting all 16 are lost.
+==================================  ================================================================
+
 Where requests meet
 -------------------
 
@@ -217,6 +240,11 @@ Flit for a die whose credit is zero               It waits at the head of its pa
                                                   behind it.
 Write to ``RELEASES_A`` or ``RELEASES_B`` in the   The write clears the count first and the release is counted after
 cycle in which that die's frame is released       it, so the register holds 1 and the answer gives 1.
+Write that clears a ``STATUS`` bit while an       An event that reaches the register at the core edge at which the
+event of that bit is on its way                   write acts wins. The bit stays set, and the answer gives it set. An
+                                                  event still in the synchronizer, or waiting behind others, sets
+                                                  the bit after the write. Only a write that acts after the last
+                                                  event has reached the register leaves the bit clear.
 ================================================  ==================================================================
 
 Resets
