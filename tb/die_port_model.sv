@@ -237,8 +237,10 @@ module die_port_model
           model.error($sformatf("die port %s: link-credit word with count 0", link.name));
         link.credit_returned(data[3:0]);
       end
-      TX_WORD_CONFIG_ANSWER:
+      TX_WORD_CONFIG_ANSWER: begin
+        link.last_answer_cycle = cycle;
         model.answer_word(PORT, data[56:48], data[31:0]);
+      end
       TX_WORD_RESTART: begin
         if (link.restart_after_core && cycle - core_reset_end < RESTART_IDLE_CYCLES)
           model.error($sformatf("die port %s: restart %0d cycles after the core reset, expected %0d or more",

@@ -99,6 +99,7 @@ package skardu_tb_pkg;
     longint   first_payload_cycle;
     longint   last_frame_header_cycle;
     longint   last_restart_cycle;
+    longint   last_answer_cycle;
     int       drain_cycles_max;
     int       full_frames;
 

@@ -1106,6 +1106,7 @@ module skardu_tests
 
     framing_errors(0, 8);
     framing_errors(1, 9);
+    framing_run(1, 20000);
     receive_resets_in_flit(0, 10, 12);
     receive_resets_in_flit(1, 11, 13);
     read_register(0, ADDR_STATUS);
@@ -1166,6 +1167,86 @@ module skardu_tests
                     dies[port].name, dies[port].credits, LINK_CREDITS));
     write_register(1 - port, ADDR_STATUS, 32'h1 << framing_bit);
     config_wait(1 - port);
+  endtask
+
+  // A reserved word on every receive edge, with the receive clock faster than the core clock. The
+  // port passes one event per core cycle, so the events queue and the last reaches STATUS no
+  // earlier than one core cycle per word after the first. A clear that acts by then must leave the
+  // bit set (Skardu-ELF interface, sections "Registers" and "Where requests meet"). Run long enough
+  // for about 5 events to wait at the end, so that the clear can act while only waiting events are
+  // left.
+  task automatic framing_run(int port, int words);
+    int     other;
+    int     framing_bit;
+    real    core_period_ns;
+    real    waiting;
+    longint first_edge;
+    longint last_event_edge;
+    longint sent;
+    longint round_trip;
+
+    other       = 1 - port;
+    framing_bit = STATUS_RX_FRAMING + port;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.7407;
+    waiting = words * (1.0 - rx_period_ns[port] / core_period_ns) + 2.0;
+    if (waiting < 1.0)
+      waiting = 1.0;
+    phase($sformatf("die %s sends %0d reserved words back to back, at most %.1f events waiting",
+                    dies[port].name, words, waiting));
+    if (waiting >= 16.0) begin
+      model.error($sformatf("%0d words at these clock periods can make 16 events wait, which the port loses",
+                            words));
+      return;
+    end
+    watchdog_cycles += words;
+    model.expect_status(framing_bit);
+    repeat (words)
+      dies[port].raw.push_back({1'b1, 4'h7, 60'h0});
+
+    // Find the first core edge after the first word is counted, two receive edges after the pins
+    while (dies[port].raw.size() == words)
+      rx_edge(port);
+    repeat (2)
+      rx_edge(port);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    first_edge = cycle;
+
+    // The first event is in at the fourth edge after its count at the earliest, the last one
+    // words - 1 edges after it
+    last_event_edge = first_edge + 3 + words - 1;
+
+    // Time the other port's configuration round trip, then aim the clear's answer one edge ahead of
+    // the last event. A write acts no later than the edge that sends its answer.
+    while (cycle < last_event_edge - 300)
+      @(negedge core_clk);
+    sent = cycle;
+    read_register(other, ADDR_STATUS);
+    config_wait(other);
+    round_trip = dies[other].last_answer_cycle - sent;
+    while (cycle < last_event_edge - 1 - round_trip)
+      @(negedge core_clk);
+
+    phase($sformatf("die %s clears rx_framing %s, answer due by edge %0d, the earliest for the last event",
+                    dies[other].name, dies[port].name, last_event_edge));
+    model.expect_status(framing_bit, 0);
+    write_register(other, ADDR_STATUS, 32'h1 << framing_bit);
+    config_wait(other);
+    check(dies[other].last_answer_cycle <= last_event_edge,
+          $sformatf("the clear was answered at edge %0d, after edge %0d, so the bit cannot be judged",
+                    dies[other].last_answer_cycle, last_event_edge));
+
+    // Read once every event is in: the bit must be set again
+    phase($sformatf("clear answered at edge %0d, rx_framing %s must be set again",
+                    dies[other].last_answer_cycle, dies[port].name));
+    model.status_unsure[framing_bit] = 0;
+    model.expect_status(framing_bit);
+    cycles(100);
+    read_register(other, ADDR_STATUS);
+    config_wait(other);
+    write_register(other, ADDR_STATUS, 32'h1 << framing_bit);
+    config_wait(other);
   endtask
 
   task automatic receive_resets_in_flit(int port, int dest, int cut_dest);
