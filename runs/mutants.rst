@@ -25,8 +25,8 @@ Sign-off's mutant check draws 30 mutants over all modules and 20 more in control
      - Caught by ``link_faults``. ``STATUS`` reads 0x8 where 0 is expected.
    * - 109
      - ``die_rx.sv:384``, die port B, ``read_closed`` held at 1 as the condition for ``framing_seen``
-     - No test. The mutant changes only how many framing pulses two events in one core cycle give, which the specification does not fix.
-     - Survives.
+     - Run ``link_faults`` sends 20,000 reserved words back to back on die port B and clears ``rx_framing`` B while only waiting events are left.
+     - Fails ``link_faults`` on the RTL of ed526b4 with the mutation applied. ``STATUS`` reads 0 where 0x8 is expected.
    * - 110
      - ``frame_asm.sv:136``, frame assembler B, ``drain_valid && drain_first`` inverted in ``hold``
      - Run ``late_ack`` checks that die B's frame header follows the restart word in the next cycle.
@@ -87,9 +87,50 @@ Result on mutant 107                      pass                     fail, rx_fram
 Framing pulses (mutant 109)
 ---------------------------
 
-The read side turns steps of the synchronized framing counter into pulses on ``framing_event``, one for each step. The mutant makes ``framing_seen`` follow the counter at every cycle, while ``framing_event`` keeps its own condition, so it pulses once for each core cycle in which the counter moved. The two differ only when two framing events reach the read side in one core cycle, which takes a receive clock faster than the core clock and events on consecutive receive cycles. The specification's receive period covers a die 200 ppm fast, so this can happen. The design then gives two pulses a cycle apart, and the mutant one. In the unit comparison above, 19 of 300 runs differed, each by one pulse, all with the receive clock the faster.
+The read side turns steps of the synchronized framing counter into pulses on ``framing_event``, one for each step and at most one per core cycle. The mutant makes ``framing_seen`` follow the counter at every cycle, while ``framing_event`` keeps its own condition, so it pulses once for each core cycle in which the counter moved. The two differ when two counts reach the read side before one core edge, which takes a receive clock faster than the core clock and framing words on consecutive receive edges. The design then gives two pulses a cycle apart and the mutant one. Over a run of such words the design's pulses fall one more cycle behind at each such edge, and the mutant's do not.
 
-``STATUS.rx_framing`` is set by the first pulse either way. The value read back differs only if a write that clears the bit takes effect in the cycle between the two pulses. The specification gives no time from a framing word on the pins to the status bit, and no outcome for a clear that meets an event still on its way, so no test can say which value is right.
+*Skardu-ELF interface* used to give no time from a framing word to its ``STATUS`` bit and no outcome for a clear that meets an event on its way. It now gives both (sections "Registers" and "Where requests meet"), as the RTL behaves:
+
+- A word is counted at the second receive edge after the pins, and the bit is set at the fourth core edge after the count, or at the fifth when the synchronizer takes it one edge late.
+- Each word gives one event, events pass one per core cycle in order, and events that come faster wait, up to 15.
+- A clear at the edge at which an event reaches the register leaves the bit set, and an event still on its way sets it after the clear.
+
+The bound was measured on a copy of the testbench with probes on the counters and the register. For 120 single reserved words at each of the receive periods 740.5, 740.55 and 740.85 ps, the count changed 2 receive cycles after the word was taken at the pins, and the bit was set 3.0 to 4.0 core cycles after the count. In ``link_faults`` dropped header words were counted 2 receive edges after the pins, and the first overflow drop set ``rx_overflow`` A 3.1 core cycles after its count. RTL simulation has no metastability, so the fifth edge comes from the synchronizer's analysis alone. In runs of 4,000, 20,000 and 40,000 words at 740.5 ps, 1, 6 and 11 events were waiting at the end, and the design's last event set the bit 5.0, 9.3 and 14.7 core cycles after the last count, against 4.0, 3.3 and 3.7 for the mutant. At 60,000 words 16 events were lost, as stated.
+
+A clear that a test can judge must act no later than the earliest edge of the last event. The interface gives no time from a configuration flit to its access, so a test can only bound the access by the edge that sends its answer, and in the RTL the write acts one edge before that. A test's clear therefore acts at least one edge before the design's last event can arrive. With two framing words counted before the same core edge, the design's events arrive at the fourth and fifth core edges after the counts and the mutant's single pulse at the fourth. A clear that acts at the fourth edge or earlier leaves the bit set on both, so short runs cannot tell the two apart. Only when at least two events wait does the mutant's last pulse come early enough for a judged clear to fall behind it.
+
+``link_faults`` now does this on die port B, at the bench's receive period of 740.5 ps against 740.7 ps for the core, where one more event waits every 3,700 words or so. After the framing errors of both ports, die B sends 20,000 reserved words on consecutive receive edges. The run takes the first core edge after the first word is counted, from which the last event can arrive no earlier than 20,002 edges later. It times die A's configuration round trip 300 cycles before that edge and sends the clear from die A so that the answer leaves one edge ahead of it. It fails if the answer is later than that edge, and then reads ``STATUS`` 100 cycles later, where ``rx_framing`` B must be set. The probes show the design's last event at exactly the earliest edge the interface allows, and the mutant's last pulse 5 edges before it:
+
+===============================  ===========  ===========
+Burst of ``link_faults``         Design       Mutant 109
+===============================  ===========  ===========
+Pulses for 20,000 words          20,000       19,995
+First event (core edge)          2127         2127
+Last event (core edge)           22126        22121
+Clear acts (core edge)           22124        22124
+``STATUS`` read after            0x8          0x0
+===============================  ===========  ===========
+
+On a copy of the RTL with the mutation applied to die port B, ``link_faults`` fails and the other ten runs pass:
+
+::
+
+   [22111] die A clears rx_framing B, answer due by edge 22126, the earliest for the last event
+   [22125] clear answered at edge 22125, rx_framing B must be set again
+   BENCH ERROR @22240: die port A: register 001 reads 00000000, expected 00000008
+   BENCH FAIL
+
+==============================  =======================  =======================
+``link_faults``                 Before (ea1c644)         After (adccc90)
+==============================  =======================  =======================
+Result without a mutant         pass, 2,936 cycles       pass, 23,071 cycles
+Result on mutant 109            pass                     fail, rx_framing B clear
+Verilator time                  0.17 s                   1.3 s
+==============================  =======================  =======================
+
+The design passes at die B receive periods from 740.50 to 740.85 ps, and at die A periods from 740.50 to 740.85 ps, which move the round trip. The mutant fails at every die A period and at die B periods up to 740.60 ps. From 740.65 ps on too few events wait, and it passes. A copy of the run whose answer came two edges after that edge failed its own timing check, and the design then read the bit clear, so the check on the answer's edge is needed.
+
+The mutant was applied by hand, and sign-off's own run of the draw on this testbench is still to come. Die port A and the overflow counters are not checked this way. The gate-level runs and the mutant check repeat ``link_faults``, which is now about 8 times as long.
 
 Drain in the idle window (mutant 110)
 -------------------------------------
@@ -136,5 +177,5 @@ On the design of def4d79, ``frame_ready`` was low only in the idle window. A run
 Gaps in the specification
 -------------------------
 
-- It gives no time from a framing or overflow word on the pins to its ``STATUS`` bit, and no outcome for a write that clears the bit while an event is on its way.
+- It gave no time from a framing or overflow word on the pins to its ``STATUS`` bit, and no outcome for a write that clears the bit while an event is on its way. It now gives both, with the waiting of events that come faster than one per core cycle (see mutant 109 above).
 - It did not say whether the slice takes a link acknowledgment that arrives after a core reset and before its own restart word, nor whether it takes flits after one. It now does (see above), and the frame that went ahead of the restart word was a design fault, fixed in ed526b4.

@@ -44,14 +44,14 @@ The RTL is frozen at commit ed526b4. Its change after the first freeze (def4d79)
 Known weaknesses, each with its record in `runs/`:
 
 - The receive lanes' padding had been measured against the receive reset's path through each lane's reset gate, so the lanes' match followed how repair buffered the reset net; it now times only the lane's own path, and each lane's port buffer and reset gate stand fixed at its pin (*Runs 11 and 12*). The flow still aims the lanes at about -15 ps of its own reading, which lands them between about -27 and +24 ps in the lane check.
-- Of sign-off's mutant draw, mutants 3 and 27 are equivalent at the ports, and mutant 109 changes only the number of framing pulses when two events meet in one core cycle, which the specification does not fix. Mutant 110 survived run 13 and is caught by the check that `late_ack` gained after it, in the release run's draw (*Surviving mutants of the testbench* in `runs/mutants.rst`).
+- Of sign-off's mutant draw, mutants 3 and 27 are equivalent at the ports. Mutant 109 merges two framing pulses when two counts meet in one core cycle. Since the interface gives the timing of `STATUS` events, a long run of framing words in `link_faults` catches it on a copy of the RTL with the mutation applied, which no sign-off draw has yet confirmed. Mutant 110 survived run 13 and is caught by the check that `late_ack` gained after it, in the release run's draw (*Surviving mutants of the testbench* in `runs/mutants.rst`).
 - The timing models of `make views` are safe but pessimistic against the flat block, the shift model leaves out exceptions that name `-to` or `-through` pins, and the SPEF at FF is the SS one because the kit has one set of extraction rules (*Skardu-ELF integration notes*).
 
 CI (`make ci`, called by `.ci/run`) runs the testbench, coverage and mutants through `signoff` beside the flow at full size through detailed routing and the final netlist, then the floorplan and scan check, early sign-off on the placed block, the flow's slack and router violations against `signoff/pending`, and equivalence. A run from a clean clone of commit 682efbc, with an empty HOME, took 23 minutes and passed all six steps.
 
 ## Release 1.0
 
-Release 1.0 is commit 2b626df, whose layout is run 13's. `make release` runs the whole flow from a clean checkout, then `signoff run signoff/skardu_elf.toml --release`, under which any open item fails, the project's own checks and the views check. On a clean checkout of 2b626df it rebuilt run 13's layout byte for byte and printed `SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the lock and record checks passing; the own checks and the views check passed after it, and the whole `make release` ended with exit status 0 after 109 minutes (*Release 1.0* in `runs/signoff.rst`). Its mutant draw caught 28 of 30 and 19 of 20. Later commits change only documents.
+Release 1.0 is commit 2b626df, whose layout is run 13's. `make release` runs the whole flow from a clean checkout, then `signoff run signoff/skardu_elf.toml --release`, under which any open item fails, the project's own checks and the views check. On a clean checkout of 2b626df it rebuilt run 13's layout byte for byte and printed `SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the lock and record checks passing; the own checks and the views check passed after it, and the whole `make release` ended with exit status 0 after 109 minutes (*Release 1.0* in `runs/signoff.rst`). Its mutant draw caught 28 of 30 and 19 of 20. Later commits change only documents and the testbench.
 
 What the release does not cover:
 
