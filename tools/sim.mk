@@ -1,16 +1,17 @@
 # Testbench simulation
 
 SIM_DIR ?= build/tb
+BENCH_CONFIG ?= design.json
 SIM_THREADS ?= 4
 SIM_PIN := taskset -c 0-$(shell expr $(SIM_THREADS) - 1)
 
-design_key = $(shell python3 -c 'import json; d = json.load(open("design.json")); v = d$(1); print(" ".join(v) if isinstance(v, list) else v)')
+design_key = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_CONFIG)")); v = d$(1); print(" ".join(v) if isinstance(v, list) else v)')
 
 BENCH_TOP := $(call design_key,["bench"]["top"])
 BENCH_RTL := $(call design_key,["files"])
 BENCH_FILES := $(call design_key,["bench"]["files"])
 BENCH_PERIOD := $(call design_key,["clocks"][0]["period_ns"])
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(BENCH_CONFIG)"))["bench"]["plusargs"]))')
 
 # Own models of the kit's macro and clock gate, for these runs only; the kit's simple cells as they are
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -23,7 +24,7 @@ VERILATOR_BIN := $(SIM_DIR)/verilator/V$(BENCH_TOP)
 
 .PHONY: bench bench-build bench-four-state bench-lint
 
-$(VERILATOR_BIN): $(SIM_SOURCES) design.json tools/sim.mk
+$(VERILATOR_BIN): $(SIM_SOURCES) $(BENCH_CONFIG) tools/sim.mk
 	@mkdir -p $(SIM_DIR)/verilator
 	$(SIM_PIN) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module $(BENCH_TOP) -j $(SIM_THREADS) --Mdir $(SIM_DIR)/verilator \
