@@ -81,17 +81,22 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean build to GDS and the hand-off views, then the whole sign-off, the
-# project's own checks and the views check
+# Both releases from a clean build to GDS and the hand-off views, then for each the whole sign-off,
+# the project's own checks and the views check, one sign-off run at a time
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final gds
 	$(MAKE) -j 4 views lanes
+	$(MAKE) eco1-final eco1-gds
+	$(MAKE) -j 4 eco1-views eco1-lanes
 	@failed=""; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) checks || failed="$$failed checks"; \
 	$(MAKE) check-handoff || failed="$$failed check-handoff"; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco1"; \
+	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
+	$(MAKE) eco1-check-handoff || failed="$$failed eco1-check-handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # The same from a clean checkout with the release bars, under which any open item fails
@@ -105,3 +110,4 @@ include tools/sim.mk
 include scripts/checks.mk
 include tools/equiv.mk
 include model/model.mk
+include eco/eco.mk

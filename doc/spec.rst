@@ -458,3 +458,48 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The limit is 2% of the supply on each rail, 14 mV at 0.7 V. The macros draw 16 x 3.6 mW = 57.6 mW, standing for the specified 16 x 3.5 mW, which is 82 mA. Over the two arrays of about 93 x 84 um that is 3.7 W/mm2. The sites of one rail are every other site of the 40 um array, 57 um apart on the diagonal, and each serves 3,200 um2. Over an array that is 11.8 mW, 17 mA for each bump, so the path from a pad to the farthest macro supply pin near it must stay below about 0.8 ohm. The widened M8 and M9 straps over the arrays are sized to that figure, and the floorplan-stage drop run checks it with the standard cells' expected load added.
+
+Release counter ECO
+-------------------
+
+Release 1.1 adds ``RELEASES_A`` and ``RELEASES_B`` (*Skardu-ELF interface*, section "Registers") to release 1.0 as a functional ECO on its routed layout. Release 1.0's RTL, constraints and flow scripts are unchanged, and ``make final gds views`` still builds its layout. The change stands in ``eco/`` as two patches, one for ``config_regs`` and the top level's wiring and one for the testbench, which ``make eco-src`` applies to a copy under ``build/eco1/src``.
+
+Each counter takes the barrier's release pulse of its die. The pulse starts in the barrier's release register in the east of the block and must reach the counter and the answer registers in one cycle, so the patch only lets it select between the count and the count plus one, and the ECO's synthesis gives that path a budget of 250 ps and every counter and answer register 500 ps (``eco/synth.sdc``). With the full period, synthesis rippled the pulse through the increment as its carry, and the path missed by 260 ps on the routed layout.
+
+Estimate
+~~~~~~~~
+
+The estimate comes from the patched RTL's synthesis before any layout of the ECO. The registers whose next state changes are the two counters and bits 15:0 of each die's answer register. Bits 31:16 of the answer read zero at the new addresses as before, so their logic stays.
+
+============================================  ==========
+Part                                          Cells
+============================================  ==========
+counter registers (2 x 16)                    32
+answer registers whose cones are replaced     32, kept
+gates in the new fan-in cones                 666
+old cone gates that drive nothing else        about 170
+repair buffers and sizing on the new paths    up to 100
+============================================  ==========
+
+The gates of the new cones are the two incrementers with their clear, the address decode and the wider read multiplexer of the answer bits, and the synthesized buffer trees of the cones' shared inputs. They are copied whole, so the decode that the old cones had is duplicated and the part of the old cones that nothing else reads is removed.
+
+How the ECO is placed
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1`` runs on release 1.0's final database. ``eco/cones.py`` walks the fan-in cone of every changed and new register in the patched netlist back to registers, ports and macros, and maps those by name onto the layout. ``eco/edit.tcl`` then takes out the fillers, adds the cone gates and the counters as scan flops, connects the answer registers to their new cones and removes the gates that no longer drive anything. Each new cell starts at the mean place of the pins it connects and is legalized with every start cell locked, near the configuration registers and between them and the barrier's release registers. A cone input that repair had buffered is taken from the nearest buffer of its tree, not from the root.
+
+Each counter register is clocked from the core_clk leaf of the nearest configuration or barrier register, choosing the least loaded leaf within twice the nearest distance, and goes into the scan chain in front of the nearest configuration register whose predecessor is also a configuration register, so no chain is cut between synchronizer stages. Only nets whose pins changed or moved are routed again. The flow's ECO stage then repairs timing in up to three rounds on the extracted wires, with every start cell held in size and place (``eco/repair_hook.tcl``), and the flow's final stage fills the rows and writes the layout.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration holds it to these figures of the frozen check against release 1.0's final layout:
+
+=================  ======  ==========================================================================
+Figure             Most    From
+=================  ======  ==========================================================================
+cells_added        800     698 from the cones and counters, and the repair allowance above
+cells_moved        0       every start cell is held
+cells_resized      0       every start cell is held
+nets_rerouted      2,000   about 1,050 nets whose pins change, and the neighbours that the router moves
+=================  ======  ==========================================================================

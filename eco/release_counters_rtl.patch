@@ -1,5 +1,5 @@
 diff --git a/rtl/config_regs.sv b/rtl/config_regs.sv
-index ef593eb..3fafbdf 100644
+index ef593eb..8d0ec8c 100644
 --- a/rtl/config_regs.sv
 +++ b/rtl/config_regs.sv
 @@ -23,6 +23,7 @@ module config_regs #(
@@ -27,30 +27,33 @@ index ef593eb..3fafbdf 100644
  
    logic [1:0] busy;
    logic [1:0] accept;
-@@ -113,6 +117,7 @@ module config_regs #(
+@@ -113,6 +117,8 @@ module config_regs #(
    logic [1:0][8:0]          share_next;
    logic [1:0][8:0]          credit_init_next;
    logic [1:0][NUM_DIES-1:0] mask_next;
++  logic [1:0][15:0]         releases_kept;
 +  logic [1:0][15:0]         releases_next;
    logic                     route_tracked;
    logic [31:0]              read_value;
  
-@@ -125,6 +130,14 @@ module config_regs #(
+@@ -125,6 +131,16 @@ module config_regs #(
      cleared = write_now && pending_address_q == ADDR_STATUS ? pending_data_q[4:0] : 5'd0;
      status_next = (status_q & ~cleared) | events;
  
 +    // Count releases after a clearing write, so that a release in the same cycle is kept
++    // The release pulse comes from the barrier, across the block, so it only selects between the
++    // count and the count plus one, both ready from this block's registers.
 +    for (int d = 0; d < 2; d++) begin
-+      releases_next[d] = releases_q[d];
++      releases_kept[d] = releases_q[d];
 +      if (write_now && pending_address_q == (d == 0 ? ADDR_RELEASES_A : ADDR_RELEASES_B))
-+        releases_next[d] = 16'd0;
-+      releases_next[d] = releases_next[d] + 16'(release_event[d]);
++        releases_kept[d] = 16'd0;
++      releases_next[d] = release_event[d] ? releases_kept[d] + 16'd1 : releases_kept[d];
 +    end
 +
      local_die_next = local_die_q;
      frame_length_next = frame_length_q;
      share_next = share_q;
-@@ -182,6 +195,8 @@ module config_regs #(
+@@ -182,6 +198,8 @@ module config_regs #(
        ADDR_FRAME_LENGTH: read_value = {7'd0, frame_length_next[1], 7'd0, frame_length_next[0]};
        ADDR_SHARE:        read_value = {7'd0, share_next[1], 7'd0, share_next[0]};
        ADDR_CREDIT_INIT:  read_value = {7'd0, credit_init_next[1], 7'd0, credit_init_next[0]};
@@ -59,7 +62,7 @@ index ef593eb..3fafbdf 100644
        default: begin
        end
      endcase
-@@ -209,6 +224,7 @@ module config_regs #(
+@@ -209,6 +227,7 @@ module config_regs #(
        credit_init_q[1] <= 9'd4;
        load_credit_q <= '0;
        mask_q <= '0;
@@ -67,7 +70,7 @@ index ef593eb..3fafbdf 100644
      end else begin
        status_q <= status_next;
        local_die_q <= local_die_next;
-@@ -217,6 +233,7 @@ module config_regs #(
+@@ -217,6 +236,7 @@ module config_regs #(
        credit_init_q <= credit_init_next;
        load_credit_q <= write_now && pending_address_q == ADDR_CONTROL ? pending_data_q[1:0] : 2'd0;
        mask_q <= mask_next;
