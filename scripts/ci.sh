@@ -52,6 +52,14 @@ function_checks() {
   signoff_verdict build/ci/function.log "PASS|OPEN|PARTIAL"
 }
 
+# The release counter ECO's sources, testbench and coverage, on the patched copy
+eco_function_checks() {
+  make eco-src || return 1
+  signoff run signoff/skardu_elf_eco1.toml --only lock,design,bench,coverage -j 2 \
+    --out build/signoff_eco1_function
+  signoff_verdict build/ci/eco_function.log "PASS|OPEN|PARTIAL"
+}
+
 early_checks() {
   signoff run signoff/skardu_elf.toml --early build/place/place.def -j 2 \
     --out build/signoff_early
@@ -64,6 +72,11 @@ echo "ci: function started"
 function_checks > build/ci/function.log 2>&1 &
 function_job=$!
 
+eco_function_start=$(date +%s)
+echo "ci: eco_function started"
+eco_function_checks > build/ci/eco_function.log 2>&1 &
+eco_function_job=$!
+
 # Run the flow at full size through detailed routing and the final netlist, then hold it to its targets
 step flow make final
 step floorplan make check-floorplan
@@ -71,8 +84,15 @@ step early early_checks
 step flow_results python3 scripts/flow_gate.py
 step equivalence make equiv
 
+# Build the release counter ECO on that routed layout and hold it to the same gates
+step eco_flow make eco1-final
+step eco_results make eco1-flow-gate
+step eco_equivalence make eco1-equiv
+
 wait "$function_job"
 record function $? $(( $(date +%s) - function_start ))
+wait "$eco_function_job"
+record eco_function $? $(( $(date +%s) - eco_function_start ))
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
