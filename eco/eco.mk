@@ -156,7 +156,8 @@ eco1-equiv:
 
 # Slack and router violations of the ECO against the open items
 eco1-flow-gate:
-	$(CHECK_MAKE) flow-gate FLOW_REPORT=$(ECO_DIR)/final/timing.rpt FLOW_ROUTE_REPORT=$(ECO_DIR)/route/timing.rpt
+	$(CHECK_MAKE) flow-gate FLOW_REPORT=$(ECO_DIR)/final/timing.rpt FLOW_ROUTE_REPORT=$(ECO_DIR)/route/timing.rpt \
+	  FLOW_OWN_KEY=eco1_flow_slack
 
 # Testbench on the patched sources
 eco1-bench: $(ECO_SRC)/design.json

@@ -187,10 +187,11 @@ $(HANDOFF_DIR)/%.txt:
 FLOW_REPORT =
 FLOW_ROUTE_REPORT = build/route/timing.rpt
 FLOW_PENDING = signoff/pending
+FLOW_OWN_KEY =
 
 flow-gate:
 	@$(PYTHON) scripts/flow_gate.py $(if $(FLOW_REPORT),--report $(FLOW_REPORT)) \
-	  --route-report $(FLOW_ROUTE_REPORT) --pending $(FLOW_PENDING)
+	  --route-report $(FLOW_ROUTE_REPORT) --pending $(FLOW_PENDING) $(if $(FLOW_OWN_KEY),--own-key $(FLOW_OWN_KEY))
 
 # Bad inputs
 # Each check must be seen to fail on an input that breaks its target, and the timing judges to pass

@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--report", help="stage report with the slack, by default the last stage's")
     parser.add_argument("--route-report", default="build/route/timing.rpt")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--own-key", help="a key without a colon in the pending list that covers this flow's slack")
     args = parser.parse_args()
 
     # Take slack from the last stage that ran and violations from routing
@@ -83,6 +84,8 @@ def main():
             print(f"flow results: {scene} {side} worst slack {worst:.1f} ps")
         elif listed(keys, "slack", side):
             print(f"flow results: {scene} {side} worst slack {worst:.1f} ps, listed as {listed(keys, 'slack', side)}")
+        elif args.own_key and args.own_key in keys:
+            print(f"flow results: {scene} {side} worst slack {worst:.1f} ps ({failing} ends), listed as {args.own_key}")
         else:
             print(f"flow results: FAIL, {scene} {side} worst slack {worst:.1f} ps ({failing} ends) and no open item lists it")
             failed = True
