@@ -91,18 +91,20 @@ signoff:
 	$(MAKE) eco1-final eco1-gds
 	$(MAKE) -j 4 eco1-views eco1-lanes
 	@failed=""; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(MAKE) checks || failed="$$failed checks"; \
-	$(MAKE) check-handoff || failed="$$failed check-handoff"; \
 	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco1"; \
 	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
 	$(MAKE) eco1-check-handoff || failed="$$failed eco1-check-handoff"; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) check-handoff || failed="$$failed check-handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # The same from a clean checkout with the release bars, under which any open item fails
+# RELEASE_FLAGS=--record also writes each configuration's figures to runs/signoff.csv.
+RELEASE_FLAGS ?=
 release:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)"
 
 # Back end, testbench, own checks, equivalence and protocol models
 include flow/backend.mk
