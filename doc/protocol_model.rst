@@ -10,12 +10,12 @@ You need Rumur from Debian's packages (``apt-get install rumur``) and a C compil
 
    make -f model/model.mk model
 
-Every model is turned into C by Rumur, compiled with ``cc -O2 -mcx16 -pthread`` and run under a time limit. The output goes to ``/var/cache/skardu_elf/build/model``, with one log for each run. The target fails when a model of the specified protocol finds an error, a deadlock or a liveness violation, or runs out of time. It also fails when a variant does not show its counterexample, so that a change to a model cannot hide a known failure. The models are not run in CI.
+Every model is turned into C by Rumur, compiled with ``cc -O2 -mcx16 -pthread`` and run under a time limit. The output goes to ``build/model``, with one log for each run. The target fails when a model of the specified protocol finds an error, a deadlock or a liveness violation, or runs out of time. It also fails when a variant does not show its counterexample, so that a change to a model cannot hide a known failure. The models are not run in CI.
 
 =======================  =====================================  =========================
 Variable                 Use                                    Default
 =======================  =====================================  =========================
-``MODEL_BUILD``          build and log folder                   ``/var/cache/skardu_elf/build/model``
+``MODEL_BUILD``          build and log folder                   ``build/model``
 ``MODEL_THREADS``        verifier threads                       2
 ``MODEL_TIME_LIMIT``     time limit of each run, in seconds     300
 ``RUMUR``, ``MODEL_CC``  generator and compiler                 ``rumur``, ``cc``

@@ -1,7 +1,7 @@
 # Protocol models
 
 MODEL_SOURCES := model/murphi
-MODEL_BUILD ?= /var/cache/skardu_elf/build/model
+MODEL_BUILD ?= $(shell readlink -m build)/model
 MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
 RUMUR ?= rumur

@@ -49,11 +49,11 @@ The slacks equal those of the recorded run. The testbench of 2b626df includes th
 Layout of run 13, clean checkout of 70b4411 (recorded)
 ------------------------------------------------------
 
-``make signoff SIGNOFF_FLAGS="--record --out build/signoff_record"`` ran from a clean checkout of commit 70b4411 with an empty ``build/``: the flow built run 13's layout, then ``signoff run signoff/skardu_elf.toml -j 12 --record`` ran every check in both modes at SS, TT and FF with no open item and wrote ``runs/signoff.csv``, the figures that later runs are compared with. The project's own checks followed. Sign-off took 93 minutes, of which the timing audit took 59 after the other checks. The lock check had nothing to compare outside the project's folder; ``signoff lock`` passes in the project's own checkout. Its lines, as printed, with the notes cut:
+``make signoff SIGNOFF_FLAGS="--record --out build/signoff_record"`` ran from a clean checkout of commit 70b4411 with an empty ``build/``: the flow built run 13's layout, then ``signoff run signoff/skardu_elf.toml -j 12 --record`` ran every check in both modes at SS, TT and FF with no open item and wrote ``runs/signoff.csv``, the figures that later runs are compared with. The project's own checks followed. Sign-off took 93 minutes, of which the timing audit took 59 after the other checks. The lock check was not applicable, because that checkout had no lock folder beside it; ``signoff lock`` passes in the project's own checkout. Its lines, as printed, with the notes and the lock check's reason cut:
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
@@ -107,12 +107,12 @@ The worst setup end is an input of adapter B (``adpb_in_flit[173]``), and the wo
 Layout of run 10b, clean checkout of cdc03d3
 --------------------------------------------
 
-``make signoff`` ran from a clean checkout of commit cdc03d3 with an empty ``build/``: the flow reproduced run 10b's layout (90,846 placed cells, the same flow slacks), then ``signoff run signoff/skardu_elf.toml -j 12`` ran every check in both modes at SS, TT and FF with no open item, and the project's own checks followed. It took 103 minutes for sign-off, of which the timing audit took 62 after the other checks. The lock check had nothing to compare, since the checkout stood outside the project's folder; it passes in the project's own checkout. Its lines, as printed, with the notes cut:
+``make signoff`` ran from a clean checkout of commit cdc03d3 with an empty ``build/``: the flow reproduced run 10b's layout (90,846 placed cells, the same flow slacks), then ``signoff run signoff/skardu_elf.toml -j 12`` ran every check in both modes at SS, TT and FF with no open item, and the project's own checks followed. It took 103 minutes for sign-off, of which the timing audit took 62 after the other checks. The lock check was not applicable, because that checkout had no lock folder beside it; it passes in the project's own checkout. Its lines, as printed, with the notes and the lock check's reason cut:
 
 ::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock
    N/A   frozen       the configuration freezes nothing
    PASS  size         2 of 2 items passed, 71 s
    N/A   antenna      the kit has no antenna rules
