@@ -12,7 +12,7 @@ ECO_START_SPEF := build/final/$(TOP)_slow.spef
 ECO_ENV = BACKEND_DIR=$(ECO_DIR) REPAIR_HOOK=eco/repair_hook.tcl ECO_FLOW_REPAIR_HOOK=$(REPAIR_HOOK) \
   ECO_START_CELLS=$(ECO_DIR)/route/start_cells.txt
 
-.PHONY: eco-src eco-synth eco1 eco1-final eco1-gds eco1-views eco1-lanes eco1-checks eco1-check-handoff eco1-equiv eco1-except \
+.PHONY: eco-src eco-synth eco1 eco1-final eco1-gds eco1-views eco1-lanes eco1-checks eco1-check-handoff eco1-equiv eco1-except eco1-picture \
   eco1-flow-gate eco1-bench clean-eco
 
 eco-src: $(ECO_SRC)/design.json
@@ -172,3 +172,10 @@ eco1-except: $(ECO_DIR)/route/route.odb
 	@awk '/^Removed cells/ { take = 1; next } take && /^$$/ { take = 0 } take { gsub(/\\/, "", $$1); print $$1 }' \
 	  $(ECO_DIR)/route/eco_changes.rpt | sort | \
 	  awk 'BEGIN { printf "except = [\"u_config.releases_q*\"" } { printf ",%s\"%s\"", (NR % 6 == 1 ? "\n  " : " "), $$1 } END { print "]" }'
+
+# Picture of the new cells among the macros
+ECO_PICTURE_CELLS = ^(eco1_|u_config\.releases_q|u_config\.answer_data_q|u_barrier\.release_valid_q)
+eco1-picture: $(ECO_DIR)/final/final.odb eco/picture_def.py
+	python3 eco/picture_def.py --def $(ECO_DIR)/final/final.def --keep '$(ECO_PICTURE_CELLS)' --out $(ECO_DIR)/final/picture.def
+	PICTURE_DEF=$(ECO_DIR)/final/picture.def PICTURE_PNG=$(ECO_DIR)/final/eco1.png $(VIEW_RUN) flow/picture.tcl \
+	  > $(ECO_DIR)/final/picture.log 2>&1

@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+# Layout of the ECO's new cells and the macros, for a picture
+
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="source", required=True)
+parser.add_argument("--keep", required=True, help="regular expression of the instance names to keep")
+parser.add_argument("--out", required=True)
+options = parser.parse_args()
+keep = re.compile(options.keep)
+
+# Keep the header, the macros and the matching cells; leave out every net and group
+kept = []
+lines = open(options.source).read().splitlines()
+out = []
+section = None
+component = []
+for line in lines:
+    words = line.split()
+    if words[:1] == ["COMPONENTS"]:
+        section = "components"
+        continue
+    if words[:2] == ["END", "COMPONENTS"]:
+        section = None
+        out.append(f"COMPONENTS {len(kept)} ;")
+        out.extend(line for item in kept for line in item)
+        out.append("END COMPONENTS")
+        continue
+    if words[:1] in (["NETS"], ["SPECIALNETS"], ["GROUPS"]):
+        section = "nets"
+        continue
+    if words[:2] in (["END", "NETS"], ["END", "SPECIALNETS"], ["END", "GROUPS"]):
+        section = None
+        continue
+    if section == "nets":
+        continue
+    if section == "components":
+        if line.lstrip().startswith("- "):
+            component = [line]
+        else:
+            component.append(line)
+        if line.rstrip().endswith(";"):
+            name, master = component[0].split()[1:3]
+            if master.startswith("fakeram") or keep.search(name.replace("\\", "")):
+                kept.append(component)
+        continue
+    out.append(line)
+open(options.out, "w").write("\n".join(out) + "\n")
+print(f"picture: {len(kept)} instances kept")
+sys.exit(0 if kept else 1)
