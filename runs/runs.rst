@@ -64,6 +64,14 @@ Run    NUM_DIES    Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC 
                                                                                                   in its first round; lanes 26.6 ps;
                                                                                                   whole sign-off passes (70b4411),
                                                                                                   and the release run of 2b626df
+E1t    32          ECO edit     -300       -5,161      +4.3 FF    0         0      91,037         release counters on run 13, cones of a
+                                                                                                  full-period synthesis; repair with free
+                                                                                                  start cells resized 118 of them; dropped
+E1     32          ECO final    -2.4       -45.6       +4.3 FF    0         0      91,278         release counters with the ECO's synthesis
+                                                                                                  budgets; no start cell moved or resized;
+                                                                                                  -2.4 ps only on adapter B inputs, whose
+                                                                                                  budget register moved (see *Release
+                                                                                                  counter ECO*)
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
 
 Placement of the transmit lanes
