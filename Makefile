@@ -83,21 +83,28 @@ ci:
 
 # Both releases from a clean build to GDS and the hand-off views, then for each the whole sign-off,
 # the project's own checks and the views check, one sign-off run at a time
+# SIGNOFF_RELEASES picks the releases to sign off (both by default); every layout is built either way.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
+SIGNOFF_RELEASES ?= 1.1 1.0
 signoff:
 	$(MAKE) final gds
 	$(MAKE) -j 4 views lanes
 	$(MAKE) eco1-final eco1-gds
 	$(MAKE) -j 4 eco1-views eco1-lanes
 	@failed=""; \
-	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco1"; \
-	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
-	$(MAKE) eco1-check-handoff || failed="$$failed eco1-check-handoff"; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(MAKE) checks || failed="$$failed checks"; \
-	$(MAKE) check-handoff || failed="$$failed check-handoff"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.1 "; then \
+	  signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco1"; \
+	  $(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
+	  $(MAKE) eco1-check-handoff || failed="$$failed eco1-check-handoff"; \
+	fi; \
+	if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.0 "; then \
+	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	  $(MAKE) checks || failed="$$failed checks"; \
+	  $(MAKE) check-handoff || failed="$$failed check-handoff"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: releases $(SIGNOFF_RELEASES) passed"
 
 # The same from a clean checkout with the release bars, under which any open item fails
 # RELEASE_FLAGS=--record also writes each configuration's figures to runs/signoff.csv.

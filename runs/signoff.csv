@@ -14,3 +14,18 @@ skardu_elf,setup_slack_ns,0.002298
 skardu_elf,synth_cells,74645
 skardu_elf,timed_endpoints,68112
 skardu_elf,wire_length_um,852670
+skardu_elf_eco1,bench_barrier_cycles,10
+skardu_elf_eco1,bench_drain_cycles,1024
+skardu_elf_eco1,cell_area_um2,14896.4
+skardu_elf_eco1,core_area_um2,39706.1
+skardu_elf_eco1,die_area_um2,41457.1
+skardu_elf_eco1,excepted_endpoints,22766
+skardu_elf_eco1,exceptions,17
+skardu_elf_eco1,hold_slack_ns,0.001004
+skardu_elf_eco1,max_delays_ns,0.74
+skardu_elf_eco1,period_ns,0.74
+skardu_elf_eco1,power_mw,124.495
+skardu_elf_eco1,setup_slack_ns,0.001251
+skardu_elf_eco1,synth_cells,74716
+skardu_elf_eco1,timed_endpoints,68208
+skardu_elf_eco1,wire_length_um,859393
