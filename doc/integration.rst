@@ -5,6 +5,19 @@ Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is
 
 Each measured figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. The delivered layout is that of run 13, which the current commit builds. Run 13 is ``make signoff`` with ``--record`` from a clean checkout of commit 70b4411, on the RTL in which a core reset sends the restart word before any frame (*Link restart* below). It placed 90,751 cells. Its whole sign-off printed ``SIGNOFF PASS skardu_elf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. The project's own checks (utilization, SLVT share, scan shift, four-state reset, core clock tree, receive clocks and lane skew) and the check of the hand-off views passed on the same layout.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with two more configuration registers, ``RELEASES_A`` and ``RELEASES_B`` at addresses 0x007 and 0x008, which count the frames released to each local die (*Skardu-ELF interface*, section "Registers"). They were added as a functional ECO on release 1.0's routed layout (ECO E1 in *Runs*), so the pins, ports, clocks, modes, outline and pin order are release 1.0's, and no start cell moved or changed size. ``make eco1-views`` builds release 1.1's views into ``build/eco1/views/``, the same kinds as the table below, and ``make eco1-check-handoff`` reads them back. ``make views`` still builds release 1.0's.
+
+What changes for you:
+
+- Chains 4 and 5 hold the 32 counter registers: they are 23 and 9 flip-flops longer (1,376 and 1,363). Chain 4 is now the longest, and loading it takes 1,376 cycles. Chain 4 returns its input unchanged and chain 5 inverted, the opposite of release 1.0.
+- Sign-off's worst setup slack is +1.25 ps at SS on ``adpb_in_flit[173]``, 1.05 ps less than release 1.0's. No new cell lies on that path, but the 32 new registers moved the mean ``core_clk`` arrival that the adapter budgets count from. The transmit lanes' hold (+1.0 ps at SS on ``txa_data[34]``) is unchanged, the hold inside the block at FF is +4.9 ps, and the power on the workload is 124.5 mW.
+- The clock tree, the lane windows, the receive clocks and the views check give release 1.0's figures within 0.1 ps (``runs/eco1_lane_skew.rpt``).
+
+The other figures in these notes are release 1.0's (run 13) where they do not say otherwise.
+
 Hand-off views
 --------------
 

@@ -42,7 +42,12 @@ Five trials of the edit and repair stages ran in a scratch folder before the ECO
 4. The counter written as a select between the count and the count plus one, with the full period: synthesis folded the select back into the carry, and the edit left -262 ps (-70 ps after held repair).
 5. The same RTL synthesized with the ECO's budgets (``eco/synth.sdc``): the edit left -0.0 ps in the flow before any repair, with every start cell held and fixed in place during repair. This is the ECO as built. With the least loaded leaves, the flow read -0.04 ps on two adapter B inputs; the leaves nearest the mean arrival give the figures above.
 
+Testbench of the counters
+-------------------------
+
+The bench run ``release_count`` was written from the interface by someone other than the patch's author, with the model answering both registers. All 12 runs pass on the patched copy in Verilator (about 0.3 s for ``release_count``) and ``release_count`` passes in the four-state simulator. It fails on release 1.0's RTL, which reads zero at the new addresses (21 errors), and on a copy of the patched RTL in which the clear wins over a release in the same cycle (``no clear met a release in its cycle``). The sweep of the clear around a release showed the collision outcome in one trial of 14. No mutant of sign-off's draw fell in the counter logic (*Surviving mutants of the testbench*).
+
 Not run here
 ------------
 
-The four-state and gate-level simulations of the testbench on the ECO's netlists, coverage and mutants of the patched RTL, DRC, LVS, IR drop and the rest of sign-off run in ``make signoff`` (*Sign-off records*). The wrap-around of a counter from 65,535 to 0 is not simulated: at about 10 cycles a release it would take the bench run about 45 s.
+The rest of sign-off on this layout, with the gate-level runs of the testbench, coverage, mutants, DRC, LVS and IR drop, is in *Sign-off records* (*Release 1.1, ECO E1*); it passed. The wrap-around of a counter from 65,535 to 0 is not simulated: at about 10 cycles a release it would take the bench run about 45 s. A read in the very first cycle after a core reset cannot reach the registers, because the die's link waits for its restart then, so ``release_count`` reads the counters about 30 core cycles after the reset ends; a count that is wrong only in those first cycles would not be seen. The bound that ``release_count`` uses for a clear in mid-traffic (a frame whose header comes 14 or more cycles after the clear's answer was released after it) is derived from the interface's barrier latency, which states no such figure itself.

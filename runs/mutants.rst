@@ -40,12 +40,14 @@ Sign-off's mutant check draws 30 mutants over all modules and 20 more in control
    PASS  bench        15 of 15 items passed, 83 s
    PASS  mutants      2 of 2 items passed, 628 s
 
-===============================  ===========  ===========  ===========  ===========
-Mutants caught                   b59fa98      bcb443d      70b4411      2b626df
-===============================  ===========  ===========  ===========  ===========
-all modules (at least 26)        28 of 30     28 of 30     28 of 30     28 of 30
-control logic (at least 14)      17 of 20     18 of 20     18 of 20     19 of 20
-===============================  ===========  ===========  ===========  ===========
+===============================  ===========  ===========  ===========  ===========  ===========
+Mutants caught                   b59fa98      bcb443d      70b4411      2b626df      release 1.1
+===============================  ===========  ===========  ===========  ===========  ===========
+all modules (at least 26)        28 of 30     28 of 30     28 of 30     28 of 30     28 of 30
+control logic (at least 14)      17 of 20     18 of 20     18 of 20     19 of 20     20 of 20
+===============================  ===========  ===========  ===========  ===========  ===========
+
+The last column is the draw of release 1.1's sign-off (*Release 1.1, ECO E1* in *Sign-off records*), on the RTL with the release counter patch and the testbench with ``release_count`` and the longer ``link_faults``. It drew the same mutants as before, and mutant 109 is now caught by ``link_faults``. No mutant of that draw fell in the counter logic.
 
 The design was changed at ed526b4 (see mutant 110 below). Sign-off's run of 70b4411 drew the same mutants (table above), and mutant 110 passed every run, ``late_ack`` included. ``late_ack`` now checks the frame header's place after the restart word and fails on mutant 110. This was first shown on a copy of the RTL with the mutation applied, and the release run of 2b626df (``make release``, *Sign-off records*) then drew the same mutants and counted mutant 110 as caught. ``make bench`` passes all 11 runs in Verilator and ``make bench-four-state`` passes them in the four-state simulator.
 
