@@ -1,6 +1,96 @@
 Sign-off records
 ================
 
+Release 1.1, ECO E1 (recorded)
+------------------------------
+
+``signoff run signoff/skardu_elf_eco1.toml -j 12 --record`` ran in the project's checkout on the ECO's layout (ECO E1, *Release counter ECO*), which ``make eco1 eco1-final eco1-gds`` had built on run 13's layout from the scripts of commit 23dab4e. A release build from a clean checkout later gave the same final DEF. The run wrote release 1.1's rows of ``runs/signoff.csv`` (commit 6522549). Sign-off took 84 minutes, of which the timing audit took 49 after the other checks. Its lines, as printed, with the notes cut:
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 113 s
+   PASS  placement    4 of 4 items passed, 134 s
+   PASS  structure    6 of 6 items passed, 158 s
+   PASS  design       14 of 14 items passed, 191 s
+   PASS  bench        17 of 17 items passed, 282 s
+   PASS  equiv        6 of 6 items passed, 451 s
+   PASS  coverage     3 of 3 items passed, 469 s
+   PASS  frozen       7 of 7 items passed, 596 s
+   PASS  crossings    6 of 6 items passed, 827 s
+   PASS  grid         7 of 7 items passed, 846 s
+   PASS  lvs          7 of 7 items passed, 874 s
+   PASS  electrical   13 of 13 items passed, 895 s
+   PASS  parasitics   3 of 3 items passed, 902 s
+   PASS  slack        39 of 39 items passed, 911 s
+   PASS  corners      11 of 11 items passed, 913 s
+   PASS  macros       7 of 7 items passed, 925 s
+   PASS  rtl          6 of 6 items passed, 983 s
+   PASS  gatesim      24 of 24 items passed, 1282 s
+   PASS  power        5 of 5 items passed, 1481 s
+   PASS  ir           2 of 2 items passed, 1825 s
+   PASS  drc          3 of 3 items passed, 1909 s
+   PASS  mutants      2 of 2 items passed, 1978 s
+   PASS  routing      5 of 5 items passed, 2113 s
+   PASS  exceptions   3 of 3 items passed, 5057 s
+   PASS  constrained  19 of 19 items passed, 5058 s
+   PASS  clocks       16 of 16 items passed, 5058 s
+   PASS  sdc          24 of 24 items passed, 5061 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS skardu_elf_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check against release 1.0's final layout kept ports, pins, pin order, outline, placement and clock tree, with the 171 removed cells and the 32 new registers under its exceptions, and gave the ECO's figures against its goals:
+
+===============  ===========  =======
+Figure           Goal         E1
+===============  ===========  =======
+cells_added      at most 800  698
+cells_removed                 171
+cells_moved      0            0
+cells_resized    0            0
+nets_rerouted    at most 2000 1,440
+===============  ===========  =======
+
+=================================  ========================  ==========================
+Worst slack                        Release 1.0 (run 13)      Release 1.1 (E1)
+=================================  ========================  ==========================
+setup, ``func``, SS                +2.3 ps, ``adpb_in_flit   +1.25 ps, the same input
+                                   [173]``
+hold, transmit lanes, SS           +1.0 ps, ``txa_data[34]`` +1.0 ps, the same lane
+transmit lanes, setup, SS          +4.6 ps, ``txb_data[24]`` +4.6 ps, the same lane
+hold, ``func``, FF                 +5.1 ps                   +4.9 ps
+=================================  ========================  ==========================
+
+The setup of ``adpb_in_flit[173]`` lost 1.05 ps, because the 32 new registers moved the mean ``core_clk`` arrival that sign-off counts the adapter budgets from (*Release counter ECO*). Coverage was 99.7% of lines and 99.1% of branches. Mutants of the patched RTL: 28 of 30 caught and 20 of 20 in control logic; the two survivors are mutants 3 and 27, argued equivalent in *Surviving mutants of the testbench*, and mutant 109, drawn again, was caught by ``link_faults``. Power on the workload at TT was 124.5 mW (124.4 mW in run 13), and the static drop 0.91% on VDD and 1.14% on VSS.
+
+On the same layout the project's own checks passed (``make eco1-checks``): utilization, SLVT share 7.66%, all 16 chains flushed, no control output unknown after reset, core_clk skew at most 39.7 ps and insertion at most 368.3 ps, receive clock insertion on plan, receive lanes within 26.6 ps and transmit lanes within 23.4 ps. ``make eco1-check-handoff`` passed in 795 s on release 1.1's views: the hand-off SDC gave the port slacks of the project's SDC within 0.096 ps, and the timing models were at most 0.97 ps optimistic and at most 123 ps pessimistic against the flat block. ``make eco1-equiv`` proved the ECO's netlist equal to the patched RTL in 42 s.
+
+Release 1.1, clean checkout of 6522549
+--------------------------------------
+
+``make release SIGNOFF_RELEASES=1.1`` ran from a clean checkout of commit 6522549, inside the project's folder, with an empty ``build/``. The flow rebuilt run 13's layout and the ECO built E1's layout, both byte for byte (the same final DEFs as run 13 and as the recorded run above). Then ``signoff run signoff/skardu_elf_eco1.toml -j 12 --release`` ran every check with the release bars, under which any open item fails, and compared its figures with release 1.1's rows of ``runs/signoff.csv``. It printed ``SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``PASS record 17 of 17 items passed`` and every figure equal to the recorded run's. Sign-off took 93 minutes and the build before it 27. The project's own checks then passed on the ECO's layout, and the views check (``make eco1-check-handoff``) passed in 709 s. The whole run ended with exit status 0 after 134 minutes. Release 1.0's configuration was not signed off in this run (``SIGNOFF_RELEASES=1.1``); one ``make release`` of both releases takes about four hours.
+
+Release 1.0's testbench after 2b626df
+-------------------------------------
+
+The testbench changed after release 1.0 (``link_faults`` checks a clear that meets waiting framing events, for mutant 109), while release 1.0's RTL, constraints and layout did not. ``signoff run signoff/skardu_elf.toml --only lock,design,bench,coverage,mutants,gatesim -j 4`` on the project's checkout at commit 6522549 gave:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 51 s
+   PASS  bench        16 of 16 items passed, 178 s
+   PASS  coverage     3 of 3 items passed, 183 s
+   PASS  gatesim      22 of 22 items passed, 608 s
+   PASS  mutants      2 of 2 items passed, 886 s
+
+Coverage was 99.7% of lines and 99.1% of branches, and the mutant draw caught 28 of 30 and 20 of 20, with mutant 109 caught by ``link_faults`` and mutants 3 and 27 surviving as before.
+
 Release 1.0, clean checkout of 2b626df
 --------------------------------------
 
