@@ -79,12 +79,12 @@ frame high, ``data[63:60]`` = 1     link acknowledgment, no payload words
 frame low, outside a flit           idle, never stored
 ==================================  =========================================================
 
-A flit header word with the frame lane high in the middle of a flit ends the partial flit, which is dropped, and sets ``STATUS.rx_framing``. Other values of ``data[63:60]`` with the frame lane high are reserved: the word is dropped and sets ``STATUS.rx_framing``.
+The four words that follow a flit header word are its payload words, and a word with the frame lane low among them is taken as payload whatever it holds. A word with the frame lane high among them ends the partial flit, which is dropped, and sets ``STATUS.rx_framing``. This holds for a link acknowledgment as well, which still takes effect (section "Link restart"). Other values of ``data[63:60]`` with the frame lane high are reserved: the word is dropped and sets ``STATUS.rx_framing``. Framing is checked whenever the receive FIFO is open, also while the link waits for an acknowledgment.
 
 Link credits
 ~~~~~~~~~~~~
 
-Each die port has a receive buffer of ``LINK_CREDITS`` = 6 flits. After a link restart (below) the die holds 6 link credits. It spends one on each flit header word it sends and gets one back for each credit pulse or link-credit count on its transmit lanes. A die that sends a flit with no link credit left may have words dropped: every word dropped because the receive FIFO is full sets ``STATUS.rx_overflow`` for that port. Words dropped while the FIFO is closed by a reset, or while the link waits for an acknowledgment after a restart, set no status bit. Link credits are returned as flits leave the buffer: into the crossbar, to the configuration registers, or dropped.
+Each die port has a receive buffer of ``LINK_CREDITS`` = 6 flits. After a link restart (below) the die holds 6 link credits. It spends one on each flit header word it sends and gets one back for each credit pulse or link-credit count on its transmit lanes. A die that sends a flit with no link credit left may have words dropped: every word dropped because the receive FIFO is full sets ``STATUS.rx_overflow`` for that port. Words dropped while the FIFO is closed by a reset, or while the link waits for an acknowledgment after a restart, set no status bit other than ``STATUS.rx_framing`` by the rules above. Link credits are returned as flits leave the buffer: into the crossbar, to the configuration registers, or dropped. Flits dropped while the link waits for an acknowledgment return none, because the restart sets the die's link credits anew.
 
 End-to-end credits
 ~~~~~~~~~~~~~~~~~~
@@ -133,7 +133,9 @@ Link restart
 
 A reset loses the words in a receive buffer, and with them their link credits, so both ends restart the link. After a core reset the transmit lanes stay idle for ``RESTART_IDLE_CYCLES`` = 1,040 cycles, longer than any frame's payload, so that a die cut in the middle of a frame ends its count. The slice then sends a restart word, before any frame, even one that became ready during the gap. Single-word kinds may go before it if the die sent flits during the gap, as described in *Skardu-ELF specification*, section "Link restart". After a reset of a receive domain alone the restart word is sent between frames, as soon as the receive buffer behind the port is empty. Link credits not yet returned are discarded when the restart word is sent.
 
-On a restart word the die drops any frame it was receiving, stops sending flits, sets its link credits to 6 and sends a link acknowledgment. The slice drops every received word from the restart until it sees the acknowledgment, and accepts flits from the next word on.
+On a restart word the die drops any frame it was receiving, stops sending flits, sets its link credits to 6 and sends a link acknowledgment. A flit that the die was sending is cut, and the die sends it again in full after the acknowledgment. From a reset of the core or of the port's receive domain until the acknowledgment, the slice drops every received word but the acknowledgment, and it accepts flits from the next word on. An acknowledgment of a restart sent before a core reset therefore also ends the wait after that reset.
+
+The slice counts four payload words after a cut flit's header word, as after any other. An acknowledgment that reaches the pins within those four words still takes effect, but it also sets ``STATUS.rx_framing`` (section "Receive lanes"). To keep the bit clear, a die that cuts a flit sends idle words until four words have followed the cut flit's header word, and then its acknowledgment. Software that sees ``rx_framing`` set just after a restart cannot tell this case from a framing error of the die.
 
 Adapter ports
 -------------
@@ -238,6 +240,10 @@ Two configuration flits from both dies in one     Die A's acts first, then die B
 cycle
 Flit for a die whose credit is zero               It waits at the head of its packer's queue and holds back the flits
                                                   behind it.
+Restart word and a flit that the die is sending   The die cuts the flit and sends it again after its acknowledgment.
+                                                  The slice drops the cut words and delivers the flit once. An
+                                                  acknowledgment within four words of the cut flit's header word
+                                                  also sets ``STATUS.rx_framing``.
 Write to ``RELEASES_A`` or ``RELEASES_B`` in the   The write clears the count first and the release is counted after
 cycle in which that die's frame is released       it, so the register holds 1 and the answer gives 1.
 Write that clears a ``STATUS`` bit while an       An event that reaches the register at the core edge at which the
