@@ -272,7 +272,7 @@ A closed write side drops every word. A closed read side delivers none. Neither 
 Link restart
 ~~~~~~~~~~~~
 
-A reset loses the words in a receive buffer and with them their link credits, and without a restart the die port would hang. Both ends therefore restart the link, as given in *Skardu-ELF interface*, section "Link restart". The slice sends a restart word, the die drops any frame it was receiving, stops sending flits, sets its link credits to 6 and answers with a link acknowledgment. The slice drops every received word from the restart until the acknowledgment and accepts flits from the next word on. Link credits not yet returned when the restart word goes out are discarded.
+A reset loses the words in a receive buffer and with them their link credits, and without a restart the die port would hang. Both ends therefore restart the link, as given in *Skardu-ELF interface*, section "Link restart". The slice sends a restart word, the die drops any frame it was receiving, stops sending flits, sets its link credits to 6 and answers with a link acknowledgment. The packer holds its link down from a reset of the core or of the port's receive domain until the acknowledgment, drops every other word in that time without returning a link credit, and accepts flits from the next word on. Link credits not yet returned when the restart word goes out are discarded. The receive front tracks flit framing in the receive domain and does not see the restart. It counts the four payload words of a flit that the restart cut, so an acknowledgment inside that count also sets ``STATUS.rx_framing``, as *Skardu-ELF interface*, section "Link restart", states.
 
 After a reset of a receive domain alone, the restart word is sent between frames as soon as the receive buffer behind the port is empty. After a core reset the die may be part way through a frame and still counting payload words. The transmit lanes therefore stay idle for ``RESTART_IDLE_CYCLES`` = 1,040 cycles after the core reset ends, longer than a 1,024-word payload, and then send the restart word. A die may still acknowledge, once the core reset is over, a restart sent before it, and the slice then takes its flits, so a frame, a configuration answer or a link credit can be ready when the gap ends. A frame waits until the restart word has gone out, because the die would count a restart word inside a frame's payload as payload. While the receive buffer behind the port still holds flits, the restart word waits for it to empty, and a configuration answer, credit or link-credit word may go first. The die handles each as usual, and the restart then sets its link credits to 6.
 
