@@ -53,11 +53,21 @@ module die_port_model
         link.cut_flits++;
         $display("[%0d] die port %s: %s cut after %0d of its 5 words", cycle, link.name,
                  describe(current[HEADER_BITS-1:0]), word_index);
+
+        // A padding die fills the cut flit's five words with idle words before it acknowledges
+        // a restart, so that the acknowledgment falls after the slice's payload count
+        if (link.pad_cut && link.ack_pending && !link.halted)
+          link.pad_words = 5 - word_index;
         word_index = 0;
       end
 
       if (word_index > 0)
         drive_payload();
+      else if (link.pad_words > 0) begin
+        word_frame = 1'b0;
+        word_data  = {$urandom, $urandom};
+        link.pad_words--;
+      end
       else if (link.raw.size() > 0 && !link.halted && (link.link_up || link.raw_blind))
         drive_raw();
       else if (link.ack_pending && !link.halted && !link.hold_ack) begin
@@ -87,8 +97,16 @@ module die_port_model
     if (word_index == 5) begin
       word_index = 0;
       link.flits_completed++;
-      entry = model.die_flit(PORT, current, link.loose);
-      link.outstanding.push_back(entry);
+
+      // Flits that the slice must drop are kept from the model, so that a delivery is unexpected
+      if (link.drop_until_restart) begin
+        link.dropped_flits++;
+        link.outstanding.push_back(null);
+      end
+      else begin
+        entry = model.die_flit(PORT, current, link.loose);
+        link.outstanding.push_back(entry);
+      end
     end
   endtask
 

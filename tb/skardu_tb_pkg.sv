@@ -75,6 +75,10 @@ package skardu_tb_pkg;
     bit       ignore_credits;
     bit       allow_negative;
     bit       requeue_cut = 1;
+    bit       pad_cut;
+    int       pad_words;
+    bit       drop_until_restart;
+    int       dropped_flits;
     bit       raw_blind;
     bit       mid_flit;
     packer_entry outstanding[$];
@@ -123,6 +127,7 @@ package skardu_tb_pkg;
       link_up        = 0;
       ack_pending    = 1;
       outstanding.delete();
+      drop_until_restart = 0;
     endfunction
 
     // Core reset: the frame in progress is cut, and a restart follows the idle gap

@@ -1073,7 +1073,8 @@ module skardu_tests
     return data_flit(remote, in, 0, round, 8'hF0 + in);
   endfunction
 
-  // Run 9: link faults, overflow, framing, and receive resets inside a flit
+  // Run 9: link faults, overflow, framing, receive resets inside a flit, and restarts that meet
+  // the words of a die
 
   task automatic test_link_faults();
     power_on();
@@ -1114,6 +1115,11 @@ module skardu_tests
 
     closed_window_words(1);
     closed_window_words(0);
+
+    receive_reset_cuts_flit(0, 0, 16);
+    receive_reset_cuts_flit(1, 1, 17);
+    words_while_waiting(0, 18);
+    core_reset_cuts_flits(20);
   endtask
 
   // Reserved words on every receive edge from the release of the shortest receive reset to the
@@ -1277,6 +1283,202 @@ module skardu_tests
     check(dies[port].cut_flits > 0,
           $sformatf("the receive reset of die %s did not cut the flit", dies[port].name));
     dies[port].send(data_flit(cut_dest, port, 0, 8, 8'h96));
+  endtask
+
+  // Flits for a remote die that a die queues to stream into a restart. The slice must drop those
+  // that end before the restart word reaches the die, so they are kept from the model.
+  task automatic queue_stream(int port, int dest, int flits);
+    dies[port].dropped_flits      = 0;
+    dies[port].drop_until_restart = 1;
+    for (int k = 0; k < flits; k++)
+      dies[port].send(credit_flit(dest, model.local_die[port], 0, k, 8'hB0 + port));
+  endtask
+
+  task automatic wait_restart_word(int port, longint since);
+    longint start;
+    start = cycle;
+    while (dies[port].last_restart_cycle <= since) begin
+      if (cycle - start > 3000) begin
+        model.error($sformatf("die port %s saw no restart word", dies[port].name));
+        abort_test();
+      end
+      cycles(1);
+    end
+  endtask
+
+  // Judge a restart that met a stream once every queued flit is out. A cut flit must come out once,
+  // which the model sees, and rx_framing is set only by an acknowledgment inside its count.
+  task automatic restart_outcome(int port, bit cut, string what);
+    bit    framing;
+    string cut_text;
+    string framing_text;
+    framing      = cut && !dies[port].pad_cut;
+    cut_text     = cut ? "one cut by it" : "none cut";
+    framing_text = framing ? "set" : "clear";
+    phase($sformatf("%s: die %s had %0d flits dropped before the restart word and %s, rx_framing %s expected",
+                    what, dies[port].name, dies[port].dropped_flits, cut_text, framing_text));
+    check(dies[port].credits == LINK_CREDITS,
+          $sformatf("%s: die port %s holds %0d link credits, expected %0d", what, dies[port].name,
+                    dies[port].credits, LINK_CREDITS));
+    if (framing)
+      model.expect_status(STATUS_RX_FRAMING + port);
+  endtask
+
+  // Read STATUS and clear the framing bits it should show
+  task automatic read_status(int reader);
+    logic [4:0] framing;
+    framing = model.status & (5'b11 << STATUS_RX_FRAMING);
+    read_register(reader, ADDR_STATUS);
+    config_wait(reader);
+    if (framing != 0) begin
+      write_register(reader, ADDR_STATUS, {27'b0, framing});
+      config_wait(reader);
+    end
+  endtask
+
+  // A receive reset that the die does not see. The die goes on sending with its six link credits
+  // until the restart word cuts the flit in progress, and a padding die then sends idle words to
+  // the end of the cut flit before it acknowledges. The restart word comes at a fixed distance from
+  // the reset, so a try that cuts no flit is repeated with the stream one receive edge later.
+  task automatic receive_reset_cuts_flit(int port, bit pad, int dest);
+    bit    cut;
+    string manner;
+    cut    = 0;
+    manner = pad ? "padding the cut flit" : "acknowledging at once";
+    dies[port].pad_cut = pad;
+    for (int offset = 0; offset < 5 && !cut; offset++) begin
+      int     cuts;
+      longint start;
+      phase($sformatf("die %s streams into the restart of a receive reset, %0d edges after it, %s",
+                      dies[port].name, offset, manner));
+      cuts  = dies[port].cut_flits;
+      start = cycle;
+      rx_reset(port, 6, 0);
+      queue_stream(port, dest, LINK_CREDITS);
+      repeat (offset) rx_edge(port);
+      dies[port].link_up = 1;
+      wait_restart_word(port, start);
+      wait_link_up(port, 3000);
+      wait_quiet(3000, $sformatf("stream of die %s", dies[port].name));
+      cut = dies[port].cut_flits > cuts;
+      restart_outcome(port, cut, "receive reset");
+      read_status(1 - port);
+    end
+    dies[port].pad_cut = 0;
+    check(cut, $sformatf("no restart of die port %s met a flit in 5 tries", dies[port].name));
+  endtask
+
+  // Words from a die that holds its acknowledgment of a restart. Two complete flits, one for the
+  // crossbar and one for the registers, must be dropped with no status bit and no link credit, and a
+  // reserved word then sets rx_framing.
+  task automatic words_while_waiting(int port, int dest);
+    int      framing_bit;
+    longint  start;
+    header_t header;
+    framing_bit = STATUS_RX_FRAMING + port;
+
+    phase($sformatf("die %s holds its acknowledgment and sends two complete flits: dropped, no status, no link credit",
+                    dies[port].name));
+    dies[port].hold_ack = 1;
+    start = cycle;
+    rx_reset(port, 6, 0);
+    wait_restart_word(port, start);
+    dies[port].raw_blind = 1;
+    header = make_header(FLIT_CREDIT, dest, model.local_die[port], 0, 3);
+    dies[port].raw.push_back({1'b1, RX_WORD_FLIT, 28'b0, header});
+    for (int w = 0; w < 4; w++)
+      dies[port].raw.push_back({1'b0, 32'hD0D0_0000 + w, 32'h0});
+    header = make_header(FLIT_CONFIG, 0, 0, 0, ADDR_MASK_A + port, 1);
+    dies[port].raw.push_back({1'b1, RX_WORD_FLIT, 28'b0, header});
+    for (int w = 0; w < 4; w++)
+      dies[port].raw.push_back({1'b0, 32'hD0D0_0010 + w, 32'hFFFF_FFFF});
+    while (dies[port].raw.size() > 0)
+      cycles(1);
+
+    // Give back the credits that the die model spent on the two raw headers, so that a link credit
+    // returned for either flit takes the die above six
+    dies[port].credits += 2;
+    dies[port].outstanding.delete();
+    cycles(40);
+    read_register(1 - port, ADDR_STATUS);
+    read_register(1 - port, ADDR_MASK_A + port);
+    config_wait(1 - port);
+
+    phase($sformatf("die %s sends a reserved word while the link waits: rx_framing", dies[port].name));
+    dies[port].raw.push_back({1'b1, 4'h7, 60'h0});
+    cycles(40);
+    model.expect_status(framing_bit);
+    read_register(1 - port, ADDR_STATUS);
+    config_wait(1 - port);
+    check(dies[port].ack_pending && !dies[port].link_up,
+          $sformatf("die port %s acknowledged before its words were judged", dies[port].name));
+
+    dies[port].hold_ack = 0;
+    wait_link_up(port, 3000);
+    dies[port].raw_blind = 0;
+    cycles(100);
+    check(dies[port].credits == LINK_CREDITS,
+          $sformatf("die port %s holds %0d link credits after the acknowledgment, expected %0d",
+                    dies[port].name, dies[port].credits, LINK_CREDITS));
+    write_register(1 - port, ADDR_STATUS, 32'h1 << framing_bit);
+    config_wait(1 - port);
+  endtask
+
+  // A core reset that the dies do not see. Each die spends its link credits into the idle gap late
+  // enough that the restart word at its end cuts a flit. Die A pads the cut flit and die B
+  // acknowledges at once. A die whose try cut no flit starts one receive edge later in the next.
+  task automatic core_reset_cuts_flits(int dest);
+    flit_t die_access[2];
+    flit_t adapter_access[2];
+    int    offset[2];
+    bit    cut[2];
+    int    cuts[2];
+
+    offset = '{0, 0};
+    cut    = '{0, 0};
+    dies[0].pad_cut = 1;
+    for (int attempt = 0; attempt < 3 && !(cut[0] && cut[1]); attempt++) begin
+      phase($sformatf("dies stream into the restart of a core reset, %0d and %0d edges after cycle %0d of the gap",
+                      offset[0], offset[1], RESTART_IDLE_CYCLES - 12));
+      for (int port = 0; port < 2; port++) begin
+        die_access[port]     = credit_flit(dest + 2 + port, model.local_die[port], 0, 9, 8'hB4);
+        adapter_access[port] = data_flit(15 - port, 14 + port, 0, 3, 8'hB6);
+      end
+      core_reset(6, die_access, adapter_access);
+      for (int port = 0; port < 2; port++) begin
+        cuts[port] = dies[port].cut_flits;
+        queue_stream(port, dest + port, LINK_CREDITS - 1);
+      end
+      while (cycle < core_reset_end + RESTART_IDLE_CYCLES - 12)
+        cycles(1);
+      fork
+        begin
+          repeat (offset[0]) rx_edge(0);
+          dies[0].link_up = 1;
+        end
+        begin
+          repeat (offset[1]) rx_edge(1);
+          dies[1].link_up = 1;
+        end
+      join
+      wait_restart_word(0, core_reset_end);
+      wait_restart_word(1, core_reset_end);
+      wait_link_up(0, 3000);
+      wait_link_up(1, 3000);
+      wait_quiet(3000, "streams after the core reset");
+      for (int port = 0; port < 2; port++) begin
+        bit now;
+        now = dies[port].cut_flits > cuts[port];
+        restart_outcome(port, now, "core reset");
+        if (now)
+          cut[port] = 1;
+        else
+          offset[port]++;
+      end
+      read_status(1);
+    end
+    dies[0].pad_cut = 0;
+    check(cut[0] && cut[1], "no core reset's restart met a flit of each die in 3 tries");
   endtask
 
   // Run 11: die B acknowledges the restart word of its receive reset only after a core reset that
