@@ -1,6 +1,23 @@
 Sign-off records
 ================
 
+Testbench after 7185d3a
+-----------------------
+
+``link_faults`` gained the checks of words received during a link restart (*Words received during a link restart* in ``runs/link_restart.rst``), while the RTL, the ECO's patches, the constraints and both layouts did not change. On the project's checkout at commit bbd6076, with both layouts built, ``signoff run --only lock,design,bench,coverage,mutants,gatesim -j 4`` gave:
+
+::
+
+   signoff/skardu_elf.toml                     signoff/skardu_elf_eco1.toml
+   PASS  lock         2 of 2 items passed      PASS  lock         1 of 1 items passed
+   PASS  design       14 of 14 items passed    PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed    PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed      PASS  coverage     3 of 3 items passed
+   PASS  gatesim      22 of 22 items passed    PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed      PASS  mutants      2 of 2 items passed
+
+The two columns are excerpts of two logs, set side by side. Release 1.0's configuration ran 11 runs, with lines 99.7% and branches 99.1% covered, in 838 s. Release 1.1's ran 12, with lines 99.7% and branches 99.1%, in 1,415 s beside a sign-off run. Both draws caught 28 of 30 mutants and 20 of 20 in control logic, with mutants 3 and 27 surviving as before. The gate-level runs passed on the synthesized and final netlists of each layout from four initial states.
+
 Release 1.1, ECO E1 (recorded)
 ------------------------------
 
@@ -46,25 +63,25 @@ Release 1.1, ECO E1 (recorded)
 
 The frozen check against release 1.0's final layout kept ports, pins, pin order, outline, placement and clock tree, with the 171 removed cells and the 32 new registers under its exceptions, and gave the ECO's figures against its goals:
 
-===============  ===========  =======
-Figure           Goal         E1
-===============  ===========  =======
-cells_added      at most 800  698
-cells_removed                 171
-cells_moved      0            0
-cells_resized    0            0
-nets_rerouted    at most 2000 1,440
-===============  ===========  =======
+===============  ============  =======
+Figure           Goal          E1
+===============  ============  =======
+cells_added      at most 800   698
+cells_removed                  171
+cells_moved      0             0
+cells_resized    0             0
+nets_rerouted    at most 2000  1,440
+===============  ============  =======
 
-=================================  ========================  ==========================
-Worst slack                        Release 1.0 (run 13)      Release 1.1 (E1)
-=================================  ========================  ==========================
-setup, ``func``, SS                +2.3 ps, ``adpb_in_flit   +1.25 ps, the same input
-                                   [173]``
-hold, transmit lanes, SS           +1.0 ps, ``txa_data[34]`` +1.0 ps, the same lane
-transmit lanes, setup, SS          +4.6 ps, ``txb_data[24]`` +4.6 ps, the same lane
-hold, ``func``, FF                 +5.1 ps                   +4.9 ps
-=================================  ========================  ==========================
+=================================  ===========================  ==========================
+Worst slack                        Release 1.0 (run 13)         Release 1.1 (E1)
+=================================  ===========================  ==========================
+setup, ``func``, SS                +2.3 ps, ``adpb_in_flit``    +1.25 ps, the same input
+                                   bit 173
+hold, transmit lanes, SS           +1.0 ps, ``txa_data[34]``    +1.0 ps, the same lane
+transmit lanes, setup, SS          +4.6 ps, ``txb_data[24]``    +4.6 ps, the same lane
+hold, ``func``, FF                 +5.1 ps                      +4.9 ps
+=================================  ===========================  ==========================
 
 The setup of ``adpb_in_flit[173]`` lost 1.05 ps, because the 32 new registers moved the mean ``core_clk`` arrival that sign-off counts the adapter budgets from (*Release counter ECO*). Coverage was 99.7% of lines and 99.1% of branches. Mutants of the patched RTL: 28 of 30 caught and 20 of 20 in control logic; the two survivors are mutants 3 and 27, argued equivalent in *Surviving mutants of the testbench*, and mutant 109, drawn again, was caught by ``link_faults``. Power on the workload at TT was 124.5 mW (124.4 mW in run 13), and the static drop 0.91% on VDD and 1.14% on VSS.
 
