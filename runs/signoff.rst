@@ -1,6 +1,99 @@
 Sign-off records
 ================
 
+Both releases, clean checkout of a21acc7
+----------------------------------------
+
+``make release`` ran from a clean checkout of commit a21acc7, inside the project's folder, with an empty ``build/``, and signed off both configurations with the release bars, one sign-off run at a time. The flow rebuilt run 13's layout and the ECO rebuilt E1's layout, both byte for byte (the same final DEFs as run 13 and as the recorded run of release 1.1), in 22 minutes including the hand-off views and lane reports. Each configuration's figures were compared with its rows of ``runs/signoff.csv``.
+
+Release 1.1 (``signoff run signoff/skardu_elf_eco1.toml -j 12 --release``) took 88 minutes. Its lines, as printed, with the notes cut:
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 107 s
+   PASS  placement    4 of 4 items passed, 122 s
+   PASS  structure    6 of 6 items passed, 144 s
+   PASS  design       14 of 14 items passed, 240 s
+   PASS  bench        17 of 17 items passed, 296 s
+   PASS  coverage     3 of 3 items passed, 445 s
+   PASS  equiv        6 of 6 items passed, 484 s
+   PASS  frozen       7 of 7 items passed, 563 s
+   PASS  rtl          6 of 6 items passed, 707 s
+   PASS  crossings    6 of 6 items passed, 752 s
+   PASS  grid         7 of 7 items passed, 771 s
+   PASS  lvs          7 of 7 items passed, 811 s
+   PASS  macros       7 of 7 items passed, 982 s
+   PASS  parasitics   3 of 3 items passed, 1072 s
+   PASS  electrical   13 of 13 items passed, 1072 s
+   PASS  slack        39 of 39 items passed, 1080 s
+   PASS  corners      11 of 11 items passed, 1080 s
+   PASS  gatesim      24 of 24 items passed, 1132 s
+   PASS  power        5 of 5 items passed, 1249 s
+   PASS  ir           2 of 2 items passed, 1601 s
+   PASS  drc          3 of 3 items passed, 1722 s
+   PASS  routing      5 of 5 items passed, 1810 s
+   PASS  mutants      2 of 2 items passed, 1847 s
+   PASS  exceptions   3 of 3 items passed, 5279 s
+   PASS  constrained  19 of 19 items passed, 5280 s
+   PASS  clocks       16 of 16 items passed, 5280 s
+   PASS  sdc          24 of 24 items passed, 5282 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures equal the recorded run's, with setup +1.25 ps and hold +1.0 ps at their worst. The testbench ran 12 runs, including the four new steps of ``link_faults``, with lines 99.7% and branches 99.1% covered, and the draw caught 28 of 30 mutants and 20 of 20 in control logic, mutants 3 and 27 surviving as before. The project's own checks then passed on the ECO's layout in 2 minutes (utilization, SLVT share 7.66%, all 16 chains flushed, no control output unknown after reset, core_clk skew at most 39.7 ps and insertion at most 368.3 ps, receive clock insertion on plan, receive lanes within 26.6 ps and transmit lanes within 23.4 ps), and the views check (``make eco1-check-handoff``) passed in 655 s, the hand-off SDC within 0.096 ps of the project's port slacks and the models at most 0.97 ps optimistic.
+
+Release 1.0 (``signoff run signoff/skardu_elf.toml -j 12 --release``) took 106 minutes, of which the timing audit took 71 after the other checks. Its lines, as printed, with the notes cut:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 92 s
+   PASS  design       14 of 14 items passed, 93 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 132 s
+   PASS  bench        16 of 16 items passed, 151 s
+   PASS  coverage     3 of 3 items passed, 212 s
+   PASS  placement    4 of 4 items passed, 216 s
+   PASS  grid         7 of 7 items passed, 337 s
+   PASS  crossings    6 of 6 items passed, 413 s
+   PASS  equiv        6 of 6 items passed, 512 s
+   PASS  rtl          6 of 6 items passed, 793 s
+   PASS  macros       7 of 7 items passed, 929 s
+   PASS  lvs          7 of 7 items passed, 968 s
+   PASS  gatesim      22 of 22 items passed, 1093 s
+   PASS  mutants      2 of 2 items passed, 1102 s
+   PASS  electrical   13 of 13 items passed, 1419 s
+   PASS  parasitics   3 of 3 items passed, 1423 s
+   PASS  slack        39 of 39 items passed, 1433 s
+   PASS  corners      11 of 11 items passed, 1435 s
+   PASS  power        5 of 5 items passed, 1588 s
+   PASS  ir           2 of 2 items passed, 2010 s
+   PASS  drc          3 of 3 items passed, 2029 s
+   PASS  routing      5 of 5 items passed, 2091 s
+   PASS  exceptions   3 of 3 items passed, 6370 s
+   PASS  constrained  19 of 19 items passed, 6371 s
+   PASS  clocks       16 of 16 items passed, 6371 s
+   PASS  sdc          24 of 24 items passed, 6373 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal run 13's, with setup +2.3 ps and hold +1.0 ps at their worst. The testbench ran 11 runs on the current testbench, ``link_faults`` with its new steps included, with lines 99.7% and branches 99.1% covered, and the draw caught 28 of 30 and 20 of 20, mutants 3 and 27 surviving. The own checks passed on run 13's layout (SLVT share 7.24%, all 16 chains flushed, core_clk skew at most 39.7 ps and insertion at most 368.2 ps, receive lanes within 26.6 ps and transmit lanes within 23.4 ps), and the views check (``make check-handoff``) passed in 828 s, the hand-off SDC within 0.086 ps of the project's port slacks and the models at most 0.97 ps optimistic.
+
+The whole run printed ``signoff: releases 1.1 1.0 passed`` and ended with exit status 0 after 245 minutes. A CI run (``.ci/run``) from a clean clone of the same commit, with an empty HOME, ran beside it during release 1.1's timing audit and passed all ten steps in 31 minutes.
+
+An earlier run of ``make release`` on commit 7185d3a, which differs from a21acc7 in the testbench and documents only, was cut by a restart of the machine after release 1.1 had passed (``SIGNOFF PASS skardu_elf_eco1: 30 passed``, 94 minutes, own checks passed) and before release 1.0's sign-off began.
+
 Testbench after 7185d3a
 -----------------------
 

@@ -38,11 +38,11 @@ Release 1.0's figures come from run 13: `make signoff` from a clean checkout of 
 
 ## Status
 
-Release 1.1 is **signed off** on the ECO layout that this repository builds. Its whole sign-off (`signoff run signoff/skardu_elf_eco1.toml --record`) printed `SIGNOFF PASS skardu_elf_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and the project's own checks, the views check and the equivalence of the ECO's netlist with the patched RTL passed on the same layout (*Release 1.1, ECO E1* in `runs/signoff.rst`). `make release SIGNOFF_RELEASES=1.1` from a clean checkout of commit 6522549 then rebuilt both layouts byte for byte and printed `SIGNOFF PASS skardu_elf_eco1: 30 passed` under `--release`, with the record check comparing every figure with the recorded run; the own checks and the views check passed after it, and the whole run ended with exit status 0 after 134 minutes (*Release 1.1, clean checkout of 6522549*).
+Both releases are **signed off** on the layouts that this repository builds. `make release` from a clean checkout of commit a21acc7 rebuilt both layouts byte for byte and signed off each configuration under `--release`, with the record check comparing every figure with the recorded runs. It printed `SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults` for release 1.1 and `SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` for release 1.0. The project's own checks and the views check passed on both layouts, and the whole run ended with exit status 0 after 245 minutes (*Both releases, clean checkout of a21acc7* in `runs/signoff.rst`). Later commits change only documents.
 
-Release 1.0 is still signed off: this commit rebuilds its layout byte for byte (the same final DEF as run 13 and the release run of 2b626df), and `signoff/skardu_elf.toml` is unchanged. Its testbench has changed since 2b626df (the check of `link_faults` for mutant 109, below): sign-off's function checks of `signoff/skardu_elf.toml` on it (`--only lock,design,bench,coverage,mutants,gatesim`) passed, with 11 runs, lines 99.7% and branches 99.1%, the gate-level runs on both netlists, and mutants 28 of 30 and 20 of 20, mutant 109 caught by `link_faults` (*Release 1.0's testbench after 2b626df* in `runs/signoff.rst`). The rest of its sign-off was not run again, since it reads only the layout, which is unchanged.
+Release 1.1's figures in the table were recorded by its whole sign-off with `--record` (`SIGNOFF PASS skardu_elf_eco1: 29 passed`, record not applicable), and release 1.0's by run 13. The release run gave the same timing, power and area figures for both. It ran the current testbench, whose `link_faults` gained the checks of words received during a link restart, and on it release 1.0's mutant draw caught 20 of 20 in control logic, where run 13's caught 18.
 
-One `make release` of both releases takes about four hours on this machine (the flow and the ECO in 25 minutes, then for each release one sign-off run of about 85 minutes and its own checks and views check in about 17), one sign-off run at a time. It has not been run on this commit; `make release SIGNOFF_RELEASES=1.1` above covers release 1.1 alone.
+One `make release` of both releases takes about four hours on this machine, one sign-off run at a time: the flow and the ECO with their views in 22 minutes, release 1.1's sign-off in 88 and its own checks and views check in 13, release 1.0's sign-off in 106 and its checks in 15. `make release SIGNOFF_RELEASES=1.1` signs off release 1.1 alone in about two and a quarter hours.
 
 Open items:
 
@@ -54,18 +54,18 @@ Known weaknesses, each with its record in `runs/`:
 - The ECO's goals in `signoff/skardu_elf_eco1.toml` were written after five trials of the edit stage in a scratch folder (*What failed on the way* in `runs/eco1.rst`), from the estimate in the specification, not from the trials' figures.
 - `release_count` does not simulate a counter's wrap from 65,535 to 0 (about 45 s of simulation), reads the counters about 30 cycles after a core reset ends rather than in its first cycle, which the link restart does not allow, and bounds a clear in mid-traffic with a figure derived from the barrier latency rather than one that the interface states.
 - Mutant 109 is caught by `link_faults` only because the interface now states that framing and overflow events pass one per core cycle in order; with die B's receive clock at 740.65 ps or slower the check misses it, and the same mutation on die port A is not checked (`runs/mutants.rst`). Mutants 3 and 27 are argued equivalent.
-- Found by reading the RTL, not simulated: `die_rx` counts a reserved word while its write side is open, so a reserved word sent while the link waits for its acknowledgment may set `STATUS.rx_framing`, where the interface says that words dropped then set no status bit.
+- A die that acknowledges a link restart within four words of a flit header that the restart cut sets `STATUS.rx_framing`, although it breaks no rule of the link, because the receive front counts the cut flit's payload words and does not see the restart. A reserved word sent while the link waits sets it too. No word is lost or duplicated. The interface and the integration notes state this and tell a die to pad a cut flit with idle words, and only an ECO of the receive front would remove it. `link_faults` checks both cases, but no acknowledgment in the fourth payload slot, and only at the bench's default clock periods (*Words received during a link restart* in `runs/link_restart.rst`).
 - The timing models of the views are safe but pessimistic against the flat block, the shift model leaves out exceptions that name `-to` or `-through` pins, the SPEF at FF is the SS one (one set of extraction rules), and only scan shift is constrained for test (*Skardu-ELF integration notes*).
 - The static drop, the macros' power and the timing through the macros rest on the macro's typical-only Liberty and are estimates.
 - The flow aims the receive lanes at about -15 ps of its own reading, which lands them between about -27 and +24 ps in the lane check (*Runs 11 and 12* in `runs/runs.rst`).
 
-CI (`make ci`, called by `.ci/run`) runs the testbench, coverage and mutants through `signoff`, the flow at full size through detailed routing and the final netlist, the floorplan and scan check, early sign-off on the placed block, the flow's slack and router violations against `signoff/pending`, and equivalence; then it builds the ECO on the layout it has just routed, gates its slack and router violations, proves its netlist against the patched RTL and runs the ECO configuration's design, bench and coverage checks. Its mutants run in `make signoff` only. A run from a clean clone of commit 2b44844, with an empty HOME and a sign-off run beside it, passed all ten steps in 29 minutes.
+CI (`make ci`, called by `.ci/run`) runs the testbench, coverage and mutants through `signoff`, the flow at full size through detailed routing and the final netlist, the floorplan and scan check, early sign-off on the placed block, the flow's slack and router violations against `signoff/pending`, and equivalence; then it builds the ECO on the layout it has just routed, gates its slack and router violations, proves its netlist against the patched RTL and runs the ECO configuration's design, bench and coverage checks. Its mutants run in `make signoff` only. A run from a clean clone of commit a21acc7, with an empty HOME and a release sign-off run beside it, passed all ten steps in 31 minutes, the function checks (testbench, coverage and mutants) being the longest step.
 
 ## Releases
 
 Release 1.1 is the ECO layout of `make eco1-final eco1-gds` on release 1.0's layout, with the views of `make eco1-views` in `build/eco1/views/` (*Skardu-ELF integration notes*, section "Release 1.1"). It adds `RELEASES_A` and `RELEASES_B` and changes no port, pin, clock or mode.
 
-Release 1.0 is commit 2b626df (tag `release-1.0`), whose layout is run 13's. `make release` from a clean checkout of it rebuilt run 13's layout byte for byte and printed `SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` under `--release`, with the own checks and the views check passing (*Release 1.0* in `runs/signoff.rst`).
+Release 1.0 was first released from commit 2b626df, whose layout is run 13's. `make release` from a clean checkout of it rebuilt run 13's layout byte for byte and printed `SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` under `--release`, with the own checks and the views check passing (*Release 1.0, clean checkout of 2b626df* in `runs/signoff.rst`). Both releases are now built and signed off from one checkout of the current commits, as the status above gives.
 
 What neither release covers:
 
