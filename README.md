@@ -63,7 +63,7 @@ CI (`make ci`, called by `.ci/run`) runs the testbench, coverage and mutants thr
 
 ## Releases
 
-Release 1.1 is the ECO layout of `make eco1-final eco1-gds` on release 1.0's layout, with the views of `make eco1-views` in `build/eco1/views/` (*Skardu-ELF integration notes*, section "Release 1.1"). It adds `RELEASES_A` and `RELEASES_B` and changes no port, pin, clock or mode.
+Release 1.1 is the ECO layout of `make eco1-final eco1-gds` on release 1.0's layout, with the views of `make eco1-views` in `build/eco1/views/` (*Skardu-ELF integration notes*, section "Release 1.1"). It adds `RELEASES_A` and `RELEASES_B` and changes no port, pin, clock or mode. It is released with one open row of the flow's own slack gate, `eco1_flow_slack` (-2.4 ps on 40 adapter B inputs by the flow's timer, which sign-off passes at +1.25 ps), listed under Status.
 
 Release 1.0 was first released from commit 2b626df, whose layout is run 13's. `make release` from a clean checkout of it rebuilt run 13's layout byte for byte and printed `SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` under `--release`, with the own checks and the views check passing (*Release 1.0, clean checkout of 2b626df* in `runs/signoff.rst`). Both releases are now built and signed off from one checkout of the current commits, as the status above gives.
 
