@@ -45,7 +45,7 @@ Five trials of the edit and repair stages ran in a scratch folder before the ECO
 Testbench of the counters
 -------------------------
 
-The bench run ``release_count`` was written from the interface by someone other than the patch's author, with the model answering both registers. All 12 runs pass on the patched copy in Verilator (about 0.3 s for ``release_count``) and ``release_count`` passes in the four-state simulator. It fails on release 1.0's RTL, which reads zero at the new addresses (21 errors), and on a copy of the patched RTL in which the clear wins over a release in the same cycle (``no clear met a release in its cycle``). The sweep of the clear around a release showed the collision outcome in one trial of 14. No mutant of sign-off's draw fell in the counter logic (*Surviving mutants of the testbench*).
+The bench run ``release_count`` was written from *Skardu-ELF interface*, section "Registers", without the patch, with the model answering both registers. All 12 runs pass on the patched copy in Verilator (about 0.3 s for ``release_count``) and ``release_count`` passes in the four-state simulator. It fails on release 1.0's RTL, which reads zero at the new addresses (21 errors), and on a copy of the patched RTL in which the clear wins over a release in the same cycle (``no clear met a release in its cycle``). The sweep of the clear around a release showed the collision outcome in one trial of 14. No mutant of sign-off's draw fell in the counter logic (*Surviving mutants of the testbench*).
 
 Not run here
 ------------

@@ -132,7 +132,7 @@ Verilator time                  0.17 s                   1.3 s
 
 The design passes at die B receive periods from 740.50 to 740.85 ps, and at die A periods from 740.50 to 740.85 ps, which move the round trip. The mutant fails at every die A period and at die B periods up to 740.60 ps. From 740.65 ps on too few events wait, and it passes. A copy of the run whose answer came two edges after that edge failed its own timing check, and the design then read the bit clear, so the check on the answer's edge is needed.
 
-The mutant was applied by hand, and sign-off's own run of the draw on this testbench is still to come. Die port A and the overflow counters are not checked this way. The gate-level runs and the mutant check repeat ``link_faults``, which is now about 8 times as long.
+The mutant was applied to a copy of the RTL outside sign-off's draw, and sign-off's own run of the draw on this testbench is still to come. Die port A and the overflow counters are not checked this way. The gate-level runs and the mutant check repeat ``link_faults``, which is now about 8 times as long.
 
 Drain in the idle window (mutant 110)
 -------------------------------------
@@ -169,7 +169,7 @@ Result without a mutant         pass                     pass, header at 2166
 Result on mutant 110            pass                     fail, header at 2168
 ==============================  =======================  =======================
 
-The mutant was applied by hand to a copy of the RTL, and sign-off's own run of the draw on this testbench is still to come.
+The mutant was applied to a copy of the RTL outside sign-off's draw, and sign-off's own run of the draw on this testbench is still to come.
 
 Before the change
 ~~~~~~~~~~~~~~~~~

@@ -1,0 +1,88 @@
+Building Skardu-ELF
+===================
+
+The repository builds Skardu-ELF from SystemVerilog to GDS with the project's own Tcl flow, in two releases. Release 1.0 is the flow's layout. Release 1.1 adds two configuration registers, ``RELEASES_A`` and ``RELEASES_B``, which count the frames that the barrier has released to each local die, as a functional ECO on release 1.0's routed layout. Release 1.0's RTL, constraints and flow scripts are unchanged, so ``make final gds views`` still builds release 1.0, and ``make eco1-final eco1-gds eco1-views`` builds release 1.1 on top of it from the patches and scripts in ``eco/``.
+
+What you need
+-------------
+
+You need the installed tools of the team's flow, Verilator, OpenROAD and KLayout, the ASAP7 platform under ``$FLOW_HOME/platforms/asap7``, and the ``signoff`` command, which is the project's sign-off. *Tools* gives the synthesis, layout, simulation and equivalence tools, their versions and the steps that each runs. ``build/`` is created on first use.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - What it does
+   * - ``make synth``, ``make floorplan``, ``make pdn``, ``make place``
+     - the flow stage by stage; each stage reruns only when the content of its inputs changes
+   * - ``make cts``, ``make route``, ``make eco``, ``make final``, ``make gds``
+     - clock trees, routing, the ECO stage (repeated while ends are short, up to three rounds), the final layout and GDS
+   * - ``make views``
+     - the hand-off views in ``build/views/``: GDS, abstract LEF, netlist, SPEF at SS and FF, a timing model for each mode at SS and FF, plain SDC for both modes (``constraints.txt`` names the file for each mode and corner) and the per-lane skew report
+   * - ``make bench``
+     - every testbench run in Verilator (``make bench-four-state`` runs them four-state in the simulator)
+   * - ``make checks``
+     - the project's own target checks (utilization, SLVT share, scan shift, four-state reset, clock skew and insertion, per-lane skew)
+   * - ``make check-handoff``
+     - the hand-off views against each other and the flat block: pins, edges and layers, SDC names, port slacks of the hand-off SDC and of the timing models (run by ``make signoff``, not by CI)
+   * - ``make checks-bad``
+     - each own check, and the flow's slack gate, on an input that must fail (and on good cases that must pass)
+   * - ``make flow-gate``
+     - the final stage's slack and the router's violations against ``signoff/pending``
+   * - ``make equiv``
+     - the latest netlist against the RTL
+   * - ``make model``
+     - the Murphi models of the credit and barrier protocol (outside CI)
+   * - ``make eco-src``, ``make eco1``, ``make eco1-final``, ``make eco1-gds``
+     - release 1.1: the patched copy of the sources in ``build/eco1/src/``, the ECO's synthesis, cones, edit and repair rounds, its final layout and GDS, all in ``build/eco1/`` on top of release 1.0's layout
+   * - ``make eco1-views``, ``make eco1-checks``, ``make eco1-check-handoff``, ``make eco1-equiv``, ``make eco1-bench``, ``make eco1-picture``
+     - the same views, own checks, views check, equivalence and testbench for release 1.1
+   * - ``make ci``
+     - the test command: testbench, coverage and mutants by ``signoff``, the flow through detailed routing, the floorplan and scan check, early sign-off on the placed block, the flow's slack and DRC against ``signoff/pending``, and equivalence; then the ECO on that layout with its own slack gate and equivalence, and the ECO configuration's design, bench and coverage checks (its mutants run in ``make signoff`` only)
+   * - ``make signoff``
+     - both releases from a clean checkout to GDS and the hand-off views, then for release 1.1 and release 1.0 in turn ``signoff run`` on its configuration, the project's own checks and the views check; it fails at the end if any of them failed
+   * - ``make release``
+     - ``make signoff`` with sign-off's release bars (``--release``), under which any open item fails; the checkout must have no changes, and ``RELEASE_FLAGS=--record`` also records the figures
+
+``make ci`` is the test command that ``.ci/run`` calls after it has checked that ``signoff``, ``verilator`` and ``openroad`` are installed. The result of its latest run is given in *Release status*, section "Continuous integration".
+
+Layout pictures
+---------------
+
+``make picture`` draws the placed block into ``build/place/place.png``, ``make route-picture`` the routed block into ``build/route/route.png`` and ``make eco1-picture`` the ECO's new cells among the macros into ``build/eco1/final/eco1.png``. The committed pictures ``runs/place.png``, ``runs/route.png`` and ``runs/eco1.png`` come from these targets, the first two reduced in size.
+
+``runs/place.png`` shows release 1.0's placed block (run 13), which release 1.1 keeps cell for cell apart from the ECO's 698 new and 171 removed cells east of the middle. Frame assembler A's eight macros are in the upper half and B's in the lower half, and each slot is a pair of macro columns facing a channel. The die ports are on the west edge and the adapter pins on the north and south edges.
+
+Layout of the repository
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - the RTL, one module per file
+   * - ``tb/``, ``model/``
+     - the testbench and its reference model, and simulation models of the kit's macro and clock gate
+   * - ``constraints/``
+     - ``func.sdc`` and ``shift.sdc``
+   * - ``flow/``
+     - one Tcl script per stage, settings by stage, and the scripts of the hand-off views
+   * - ``tools/``
+     - everything that names the team's four tools: make includes, the synthesis script, the equivalence job, tool versions
+   * - ``scripts/``, ``tests/cases/``
+     - the project's own checks, with the good cases and the bad inputs (``tests/cases/bad/``) they were seen to pass and fail on
+   * - ``eco/``
+     - release 1.1's patches to the RTL and the testbench, and the ECO's make include, synthesis budgets and scripts
+   * - ``signoff/``
+     - the sign-off configurations of release 1.0 (``skardu_elf.toml``) and release 1.1 (``skardu_elf_eco1.toml``), the specification's limits and the list of open items
+   * - ``doc/``
+     - the specification, the interface, integration notes, the design review and the protocol models
+   * - ``runs/``
+     - the table of runs, a record of each run that decided something, the sign-off records and figures (``signoff.csv``), the per-lane skew report and the layout pictures

@@ -1,0 +1,188 @@
+Release status
+==============
+
+Both releases of Skardu-ELF are **signed off** on the layouts that this repository builds. ``make release`` from a clean checkout of commit a21acc7 rebuilt both layouts byte for byte and signed off each configuration under ``--release``, with the record check comparing every figure with the recorded runs. It printed ``SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` for release 1.1 and ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` for release 1.0. The project's own checks and the views check passed on both layouts, and the whole run ended with exit status 0 after 245 minutes (*Sign-off records*, section "Both releases, clean checkout of a21acc7"). Later commits change only documents.
+
+Release 1.1's figures in the table below were recorded by its whole sign-off with ``--record`` (``SIGNOFF PASS skardu_elf_eco1: 29 passed``, record not applicable), and release 1.0's by run 13. The release run gave the same timing, power and area figures for both. It ran the current testbench, whose ``link_faults`` gained the checks of words received during a link restart, and on it release 1.0's mutant draw caught 20 of 20 in control logic, where run 13's caught 18.
+
+One ``make release`` of both releases takes about four hours on this machine, one sign-off run at a time. The flow and the ECO with their views take 22 minutes, release 1.1's sign-off 88 minutes and its own checks and views check 13, and release 1.0's sign-off 106 minutes and its checks 15. ``make release SIGNOFF_RELEASES=1.1`` signs off release 1.1 alone in about two and a quarter hours.
+
+Targets and results
+-------------------
+
+Release 1.0's figures come from run 13, which is ``make signoff`` from a clean checkout of commit 70b4411 with ``--record`` (*Sign-off records*, section "Layout of run 13, clean checkout of 70b4411 (recorded)"). Release 1.1's figures come from ECO E1, built by ``make eco1 eco1-final eco1-gds`` on run 13's layout, and from its whole sign-off with ``--record``, the project's own checks and the views check on it (*Sign-off records*, section "Release 1.1, ECO E1 (recorded)"). "Open" means not met, and every open item is listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 20 14 16
+
+   * - Target
+     - Specification
+     - Release 1.0 (run 13)
+     - Release 1.1 (ECO E1)
+     - Source
+     - State
+   * - Setup and hold by sign-off
+     - no negative slack, both modes, SS, TT and FF, 8 ps hold uncertainty
+     - worst setup +2.3 ps (``func``, SS, ``adpb_in_flit[173]``), worst hold +1.0 ps (transmit lanes, SS), +5.1 ps inside the block (FF)
+     - worst setup +1.25 ps (``func``, SS, ``adpb_in_flit[173]``), worst hold +1.0 ps (transmit lanes, SS), +4.9 ps inside the block (FF)
+     - sign-off
+     - met
+   * - Core clock in the flow
+     - 1.35 GHz (740 ps) at SS, 5% OCV, 22 ps setup uncertainty
+     - setup +0.05 ps at SS, +110.4 ps at FF
+     - \-2.4 ps at SS on 40 adapter B inputs, whose budget register moved; every other end met, +109.2 ps at FF
+     - flow
+     - release 1.1 open in the flow's own gate (``eco1_flow_slack``), met by sign-off
+   * - Placed cells
+     - about 80,000
+     - 90,751 (74,645 after synthesis)
+     - 91,278
+     - flow
+     - as planned
+   * - ECO: cells added, moved, resized
+     - at most 800, 0, 0 (*Release counter ECO* in the specification)
+     - \-
+     - 698, 0, 0 (and 171 cells of the old cones removed)
+     - sign-off ``frozen`` and goals
+     - met
+   * - ECO: nets routed again
+     - at most 2,000
+     - \-
+     - 1,440
+     - sign-off ``frozen``
+     - met
+   * - SRAM macros
+     - 16
+     - 16 ``fakeram_256x64``
+     - the same
+     -
+     - met
+   * - Drain of a full slot
+     - at most 1,024 cycles
+     - 1,024
+     - 1,024
+     - bench run ``workload``, sign-off goals
+     - met
+   * - Barrier decision
+     - at most 11 core cycles
+     - 10
+     - 10
+     - bench run ``workload``, sign-off goals
+     - met
+   * - core_clk skew
+     - at most 60 ps
+     - 39.7 ps at SS, 23.5 ps at FF
+     - 39.7 ps at SS, 23.5 ps at FF
+     - own checks
+     - met
+   * - core_clk insertion
+     - at most 380 ps
+     - 368.2 ps at SS, 222.7 ps at FF
+     - 368.3 ps at SS, 222.8 ps at FF
+     - own checks
+     - met
+   * - Receive clock insertion
+     - 200 ps
+     - means of 176 to 197 ps at SS, within ±25 ps
+     - the same
+     - own checks
+     - met
+   * - Receive lane skew
+     - within ±70 ps at SS and FF
+     - largest 26.6 ps (``runs/lane_skew.rpt``)
+     - largest 26.6 ps (``runs/eco1_lane_skew.rpt``)
+     - own checks
+     - met
+   * - Transmit lane offset
+     - within ±60 ps of the half-period at SS and FF
+     - largest 23.4 ps
+     - largest 23.4 ps
+     - own checks, sign-off
+     - met
+   * - Scan shift through every chain
+     - every chain flushed
+     - 16 of 16
+     - 16 of 16; chain 4 grew by 23 flip-flops and chain 5 by 9
+     - own checks
+     - met
+   * - SLVT share
+     - at most 35% of instances
+     - 7.2%
+     - 7.66%
+     - own checks
+     - met
+   * - Outline
+     - 1.25:1 at 62% starting utilization; die area at most 41,500 um2
+     - 178.3 x 222.75 um core, 62.04%; die 41,457 um2
+     - the same outline
+     - own checks, sign-off goals
+     - met
+   * - Routing
+     - signals on M1 to M7, no violation
+     - M2 to M7, 0 router violations, DRC 0
+     - M2 to M7, 0 router violations, DRC 0
+     - flow, sign-off
+     - met
+   * - Static IR drop
+     - at most 2% per rail
+     - 0.91% VDD, 1.14% VSS
+     - 0.91% VDD, 1.14% VSS
+     - sign-off
+     - met (estimate: typical-only macro model)
+   * - Testbench, coverage, mutants
+     - sign-off bars
+     - 11 of 11 runs; lines 99.7%, branches 99.1%; mutants 28 of 30, 18 of 20
+     - 12 of 12 runs; lines 99.7%, branches 99.1%; mutants 28 of 30, 20 of 20
+     - sign-off
+     - met
+   * - Equivalence
+     - routed netlist equal to the RTL
+     - proved
+     - ECO netlist proved equal to the patched RTL (42 s)
+     - ``make equiv``, ``make eco1-equiv``, sign-off
+     - met
+   * - Hand-off views
+     - GDS, LEF, Liberty, netlist, SPEF, SDC, per-lane report
+     - read back by ``make check-handoff``: SDC within 0.09 ps, models at most 0.97 ps optimistic
+     - ``make eco1-check-handoff``: SDC within 0.096 ps, models at most 0.97 ps optimistic
+     - own checks
+     - met
+
+Open items
+----------
+
+``signoff/pending`` lists one row of the project's own, ``eco1_flow_slack``. The flow's own timer reads -2.4 ps of setup at SS on 40 adapter B inputs of release 1.1, because the 32 new registers moved the mean core_clk arrival and with it the register that the flow counts the adapter budgets from. Sign-off's slack check, which counts from its own mean, passes (+1.25 ps on ``adpb_in_flit[173]``). No new cell is on those paths, and the repair rounds hold every start cell, so the ECO cannot mend it there (*Release counter ECO (release 1.1)*, section "Release 1.0's two small margins").
+
+Known weaknesses
+----------------
+
+Each weakness below has its record in the run records.
+
+- The margins are small: +1.25 ps of setup at SS on an adapter input in release 1.1 (+2.3 ps in release 1.0), +1.0 ps of hold on the transmit lanes at SS, and 368.3 ps of core_clk insertion against 380 ps. An ECO that adds clock sinks moves the reference of the adapter budgets, so the next one should choose its leaves to keep the mean arrival where it is.
+- The ECO's goals in ``signoff/skardu_elf_eco1.toml`` were written after five trials of the edit stage in a scratch folder (*Release counter ECO (release 1.1)*, section "What failed on the way"). They come from the estimate in the specification, not from the trials' figures.
+- ``release_count`` does not simulate a counter's wrap from 65,535 to 0, which would take about 45 s of simulation. It reads the counters about 30 cycles after a core reset ends rather than in its first cycle, which the link restart does not allow. It bounds a clear in mid-traffic with a figure derived from the barrier latency rather than one that the interface states.
+- Mutant 109 is caught by ``link_faults`` only because the interface now states that framing and overflow events pass one per core cycle in order. With die B's receive clock at 740.65 ps or slower the check misses it, and the same mutation on die port A is not checked (*Surviving mutants of the testbench*, section "Framing pulses (mutant 109)"). Mutants 3 and 27 are argued equivalent.
+- A die that acknowledges a link restart within four words of a flit header that the restart cut sets ``STATUS.rx_framing``, although it breaks no rule of the link, because the receive front counts the cut flit's payload words and does not see the restart. A reserved word sent while the link waits sets it too. No word is lost or duplicated. The interface and the integration notes state this and tell a die to pad a cut flit with idle words, and only an ECO of the receive front would remove it. ``link_faults`` checks both cases, but no acknowledgment in the fourth payload slot, and only at the bench's default clock periods (*Words received during a link restart*).
+- The timing models of the views are safe but pessimistic against the flat block, the shift model leaves out exceptions that name ``-to`` or ``-through`` pins, the SPEF at FF is the SS one (one set of extraction rules), and only scan shift is constrained for test (*Skardu-ELF integration notes*, section "Known weaknesses").
+- The static drop, the macros' power and the timing through the macros rest on the macro's typical-only Liberty and are estimates.
+- The flow aims the receive lanes at about -15 ps of its own reading, which lands them between about -27 and +24 ps in the lane check (*Runs*, section "Runs 11 and 12: the receive lanes' match").
+
+What neither release covers
+---------------------------
+
+- The SRAM macro has a typical-only Liberty, so the static drop, the macros' power and the timing through the macros are estimates.
+- The SPEF at FF is the SS one, and the timing models are pessimistic against the flat block.
+- Only scan shift is constrained for test (``shift``). A capture cycle with ``scan_en`` low under ``scan_clk`` has no mode of its own.
+
+Releases
+--------
+
+Release 1.1 is the ECO layout of ``make eco1-final eco1-gds`` on release 1.0's layout, with the views of ``make eco1-views`` in ``build/eco1/views/`` (*Skardu-ELF integration notes*, section "Release 1.1"). It adds ``RELEASES_A`` and ``RELEASES_B`` and changes no port, pin, clock or mode. It is released with one open row of the flow's own slack gate, ``eco1_flow_slack`` (-2.4 ps on 40 adapter B inputs by the flow's timer, which sign-off passes at +1.25 ps), given under "Open items" above. It was first signed off with the release bars by ``make release SIGNOFF_RELEASES=1.1`` from a clean checkout of commit 6522549 (*Sign-off records*, section "Release 1.1, clean checkout of 6522549").
+
+Release 1.0 was first released from commit 2b626df, whose layout is run 13's. ``make release`` from a clean checkout of it rebuilt run 13's layout byte for byte and printed ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` under ``--release``, with the own checks and the views check passing (*Sign-off records*, section "Release 1.0, clean checkout of 2b626df"). Both releases are now built and signed off from one checkout of the current commits, as given at the top of this page.
+
+Continuous integration
+----------------------
+
+CI (``make ci``, called by ``.ci/run``) runs the testbench, coverage and mutants through ``signoff``, the flow at full size through detailed routing and the final netlist, the floorplan and scan check, early sign-off on the placed block, the flow's slack and router violations against ``signoff/pending``, and equivalence. It then builds the ECO on the layout it has just routed, gates its slack and router violations, proves its netlist against the patched RTL and runs the ECO configuration's design, bench and coverage checks. Its mutants run in ``make signoff`` only. A run from a clean clone of commit a21acc7, with an empty HOME and a release sign-off run beside it, passed all ten steps in 31 minutes, the function checks (testbench, coverage and mutants) being the longest step.
