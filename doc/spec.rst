@@ -488,7 +488,7 @@ How the ECO is placed
 
 ``make eco1`` runs on release 1.0's final database. ``eco/cones.py`` walks the fan-in cone of every changed and new register in the patched netlist back to registers, ports and macros, and maps those by name onto the layout. ``eco/edit.tcl`` then takes out the fillers, adds the cone gates and the counters as scan flops, connects the answer registers to their new cones and removes the gates that no longer drive anything. Each new cell starts at the mean place of the pins it connects and is legalized with every start cell locked, near the configuration registers and between them and the barrier's release registers. A cone input that repair had buffered is taken from the nearest buffer of its tree, not from the root.
 
-Each counter register is clocked from the core_clk leaf of the nearest configuration or barrier register, choosing the least loaded leaf within twice the nearest distance, and goes into the scan chain in front of the nearest configuration register whose predecessor is also a configuration register, so no chain is cut between synchronizer stages. Only nets whose pins changed or moved are routed again. The flow's ECO stage then repairs timing in up to three rounds on the extracted wires, with every start cell held in size and place (``eco/repair_hook.tcl``), and the flow's final stage fills the rows and writes the layout.
+Each counter register is clocked from a core_clk leaf of a nearby configuration or barrier register. The candidates are the configuration and barrier registers clocked by core_clk whose clock net is driven straight from a clock tree buffer, and their distance to the counter register is measured between cell centres, in x plus y. Among the candidates within twice the nearest candidate's distance, the counter takes the leaf of the register whose core_clk arrival at SS, timed on release 1.0's extracted parasitics, is nearest the mean core_clk arrival over all registers. The adapter budgets count from that mean, so the new registers must move it as little as possible. Each counter register also goes into the scan chain in front of the nearest configuration register whose predecessor is also a configuration register, so no chain is cut between synchronizer stages. Only nets whose pins changed or moved are routed again. The flow's ECO stage then repairs timing in up to three rounds on the extracted wires, with every start cell held in size and place (``eco/repair_hook.tcl``), and the flow's final stage fills the rows and writes the layout.
 
 Targets of the ECO
 ~~~~~~~~~~~~~~~~~~
@@ -502,4 +502,81 @@ cells_added        800     698 from the cones and counters, and the repair allow
 cells_moved        0       every start cell is held
 cells_resized      0       every start cell is held
 nets_rerouted      2,000   about 1,050 nets whose pins change, and the neighbours that the router moves
+=================  ======  ==========================================================================
+
+Spare cells
+-----------
+
+Release 1.2 adds groups of spare cells to release 1.1's routed layout as an ECO and changes nothing else, so that a fix found after tape-out can be made in the metal layers alone. The sources, the netlist's logic and every start cell's place stay release 1.1's, and ``make final gds views`` and ``make eco1-final eco1-gds eco1-views`` still build releases 1.0 and 1.1.
+
+Cells of a group
+~~~~~~~~~~~~~~~~
+
+A metal-only fix adds or changes a gate or two in a decode, a compare or a count, inverts or multiplexes a select, or adds a register. Each group holds the cells for one such fix:
+
+=================  =====  ====================================================================
+Cell               Count  Serves
+=================  =====  ====================================================================
+``INVx1``          2      an inverted select or enable, a mux select with ``AO22x1``
+``NAND2x1``        2      a decode term, a gated enable
+``NOR2x1``         2      a decode term, a cleared bit
+``AOI21x1``        1      a carry or a set-and-hold term of a count
+``OAI21x1``        1      the same in the other polarity
+``AO22x1``         1      a 2:1 multiplexer with one ``INVx1``
+``XOR2x1``         1      a compare bit or a count bit
+``BUFx4f``         1      the longest wire that a fix may add (below)
+``SDFHx1``         1      a register, the flow's scan flop
+``TIELOx1``        2      the group's tie-offs
+=================  =====  ====================================================================
+
+Every cell is regular Vt (``_R``) and of a size that synthesis and repair themselves use, so a fix is timed with the cells that the rest of the block has. The groups add no SLVT cell, so the SLVT share can only fall. A group is 5.7 um of row, 1.5 um2, and the 42 groups add 65 um2, 0.16% of the core.
+
+Longest wire and number of groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix on a 740 ps path must not spend more than a tenth of the period, 74 ps at SS, on the wires that it adds. The group's ``BUFx4f`` drives about 1.6 kohm at SS, and a signal wire of ASAP7 has about 32 ohm and 0.17 fF per um. A 100 um wire then takes about 25 ps of intrinsic delay, 20 ps of drive into the wire's 17 fF and 21 ps of the wire's own RC, 66 ps in all, so 100 um is the longest wire that a fix may add. A fix runs a wire from its logic to the group and one back, so no logic cell may be farther than 50 um (x plus y) from its nearest group. A spare ``NAND2x1`` drives about 6.5 kohm and reaches only about 40 um in the same time, so a fix whose wires are longer puts the group's buffer in front.
+
+The groups are planned from release 1.1's layout by ``eco/plan_spares.py`` (``make eco2-plan``), which writes ``eco/spare_groups.tcl``. It cuts the core along the floorplan's own lines into tiles: columns at the west strip, the two slots of each macro array and the east logic in two halves, and rows at the adapter strips, the two macro rows of each array and the band between the arrays. The west strip takes the four die port regions as its rows. Each tile gets one group for every 500 um2 of logic cell area, and at least one where it holds 40 um2 or more, so that the distance limit holds. A tile with two or more groups is cut along its longer side into parts of equal logic area. Each group stands at the centre of area of its tile's or part's logic, moved off any macro and its halo.
+
+=======================  ===========  ======  ============================
+Tiles                    Logic, um2   Groups  Logic per group, um2
+=======================  ===========  ======  ============================
+die port strips          210          4       52
+adapter strips           1,789        8       224
+macro channels           1,864        8       233
+band between the arrays  1,552        4       388
+east logic               9,480        18      527
+=======================  ===========  ======  ============================
+
+The dense east logic thus has a group for about every 500 um2 of logic, and the sparse strips and channels, where the distance limit rules, have more. Each group stays in its unit's region, so the adapter groups sit among the edge registers under their pins and the channel groups among the slots' write and read registers.
+
+Each die port's strip has two groups, both on the strip's east side, 2.5 um west of the macro columns, away from the capture and transmit registers at the pins. The receive group (``rxa``, ``rxb``) sits at the inner end of its receive region, between the two ports' lanes, clear of the lane capture paths and of the receive clock tree. It serves a fix in the receive front (see *Skardu-ELF integration notes*). The transmit group (``txa``, ``txb``) sits at the centre of its transmit region's logic.
+
+With the groups as planned, the farthest logic cell is 45.1 um from its nearest group. A cell is placed up to 8 um from its group's point, and the floorplan check holds the placed groups to that and to the 50 um limit.
+
+Tie-offs and names
+~~~~~~~~~~~~~~~~~~
+
+Every input of a group, the flop's clock, data, scan input and scan enable among them, is tied low by one of the group's two ``TIELOx1`` cells, about 13 inputs on each, and every output is open. No clock tree gains a sink and no scan chain changes, so the chain lengths stay release 1.1's.
+
+Every cell is named ``spare_<group>_<kind><index>`` (for example ``spare_core_3_1_0_nand1``), its tie cells ``spare_<group>_tie<index>`` and their nets ``spare_<group>_low<index>``, and a later ECO finds them by those names. The spare gates, buffers and tie cells are marked don't-touch in the database, so repair neither sizes, removes nor uses them. The flops are left free, because a don't-touch flop stops the clock tree builder, and no later stage of the flow builds a tree.
+
+How the ECO is placed
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2`` runs ``eco/spares.tcl`` on release 1.1's final database. It takes out the fillers, adds each group at its planned point with its ties, joins the cells to the unit region that holds the point (the legalizer keeps other cells out of a region), and legalizes them into free sites with every start cell locked. It stops if a start cell moved, changed size or was removed. Only the new tie nets are routed, and the flow's final stage fills the rows and writes the layout.
+
+Estimate and targets
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO adds 42 groups of 14 cells, 588 cells, and 84 tie nets. It removes, moves and resizes no start cell. The router also reroutes neighbours of the new cells. Release 1.1's ECO rerouted about 0.6 nets for each cell it added beyond the nets that it connected (1,440 rerouted against about 1,020 touched, for 698 cells), and twice that is allowed here, about 700 nets, because the spares go into the gaps between existing cells. The sign-off configuration holds the ECO to these figures of the frozen check against release 1.1's final layout:
+
+=================  ======  ==========================================================================
+Figure             Most    From
+=================  ======  ==========================================================================
+cells_added        588     42 groups of 14 cells
+cells_removed      0       no start cell is removed
+cells_moved        0       every start cell is locked
+cells_resized      0       no start cell is sized
+nets_rerouted      800     84 tie nets and up to 1.2 neighbours for each added cell
 =================  ======  ==========================================================================

@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="source", required=True)
 parser.add_argument("--keep", required=True, help="regular expression of the instance names to keep")
 parser.add_argument("--out", required=True)
+parser.add_argument("--no-supply-pins", action="store_true", help="leave out the supply pins, whose straps cover small cells")
 options = parser.parse_args()
 keep = re.compile(options.keep)
 
@@ -36,6 +37,22 @@ for line in lines:
         section = None
         continue
     if section == "nets":
+        continue
+    if words[:1] == ["PINS"] and options.no_supply_pins:
+        section = "pins"
+        pins = []
+        continue
+    if section == "pins":
+        if words[:2] == ["END", "PINS"]:
+            section = None
+            signal_pins = [pin for pin in pins if not re.search(r"\+ USE (POWER|GROUND)", " ".join(pin))]
+            out.append(f"PINS {len(signal_pins)} ;")
+            out.extend(line for pin in signal_pins for line in pin)
+            out.append("END PINS")
+        elif line.lstrip().startswith("- "):
+            pins.append([line])
+        else:
+            pins[-1].append(line)
         continue
     if section == "components":
         if line.lstrip().startswith("- "):
