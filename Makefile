@@ -81,18 +81,26 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-# Both releases from a clean build to GDS and the hand-off views, then for each the whole sign-off,
-# the project's own checks and the views check, one sign-off run at a time
-# SIGNOFF_RELEASES picks the releases to sign off (both by default); every layout is built either way.
+# Every release from a clean build to GDS and the hand-off views, then for each release that
+# SIGNOFF_RELEASES names (the newest by default) the whole sign-off, the project's own checks and the
+# views check, one sign-off run at a time. Releases 1.0 and 1.1 are built either way, as release
+# 1.2's start.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-SIGNOFF_RELEASES ?= 1.1 1.0
+SIGNOFF_RELEASES ?= 1.2
 signoff:
 	$(MAKE) final gds
-	$(MAKE) -j 4 views lanes
 	$(MAKE) eco1-final eco1-gds
-	$(MAKE) -j 4 eco1-views eco1-lanes
+	$(MAKE) eco2-final eco2-gds
+	$(MAKE) -j 4 eco2-views eco2-lanes
+	@if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.1 "; then $(MAKE) -j 4 eco1-views eco1-lanes; fi
+	@if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.0 "; then $(MAKE) -j 4 views lanes; fi
 	@failed=""; \
+	if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.2 "; then \
+	  signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco2"; \
+	  $(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
+	  $(MAKE) eco2-check-handoff || failed="$$failed eco2-check-handoff"; \
+	fi; \
 	if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.1 "; then \
 	  signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco1"; \
 	  $(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
@@ -120,3 +128,4 @@ include scripts/checks.mk
 include tools/equiv.mk
 include model/model.mk
 include eco/eco.mk
+include eco/eco2.mk

@@ -271,6 +271,34 @@ To shift, hold ``core_clk``, ``rxa_clk`` and ``rxb_clk`` low and every reset hig
 
 The shift constraints time the shift only. A capture with ``scan_en`` low under ``scan_clk`` is not constrained.
 
+Spare cells
+-----------
+
+Release 1.2 holds 42 groups of spare cells for a fix in the metal layers alone (*Skardu-ELF specification*, section "Spare cells"). Each group has two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x1`` and ``BUFx4f``, one ``SDFHx1`` scan flop and two ``TIELOx1`` tie cells, all regular Vt. Every input is tied low and every output is open.
+
+=========================  ======  =================================================================
+Where                      Groups  Names
+=========================  ======  =================================================================
+die port A strip           2       ``rxa`` at the inner end of the receive lanes, ``txa`` among the transmit registers
+die port B strip           2       ``rxb`` and ``txb``, placed as for port A
+adapter A strip (north)    4       ``adpa_1`` to ``adpa_4``, among the edge registers, west to east
+adapter B strip (south)    4       ``adpb_1`` to ``adpb_4``, as for adapter A
+macro channels             8       ``frame_a0_1`` to ``frame_b1_2``, one in each slot's channel per macro row
+band between the arrays    4       ``middle_1_0`` to ``middle_2_1``, beside the packers and FIFO read sides
+east logic                 18      ``core_3_1_0`` to ``core_4_5_1``, crossbar, barrier and configuration
+=========================  ======  =================================================================
+
+``eco/spare_groups.tcl`` gives each group's point, and no logic cell is farther than 50 um (x plus y) from a group. Cells are named ``spare_<group>_<kind><index>`` (``inv0``, ``inv1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi0``, ``oai0``, ``mux0``, ``xor0``, ``buf0``, ``flop0``), the tie cells ``spare_<group>_tie0`` and ``tie1`` and their nets ``spare_<group>_low0`` and ``low1``, so a script finds a group with ``[$block findInst spare_rxa_nand0]`` or by the pattern ``spare_rxa_*``.
+
+A metal-only fix takes the nearest group's cells as follows:
+
+- Disconnect the inputs that it needs from their tie net and connect them to the logic, and connect the output to the load. A spare input that the fix does not use stays on its tie net.
+- Use the group's ``BUFx4f`` in front of any wire longer than about 40 um, which a spare gate alone drives too slowly at SS.
+- Clock a spare flop from the nearest leaf of its domain's tree (for a receive front, a leaf of ``rxa_clk`` or ``rxb_clk``), and connect its scan input and scan enable into the chain it joins, or leave them tied and list the flop as outside the chains.
+- Route only the nets that changed, and compare the layout with release 1.2's under sign-off's ``[frozen]`` check with ``base_layers`` kept, so that only metal and via layers differ.
+
+The spare gates, the buffers and the tie cells are marked don't-touch in the database, so the flow's repair leaves them alone. The flops are left free, because a don't-touch flop stops the clock tree builder.
+
 Estimates
 ---------
 
