@@ -97,7 +97,10 @@ SPARE_CHECK_VARS = CHECK_DIR=$(SPARE_DIR)/checks STAGE_DB=$(SPARE_DIR)/final/fin
   CHAIN_REPORT=build/eco1/route/scan_chains.rpt HANDOFF_VIEWS=$(SPARE_DIR)/views
 
 eco2-checks:
-	$(CHECK_MAKE) checks $(SPARE_CHECK_VARS)
+	@failed=""; \
+	$(CHECK_MAKE) checks $(SPARE_CHECK_VARS) || failed="$$failed checks"; \
+	$(CHECK_MAKE) check-spares SPARE_DB=$(SPARE_DIR)/final/final.odb || failed="$$failed check-spares"; \
+	if [ -n "$$failed" ]; then echo "eco2-checks failed:$$failed"; exit 1; fi
 
 eco2-check-handoff:
 	$(CHECK_MAKE) check-handoff $(SPARE_CHECK_VARS)

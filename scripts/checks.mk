@@ -252,3 +252,31 @@ checks-bad: checks-bad-inputs
 	$(call expect,fail,flow-gate-rounded,flow-gate FLOW_REPORT=tests/cases/bad/flow_rounded/timing.rpt FLOW_ROUTE_REPORT=tests/cases/bad/flow_rounded/timing.rpt FLOW_PENDING=/dev/null); \
 	if [ $$wrong -ne 0 ]; then echo "checks-bad: $$wrong runs did not end as expected"; exit 1; fi; \
 	echo "checks-bad: every check failed on its bad input"
+
+# Spare cell groups of release 1.2 on its final layout
+SPARE_DB = build/eco2/final/final.odb
+SPARE_GROUPS = eco/spare_groups.tcl
+
+.PHONY: check-spares checks-bad-spares
+
+check-spares:
+	SPARE_DB=$(SPARE_DB) SPARE_GROUPS=$(SPARE_GROUPS) CHECK_THREADS=$(THREADS) $(PNR_RUN) scripts/check_spares.tcl
+
+# Bad inputs of the spare check
+# The plan gains a copy of its last group under a new name, which the layout lacks, and one spare
+# gate's output takes over the nearest logic input.
+checks-bad-spares:
+	@mkdir -p $(BAD_DIR)
+	@test -f '$(SPARE_GROUPS)' && test -f '$(SPARE_DB)' || { echo "checks-bad: no spare plan or layout"; exit 1; }
+	awk '/^  \{/ { last = $$0 } /^\}/ && last != "" { sub(/\{[^ ]+/, "&_extra", last); print last; last = "" } { print }' \
+	  $(SPARE_GROUPS) > $(BAD_DIR)/spare_groups_extra.tcl
+	@if cmp -s $(SPARE_GROUPS) $(BAD_DIR)/spare_groups_extra.tcl; then echo "checks-bad: no group to copy"; exit 1; fi
+	SPARE_DB=$(SPARE_DB) SPARE_BAD_DB=$(BAD_DIR)/spare_output.odb CHECK_THREADS=$(THREADS) \
+	  $(PNR_RUN) tests/cases/bad/spare_output.tcl > $(BAD_DIR)/spare_output.log 2>&1 \
+	  || { tail -n 5 $(BAD_DIR)/spare_output.log; exit 1; }
+	@grep '^spare output: ' $(BAD_DIR)/spare_output.log
+	@wrong=0; \
+	$(call expect,fail,spares-group-missing,check-spares SPARE_GROUPS=$(BAD_DIR)/spare_groups_extra.tcl); \
+	$(call expect,fail,spares-output-connected,check-spares SPARE_DB=$(BAD_DIR)/spare_output.odb); \
+	if [ $$wrong -ne 0 ]; then echo "checks-bad: $$wrong runs did not end as expected"; exit 1; fi; \
+	echo "checks-bad: the spare check failed on both bad inputs"
