@@ -31,7 +31,7 @@ INPUTS_$(ECO)/route := $(ECO_DIR)/cones/cones.tcl $(ECO_START_DB) $(ECO_START_CH
 INPUTS_$(ECO)/eco := $(ECO_DIR)/route/route.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/eco.tcl \
   eco/repair_hook.tcl eco/settle.tcl
 INPUTS_$(ECO)/final := $(ECO_DIR)/eco/eco.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/settings/final.tcl \
-  flow/final.tcl
+  flow/final.tcl $(REPORT_HOOK)
 INPUTS_$(ECO)/gds := $(ECO_DIR)/final/final.odb flow/gds_merge.py
 INPUTS_$(ECO)/views := $(ECO_DIR)/final/final.odb $(BACKEND_SETTINGS) flow/settings/final.tcl flow/views.tcl \
   flow/handoff_arrivals.tcl flow/handoff_sdc.py constraints/shift.sdc

@@ -24,7 +24,7 @@ eco2-plan: $(SPARE_START_DB) eco/plan_spares.py eco/spare_cells.tcl
 # Stage inputs, by content as in the flow
 INPUTS_eco2/eco := $(SPARE_START_DB) $(SPARE_FILES) $(BACKEND_SETTINGS) flow/settings/route.tcl flow/settings/final.tcl
 INPUTS_eco2/final := $(SPARE_DIR)/eco/eco.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/settings/final.tcl \
-  flow/final.tcl
+  flow/final.tcl $(REPORT_HOOK)
 INPUTS_eco2/gds := $(SPARE_DIR)/final/final.odb flow/gds_merge.py
 INPUTS_eco2/views := $(SPARE_DIR)/final/final.odb $(BACKEND_SETTINGS) flow/settings/final.tcl flow/views.tcl \
   flow/handoff_arrivals.tcl flow/handoff_sdc.py constraints/shift.sdc

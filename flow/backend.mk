@@ -10,13 +10,17 @@ route-picture: build/route/route.png
 
 .PHONY: views lanes gds route-picture clean-backend
 
+# Timer settings of the layout tool that the final stage sources before its reports
+# They reach only the reports, so only the final stages read them.
+export REPORT_HOOK := tools/report.tcl
+
 # Stage inputs
 BACKEND_SETTINGS := $(SETTINGS) flow/settings/place.tcl flow/settings/cts.tcl flow/corners.tcl
 INPUTS_cts := build/place/place.odb $(BACKEND_SETTINGS) flow/cts.tcl
 INPUTS_route := build/cts/cts.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/route.tcl
 INPUTS_eco := build/route/route.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/eco.tcl
 INPUTS_final := build/eco/eco.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/settings/final.tcl \
-  flow/final.tcl
+  flow/final.tcl $(REPORT_HOOK)
 INPUTS_views := build/final/final.odb $(BACKEND_SETTINGS) flow/settings/final.tcl flow/views.tcl \
   flow/handoff_arrivals.tcl flow/handoff_sdc.py constraints/shift.sdc
 

@@ -34,6 +34,12 @@ write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $out_dir/$top_design.v
 
+# Time the reports as sign-off does, if the build names a hook
+# They come after the layout is written and reach only the timing.
+if {[info exists ::env(REPORT_HOOK)] && $::env(REPORT_HOOK) ne ""} {
+  source $::env(REPORT_HOOK)
+}
+
 # Extract and write the parasitics of each corner
 # The kit has one set of extraction rules, so both corners get the same wires.
 set first_spef $out_dir/${top_design}_[lindex $view_corners 0].spef

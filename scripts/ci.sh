@@ -89,6 +89,13 @@ step eco_flow make eco1-final
 step eco_results make eco1-flow-gate
 step eco_equivalence make eco1-equiv
 
+# Add the spare cells to the release counter ECO's layout, hold them to the plan and the same gates
+# Release 1.2's sources are release 1.1's, so the function checks above serve both.
+step spares_flow make eco2-final
+step spares_results make eco2-flow-gate
+step spares_placement make check-spares
+step spares_equivalence make eco2-equiv
+
 wait "$function_job"
 record function $? $(( $(date +%s) - function_start ))
 wait "$eco_function_job"
