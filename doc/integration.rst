@@ -3,7 +3,7 @@ Skardu-ELF integration notes
 
 Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is a rectangle about 183 um wide and 227 um tall (the LEF gives the exact outline), with signal pins on M4 to M7 and supply pins on M9. Eight of these slices sit on the emulation interconnect die. Each slice connects two local emulation dies on its west edge to SerDes link adapter A on its north edge and adapter B on its south edge. The block is built with ``NUM_DIES`` = 32 tracked dies. The signals at the pins, the flit format and the register map are given in *Skardu-ELF interface*, and the structure and budgets behind them in *Skardu-ELF specification*. These notes give what you need to place, clock, reset, power and connect the block.
 
-Each measured figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. The delivered layout is that of run 13, which the current commit builds. Run 13 is ``make signoff`` with ``--record`` from a clean checkout of commit 70b4411, on the RTL in which a core reset sends the restart word before any frame (*Link restart* below). It placed 90,751 cells. Its whole sign-off printed ``SIGNOFF PASS skardu_elf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. The project's own checks (utilization, SLVT share, scan shift, four-state reset, core clock tree, receive clocks and lane skew) and the check of the hand-off views passed on the same layout.
+Each measured figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. The current release is 1.2, built on release 1.0's layout by two ECOs (below). Release 1.1 added the release counters and release 1.2 added spare cells. Release 1.0's layout is that of run 13, which the current commit builds. Run 13 is ``make signoff`` with ``--record`` from a clean checkout of commit 70b4411, on the RTL in which a core reset sends the restart word before any frame (*Link restart* below). It placed 90,751 cells. Its whole sign-off printed ``SIGNOFF PASS skardu_elf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. The project's own checks (utilization, SLVT share, scan shift, four-state reset, core clock tree, receive clocks and lane skew) and the check of the hand-off views passed on the same layout.
 
 Release 1.1
 -----------
@@ -15,6 +15,13 @@ What changes for you:
 - Chains 4 and 5 hold the 32 counter registers: they are 23 and 9 flip-flops longer (1,376 and 1,363). Chain 4 is now the longest, and loading it takes 1,376 cycles. Chain 4 returns its input unchanged and chain 5 inverted, the opposite of release 1.0.
 - Sign-off's worst setup slack is +1.25 ps at SS on ``adpb_in_flit[173]``, 1.05 ps less than release 1.0's. No new cell lies on that path, but the 32 new registers moved the mean ``core_clk`` arrival that the adapter budgets count from. The transmit lanes' hold (+1.0 ps at SS on ``txa_data[34]``) is unchanged, the hold inside the block at FF is +4.9 ps, and the power on the workload is 124.5 mW.
 - The clock tree, the lane windows, the receive clocks and the views check give release 1.0's figures within 0.1 ps (``runs/eco1_lane_skew.rpt``).
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with 42 groups of spare cells for a later fix in the metal layers alone (*Spare cells* below). They were added to release 1.1's routed layout as ECO E2 (*Runs*), so the pins, ports, clocks, modes, outline, pin order and scan chains are release 1.1's, and every start cell is release 1.1's, in the same place and of the same size. Every spare input is tied low and every spare output is open, and the netlist was proved equal to release 1.1's patched RTL. ``make eco2-views`` builds release 1.2's views into ``build/eco2/views/``, the same kinds as the table below, and ``make eco2-check-handoff`` reads them back.
+
+The only sign-off figure that moved is the worst setup slack, +2.1 ps at SS on ``adpb_in_flit[173]`` against release 1.1's +1.25 ps. No path changed. The router moved five ``core_clk`` leaf nets around the new cells, which shifted the mean arrival at SS by 0.003 ps, and sign-off then chose another register nearest the mean to count the adapter budgets from (*Spare cell ECO (release 1.2)*). The other sign-off figures are release 1.1's within 0.1 ps, among them the transmit lanes' hold, the static drop and the power on the workload.
 
 The other figures in these notes are release 1.0's (run 13) where they do not say otherwise.
 
@@ -316,7 +323,7 @@ Known weaknesses
 - The match of the receive lanes to their clock depended on the clock tree stage. In trials 9 to 9c die B's lanes came out of that stage 40 to 55 ps early at SS, and in two of them nine lanes ended at up to 85 ps against the ±70 ps window. The flow's lane offset had read the receive reset path through each lane's reset gate. The flow now times the offset on the lane's own path and fixes the lane cells at the pins, and run 13's lanes end within 26.6 ps. Read the lane skew report of every new layout.
 - The macro model is typical-only, as described above.
 - An acknowledgment that follows a cut flit's header word within four words sets ``STATUS.rx_framing``, although a die that acknowledges at once breaks no rule of the link. The slice's receive front counts the cut flit's payload words and does not know about the restart. No word is lost or duplicated, and padding the cut flit (step 3 of *Link restart*) keeps the bit clear. Changing this would need an ECO of the receive front (``die_rx``).
-- The margins are small. The worst setup slack at SS is +0.05 ps in the flow, on ``adpb_in_flit[246]``, and +2.3 ps in sign-off, on ``adpb_in_flit[173]``, both in run 13. Sign-off puts the hold of the transmit lanes at +1.0 ps at SS (``txa_data[34]``), and the latest ``core_clk`` sink arrives 368.2 ps after the pin at SS against the specification's 380 ps. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
+- The margins are small. Sign-off's worst setup slack at SS is +2.3 ps on ``adpb_in_flit[173]`` in run 13, +1.25 ps in release 1.1 and +2.1 ps in release 1.2. The flow's own timer reads +3.9, +1.4 and +1.4 ps on the same layouts since commit db350c3, whose final stage times the core clock mux as sign-off does (*Release counter ECO (release 1.1)*, section "The flow's adapter slack"). Sign-off puts the hold of the transmit lanes at +1.0 ps at SS (``txa_data[34]``), and the latest ``core_clk`` sink arrives 368.2 ps after the pin at SS against the specification's 380 ps. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
 - In ``shift``, the paths into the flip-flops' D pins and the clock gates' enables are false paths. The scan shift simulation, which drives every functional input with new random values on each shift cycle and still flushes every chain, is the evidence for them.
 - The timing models are pessimistic against the flat block. In run 13's views check a port's slack through the model is lower than on the flat block by up to 58.5 ps in ``func`` at SS (the setup of ``core_rst_n``), 30 to 35 ps on the adapter outputs and ``adp*_in_ready``, 4 to 8 ps on the adapter inputs and 13 to 16 ps on the transmit lanes' setup. In ``shift`` the difference reaches 122.9 ps at SS (``txa_data[32]``). At FF the largest differences are 34.6 ps in ``func`` and 67.5 ps in ``shift``. A top timed through the models therefore sees 25 slacks in ``func`` at SS that are negative through the model and met on the flat block (the setup of 23 adapter inputs, 22 of them on adapter B, the setup of ``txb_data[24]`` and the hold of ``txa_data[34]``), and in ``shift`` the hold of 6 ``scan_in`` ports at SS and 14 at FF. Time these ports on the flat block, with the netlist, the SPEF and the hand-off SDC, before you treat them as misses.
 - The ``shift`` models leave out the exceptions that name inner pins with ``-to`` or ``-through``, among them the false paths to the D pins and clock gate enables above. A top that times the ``shift`` models therefore sees paths that the flat block does not time (2,578 port slacks in run 13's views check), and a miss on them is not a miss of the block.

@@ -69,9 +69,20 @@ E1t    32          ECO edit     -300       -5,161      +4.3 FF    0         0   
                                                                                                   start cells resized 118 of them; dropped
 E1     32          ECO final    -2.4       -45.6       +4.3 FF    0         0      91,278         release counters with the ECO's synthesis
                                                                                                   budgets; no start cell moved or resized;
-                                                                                                  -2.4 ps only on adapter B inputs, whose
-                                                                                                  budget register moved (see *Release
-                                                                                                  counter ECO*)
+                                                                                                  -2.4 ps only on adapter B inputs, first
+                                                                                                  put down to their budget register (see
+                                                                                                  row E1r)
+13r    32          final        +3.9       0           +4.3 FF    0         0      90,751         run 13 re-timed at db350c3: the final
+                                                                                                  stage times the clock mux's two core_clk
+                                                                                                  inputs one by one, as sign-off does;
+                                                                                                  layout unchanged; +112.7 ps at FF
+E1r    32          ECO final    +1.4       0           +4.3 FF    0         0      91,278         E1 re-timed at db350c3 as run 13r;
+                                                                                                  layout unchanged; its repair rounds still
+                                                                                                  see the 40 misses (see *Release counter
+                                                                                                  ECO*); +111.5 ps at FF
+E2     32          ECO final    +1.4       0           +4.3 FF    0         0      91,866         42 spare groups on E1; no start cell
+                                                                                                  moved; see *Spare cell ECO (release
+                                                                                                  1.2)*
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
 
 Placement of the transmit lanes

@@ -29,3 +29,18 @@ skardu_elf_eco1,setup_slack_ns,0.001251
 skardu_elf_eco1,synth_cells,74716
 skardu_elf_eco1,timed_endpoints,68208
 skardu_elf_eco1,wire_length_um,859393
+skardu_elf_eco2,bench_barrier_cycles,10
+skardu_elf_eco2,bench_drain_cycles,1024
+skardu_elf_eco2,cell_area_um2,14961.3
+skardu_elf_eco2,core_area_um2,39706.1
+skardu_elf_eco2,die_area_um2,41457.1
+skardu_elf_eco2,excepted_endpoints,22766
+skardu_elf_eco2,exceptions,17
+skardu_elf_eco2,hold_slack_ns,0.001004
+skardu_elf_eco2,max_delays_ns,0.74
+skardu_elf_eco2,period_ns,0.74
+skardu_elf_eco2,power_mw,124.497
+skardu_elf_eco2,setup_slack_ns,0.002135
+skardu_elf_eco2,synth_cells,74716
+skardu_elf_eco2,timed_endpoints,68208
+skardu_elf_eco2,wire_length_um,859807

@@ -1,16 +1,16 @@
 Release status
 ==============
 
-Both releases of Skardu-ELF are **signed off** on the layouts that this repository builds. ``make release`` from a clean checkout of commit a21acc7 rebuilt both layouts byte for byte and signed off each configuration under ``--release``, with the record check comparing every figure with the recorded runs. It printed ``SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` for release 1.1 and ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` for release 1.0. The project's own checks and the views check passed on both layouts, and the whole run ended with exit status 0 after 245 minutes (*Sign-off records*, section "Both releases, clean checkout of a21acc7"). Later commits change only documents.
+Releases 1.0 and 1.1 of Skardu-ELF are **signed off** on the layouts that this repository builds. ``make release`` from a clean checkout of commit a21acc7 rebuilt both layouts byte for byte and signed off each configuration under ``--release``, with the record check comparing every figure with the recorded runs. It printed ``SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` for release 1.1 and ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` for release 1.0. The project's own checks and the views check passed on both layouts, and the whole run ended with exit status 0 after 245 minutes (*Sign-off records*, section "Both releases, clean checkout of a21acc7"). Later commits add release 1.2 (*Releases* below) and change the flow's timing reports (commit db350c3). Every final DEF, netlist and SPEF of releases 1.0 and 1.1 stayed byte for byte the same.
 
 Release 1.1's figures in the table below were recorded by its whole sign-off with ``--record`` (``SIGNOFF PASS skardu_elf_eco1: 29 passed``, record not applicable), and release 1.0's by run 13. The release run gave the same timing, power and area figures for both. It ran the current testbench, whose ``link_faults`` gained the checks of words received during a link restart, and on it release 1.0's mutant draw caught 20 of 20 in control logic, where run 13's caught 18.
 
-One ``make release`` of both releases takes about four hours on this machine, one sign-off run at a time. The flow and the ECO with their views take 22 minutes, release 1.1's sign-off 88 minutes and its own checks and views check 13, and release 1.0's sign-off 106 minutes and its checks 15. ``make release SIGNOFF_RELEASES=1.1`` signs off release 1.1 alone in about two and a quarter hours.
+One ``make release`` of both releases at a21acc7 took about four hours on this machine, one sign-off run at a time. The flow and the ECO with their views take 22 minutes, release 1.1's sign-off 88 minutes and its own checks and views check 13, and release 1.0's sign-off 106 minutes and its checks 15. ``make release SIGNOFF_RELEASES=1.1`` signs off release 1.1 alone in about two and a quarter hours. Since release 1.2 was added, ``make release`` signs off release 1.2 alone by default, and ``SIGNOFF_RELEASES="1.2 1.1 1.0"`` signs off all three.
 
 Targets and results
 -------------------
 
-Release 1.0's figures come from run 13, which is ``make signoff`` from a clean checkout of commit 70b4411 with ``--record`` (*Sign-off records*, section "Layout of run 13, clean checkout of 70b4411 (recorded)"). Release 1.1's figures come from ECO E1, built by ``make eco1 eco1-final eco1-gds`` on run 13's layout, and from its whole sign-off with ``--record``, the project's own checks and the views check on it (*Sign-off records*, section "Release 1.1, ECO E1 (recorded)"). "Open" means not met, and every open item is listed in ``signoff/pending``.
+Release 1.0's figures come from run 13, which is ``make signoff`` from a clean checkout of commit 70b4411 with ``--record`` (*Sign-off records*, section "Layout of run 13, clean checkout of 70b4411 (recorded)"). Release 1.1's figures come from ECO E1, built by ``make eco1 eco1-final eco1-gds`` on run 13's layout, and from its whole sign-off with ``--record``, the project's own checks and the views check on it (*Sign-off records*, section "Release 1.1, ECO E1 (recorded)"). The flow's setup figures of both are those of the final stage run again at commit db350c3 on the same layouts, which times the core clock mux as sign-off does (*Release counter ECO (release 1.1)*, section "The flow's adapter slack"). "Open" means not met, and every open item is listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -30,10 +30,10 @@ Release 1.0's figures come from run 13, which is ``make signoff`` from a clean c
      - met
    * - Core clock in the flow
      - 1.35 GHz (740 ps) at SS, 5% OCV, 22 ps setup uncertainty
-     - setup +0.05 ps at SS, +110.4 ps at FF
-     - \-2.4 ps at SS on 40 adapter B inputs, whose budget register moved; every other end met, +109.2 ps at FF
-     - flow
-     - release 1.1 open in the flow's own gate (``eco1_flow_slack``), met by sign-off
+     - setup +3.9 ps at SS, +112.7 ps at FF (run 13 read +0.05 and +110.4 ps before db350c3)
+     - setup +1.4 ps at SS, +111.5 ps at FF (E1 read -2.4 ps on 40 adapter B inputs and +109.2 ps before db350c3)
+     - flow, final stage at db350c3
+     - met
    * - Placed cells
      - about 80,000
      - 90,751 (74,645 after synthesis)
@@ -152,7 +152,7 @@ Release 1.0's figures come from run 13, which is ``make signoff`` from a clean c
 Open items
 ----------
 
-``signoff/pending`` lists one row of the project's own, ``eco1_flow_slack``. The flow's own timer reads -2.4 ps of setup at SS on 40 adapter B inputs of release 1.1, because the 32 new registers moved the mean core_clk arrival and with it the register that the flow counts the adapter budgets from. Sign-off's slack check, which counts from its own mean, passes (+1.25 ps on ``adpb_in_flit[173]``). No new cell is on those paths, and the repair rounds hold every start cell, so the ECO cannot mend it there (*Release counter ECO (release 1.1)*, section "Release 1.0's two small margins").
+``signoff/pending`` is empty. Its last row, the project's own ``eco1_flow_slack``, was closed at commit db350c3. The flow's timer had read -2.4 ps of setup at SS on 40 adapter B inputs of release 1.1, where sign-off read +1.25 ps. The cause was the flow timer's view of the core clock mux (``_085305_``), whose two core_clk inputs it took as switching together. That made the mux's late edge about 2.8 ps slower and cost every adapter input about 3.8 ps of setup in the flow, but not in sign-off. The final stage now times the two inputs one by one, and the flow reads +1.4 ps on release 1.1 and +3.9 ps on release 1.0 with the same layouts (*Release counter ECO (release 1.1)*, section "The flow's adapter slack"). The ECO's repair rounds run before the final stage and still see the 40 misses.
 
 Known weaknesses
 ----------------
@@ -178,11 +178,13 @@ What neither release covers
 Releases
 --------
 
-Release 1.1 is the ECO layout of ``make eco1-final eco1-gds`` on release 1.0's layout, with the views of ``make eco1-views`` in ``build/eco1/views/`` (*Skardu-ELF integration notes*, section "Release 1.1"). It adds ``RELEASES_A`` and ``RELEASES_B`` and changes no port, pin, clock or mode. It is released with one open row of the flow's own slack gate, ``eco1_flow_slack`` (-2.4 ps on 40 adapter B inputs by the flow's timer, which sign-off passes at +1.25 ps), given under "Open items" above. It was first signed off with the release bars by ``make release SIGNOFF_RELEASES=1.1`` from a clean checkout of commit 6522549 (*Sign-off records*, section "Release 1.1, clean checkout of 6522549").
+Release 1.2 is the spare cell ECO of ``make eco2 eco2-final eco2-gds`` on release 1.1's layout, with the views of ``make eco2-views`` in ``build/eco2/views/`` (*Skardu-ELF integration notes*, section "Release 1.2"). It adds 42 groups of spare cells and moves, resizes or removes no start cell. Its figures are in *Spare cell ECO (release 1.2)*. ``signoff run`` on its layout with ``--record`` and without the release bars printed ``SIGNOFF PASS skardu_elf_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, with sign-off's worst setup slack at +2.1 ps at SS.
 
-Release 1.0 was first released from commit 2b626df, whose layout is run 13's. ``make release`` from a clean checkout of it rebuilt run 13's layout byte for byte and printed ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` under ``--release``, with the own checks and the views check passing (*Sign-off records*, section "Release 1.0, clean checkout of 2b626df"). Both releases are now built and signed off from one checkout of the current commits, as given at the top of this page.
+Release 1.1 is the ECO layout of ``make eco1-final eco1-gds`` on release 1.0's layout, with the views of ``make eco1-views`` in ``build/eco1/views/`` (*Skardu-ELF integration notes*, section "Release 1.1"). It adds ``RELEASES_A`` and ``RELEASES_B`` and changes no port, pin, clock or mode. It was released with one open row of the flow's own slack gate, ``eco1_flow_slack`` (-2.4 ps on 40 adapter B inputs by the flow's timer, which sign-off passed at +1.25 ps). The row was closed at commit db350c3 without a change to the layout, as given under "Open items" above. It was first signed off with the release bars by ``make release SIGNOFF_RELEASES=1.1`` from a clean checkout of commit 6522549 (*Sign-off records*, section "Release 1.1, clean checkout of 6522549").
+
+Release 1.0 was first released from commit 2b626df, whose layout is run 13's. ``make release`` from a clean checkout of it rebuilt run 13's layout byte for byte and printed ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` under ``--release``, with the own checks and the views check passing (*Sign-off records*, section "Release 1.0, clean checkout of 2b626df"). Releases 1.0 and 1.1 were then built and signed off together from one checkout of commit a21acc7, as given at the top of this page.
 
 Continuous integration
 ----------------------
 
-CI (``make ci``, called by ``.ci/run``) runs the testbench, coverage and mutants through ``signoff``, the flow at full size through detailed routing and the final netlist, the floorplan and scan check, early sign-off on the placed block, the flow's slack and router violations against ``signoff/pending``, and equivalence. It then builds the ECO on the layout it has just routed, gates its slack and router violations, proves its netlist against the patched RTL and runs the ECO configuration's design, bench and coverage checks. Its mutants run in ``make signoff`` only. A run from a clean clone of commit a21acc7, with an empty HOME and a release sign-off run beside it, passed all ten steps in 31 minutes, the function checks (testbench, coverage and mutants) being the longest step.
+CI (``make ci``, called by ``.ci/run``) runs the testbench, coverage and mutants through ``signoff``, the flow at full size through detailed routing and the final netlist, the floorplan and scan check, early sign-off on the placed block, the flow's slack and router violations against ``signoff/pending``, and equivalence. It then builds the ECO on the layout it has just routed, gates its slack and router violations, proves its netlist against the patched RTL and runs the ECO configuration's design, bench and coverage checks. Last, it builds release 1.2 on that ECO's layout, gates its slack and router violations, runs the spare check and proves its netlist against release 1.1's patched RTL. Release 1.2's sources are release 1.1's, so the design, bench and coverage checks are not repeated for it. The mutants run in ``make signoff`` only. A run from a clean clone of commit a21acc7, before the release 1.2 steps were added, with an empty HOME and a release sign-off run beside it, passed all ten steps in 31 minutes, the function checks (testbench, coverage and mutants) being the longest step.
