@@ -45,6 +45,8 @@ Own checks
 
 ``make check-spares`` passed on the layout in 7 s: 42 of 42 groups with their mix, every cell within 6.53 um of its point (at most 8), none in a macro's halo, the four die port groups inside the west strip, the receive groups 1.35 um (``rxa``) and 4.64 um (``rxb``) clear of their ports' capture flops and on no receive clock net, all 1,134 spare inputs on their own group's tie nets, all 504 outputs open, no spare pin on a clock or scan net, and the farthest logic cell 45.2 um from its nearest group (``input13578``, at most 50). ``make checks-bad-spares`` saw the check fail on a plan with a group that the layout lacks (``42 of 43 planned groups present``) and on a copy of the layout in which ``spare_txb_nand0/Y`` drives a logic input. ``make eco2-equiv`` proved the netlist equal to the patched RTL in 35 s.
 
+``make eco2-checks`` then passed the project's other checks on the layout, with release 1.1's chain table: starting utilization, SLVT share 7.61%, all 16 chains flushed in the scan shift simulation with their lengths unchanged (chain 4 still 1,376 flops), no control output unknown after a 3-cycle reset, core_clk skew 39.7 ps and insertion 368.3 ps at SS, receive clock insertion on plan, and the lane windows. The per-lane report (``runs/eco2_lane_skew.rpt``) equals release 1.1's but for two transmit lanes of die B (``txb_data[16]`` and ``txb_data[45]``), whose SS offset moved by 0.1 ps; the worst lanes stay 26.6 ps (receive) and 23.4 ps (transmit). ``make eco2-check-handoff`` passed in 916 s. The hand-off SDC gives the project's port slacks within 0.188 ps (hold of ``adpa_out_flit[108]`` at FF; release 1.1's largest difference was 0.096 ps), inside the check's 0.5 ps, and the models are at most 0.97 ps optimistic, as in release 1.1. The growth of the SDC's difference was not traced.
+
 What failed on the way
 ----------------------
 

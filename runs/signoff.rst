@@ -1,6 +1,51 @@
 Sign-off records
 ================
 
+Release 1.2, recorded run on the layout of 2817a85
+--------------------------------------------------
+
+``signoff run signoff/skardu_elf_eco2.toml -j 8 --record`` ran in the project's checkout on release 1.2's layout (ECO E2, *Spare cell ECO (release 1.2)*), which ``make eco2 eco2-final eco2-gds`` had built from the scripts of commit 2817a85 on release 1.1's layout of the release run of a21acc7. It wrote release 1.2's rows of ``runs/signoff.csv`` (commit 1b70d2d) and took 90 minutes, of which the timing audit took 43 after the other checks. Its lines, as printed, with the notes cut:
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 114 s
+   PASS  structure    6 of 6 items passed, 151 s
+   PASS  design       14 of 14 items passed, 258 s
+   PASS  equiv        6 of 6 items passed, 579 s
+   PASS  bench        17 of 17 items passed, 580 s
+   PASS  frozen       8 of 8 items passed, 588 s
+   PASS  placement    4 of 4 items passed, 596 s
+   PASS  coverage     3 of 3 items passed, 726 s
+   PASS  electrical   13 of 13 items passed, 789 s
+   PASS  parasitics   3 of 3 items passed, 792 s
+   PASS  slack        39 of 39 items passed, 800 s
+   PASS  corners      11 of 11 items passed, 803 s
+   PASS  lvs          7 of 7 items passed, 864 s
+   PASS  rtl          6 of 6 items passed, 1115 s
+   PASS  crossings    6 of 6 items passed, 1167 s
+   PASS  grid         7 of 7 items passed, 1313 s
+   PASS  macros       7 of 7 items passed, 1763 s
+   PASS  power        5 of 5 items passed, 2166 s
+   PASS  gatesim      24 of 24 items passed, 2363 s
+   PASS  routing      5 of 5 items passed, 2473 s
+   PASS  ir           2 of 2 items passed, 2502 s
+   PASS  drc          3 of 3 items passed, 2710 s
+   PASS  mutants      2 of 2 items passed, 2836 s
+   PASS  exceptions   3 of 3 items passed, 5389 s
+   PASS  constrained  19 of 19 items passed, 5390 s
+   PASS  clocks       16 of 16 items passed, 5391 s
+   PASS  sdc          24 of 24 items passed, 5392 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS skardu_elf_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check against release 1.1's final DEF counted 588 cells added, none removed, moved or resized, and 151 nets rerouted, with every name under ``except`` matching a change. Setup was +2.1 ps at SS on ``adpb_in_flit[173]``, hold +1.0 ps on ``txa_data[34]`` at SS and +5.0 ps inside the block at FF, the static drop 0.91% on VDD and 1.14% on VSS, and the power on the workload 124.5 mW. The testbench, coverage and mutants ran on release 1.1's sources and gave release 1.1's figures. The record check compared nothing in this run, since it wrote the figures.
+
 Both releases, clean checkout of a21acc7
 ----------------------------------------
 

@@ -2,53 +2,55 @@
 
 Skardu-ELF is one slice of an emulation interconnect die. It joins two local emulation dies (die ports A and B, west edge) and two SerDes link adapters (adapter A north, adapter B south) through a pipelined 4x4 crossbar that moves 288-bit flits. A frame assembler for each local die stores the payloads of one emulated cycle in two frame slots of four SRAM macros each, and a barrier unit counts each source's flits against its end-of-cycle marker, releases complete frames to the die and returns credits as flits. The block is implemented flat, as one level named `skardu_elf`, on ASAP7 at a 1.35 GHz core clock, from SystemVerilog to GDS with the project's own Tcl flow.
 
-The current design is release 1.1. It adds two configuration registers, `RELEASES_A` and `RELEASES_B`, which count the frames released to each local die, as a functional ECO on release 1.0's routed layout.
+The current design is release 1.2. Release 1.1 added two configuration registers, `RELEASES_A` and `RELEASES_B`, which count the frames released to each local die, as a functional ECO on release 1.0's routed layout. Release 1.2 adds 42 groups of spare cells to release 1.1's routed layout and changes nothing else, so that a later fix can be made in the metal layers alone.
 
 <img src="runs/place.png" alt="Placed layout of skardu_elf" width="300">
 
-*Release 1.0's placed block (run 13), which release 1.1 keeps cell for cell apart from the ECO's cells east of the middle. Frame assembler A's macros are in the upper half and B's in the lower half, the die ports on the west edge and the adapter pins on the north and south edges.*
+*Release 1.0's placed block (run 13), which releases 1.1 and 1.2 keep cell for cell apart from their ECOs' cells. Frame assembler A's macros are in the upper half and B's in the lower half, the die ports on the west edge and the adapter pins on the north and south edges. The spare groups are shown in [runs/eco2.png](runs/eco2.png).*
 
 ## Targets and results
 
-Release 1.1's figures are those of ECO E1 and release 1.0's those of run 13. `make release` from a clean checkout of commit a21acc7 rebuilt both layouts byte for byte, signed both off with the release bars and gave the same figures, and the testbench figures are that commit's. Release 1.0's figure is given only where it differs. The full table, with the run and check behind each figure, is in [*Release status*](runs/status.rst).
+Release 1.2's figures come from ECO E2 (*Spare cell ECO (release 1.2)* in [runs/eco2.rst](runs/eco2.rst)) and its sign-off run on the layout of commit 2817a85, release 1.1's from ECO E1 and release 1.0's from run 13, as rebuilt by `make release` from a clean checkout of a21acc7. The flow's timing figures are those of commit db350c3. An earlier release's figure is given only where it differs. The full table for releases 1.0 and 1.1 is in [*Release status*](runs/status.rst).
 
-| Target | Specification | Release 1.1 | Release 1.0 | State |
-|---|---|---|---|---|
-| Setup and hold by sign-off | no negative slack, both modes, SS, TT and FF, 8 ps hold uncertainty | setup +1.25 ps (SS, `adpb_in_flit[173]`), hold +1.0 ps (transmit lanes, SS), +4.9 ps inside the block (FF) | setup +2.3 ps, hold inside the block +5.1 ps | met |
-| Core clock in the flow | 740 ps at SS, 5% OCV, 22 ps setup uncertainty | -2.4 ps at SS on 40 adapter B inputs, +109.2 ps at FF | +0.05 ps at SS, +110.4 ps at FF | release 1.1 open in the flow's own gate (`eco1_flow_slack`), met by sign-off |
-| Placed cells | about 80,000 | 91,278 | 90,751 | as planned |
-| ECO: cells added, moved, resized | at most 800, 0, 0 | 698, 0, 0 | | met |
-| ECO: nets routed again | at most 2,000 | 1,440 | | met |
-| SRAM macros | 16 | 16 `fakeram_256x64` | | met |
-| Drain of a full slot | at most 1,024 cycles | 1,024 | | met |
-| Barrier decision | at most 11 core cycles | 10 | | met |
-| core_clk skew and insertion | at most 60 ps and 380 ps | 39.7 ps and 368.3 ps at SS | insertion 368.2 ps | met |
-| Receive clock insertion | 200 ps | means of 176 to 197 ps at SS | | met |
-| Receive lane skew | within ±70 ps at SS and FF | largest 26.6 ps | | met |
-| Transmit lane offset | within ±60 ps of the half-period at SS and FF | largest 23.4 ps | | met |
-| Scan shift | every chain flushed | 16 of 16 | | met |
-| SLVT share | at most 35% of instances | 7.66% | 7.24% | met |
-| Die area | at most 41,500 um2 | 41,457 um2, 62.04% starting utilization | | met |
-| Routing | signals on M1 to M7, no violation | M2 to M7, 0 router violations, DRC 0 | | met |
-| Static IR drop | at most 2% per rail | 0.91% VDD, 1.14% VSS | | met (estimate) |
-| Testbench, coverage, mutants | sign-off bars | 12 of 12 runs, lines 99.7%, branches 99.1%, mutants 28 of 30 and 20 of 20 | 11 of 11 runs | met |
-| Equivalence | routed netlist equal to the RTL | proved against the patched RTL | | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, per-lane report | SDC within 0.096 ps, models at most 0.97 ps optimistic | SDC within 0.09 ps | met |
+| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | State |
+|---|---|---|---|---|---|
+| Setup and hold by sign-off | no negative slack, both modes, SS, TT and FF, 8 ps hold uncertainty | setup +2.1 ps (SS, `adpb_in_flit[173]`), hold +1.0 ps (transmit lanes, SS), +5.0 ps inside the block (FF) | setup +1.25 ps, hold inside +4.9 ps | setup +2.3 ps, hold inside +5.1 ps | met |
+| Core clock in the flow | 740 ps at SS, 5% OCV, 22 ps setup uncertainty | +1.4 ps at SS, +111.5 ps at FF | | +3.9 ps at SS, +112.7 ps at FF | met |
+| Placed cells | about 80,000 | 91,866 | 91,278 | 90,751 | as planned |
+| ECO: cells added, removed, moved, resized | release 1.2 at most 588, 0, 0, 0; release 1.1 at most 800, -, 0, 0 | 588, 0, 0, 0 | 698, 171, 0, 0 | | met |
+| ECO: nets rerouted | release 1.2 at most 800, release 1.1 at most 2,000 | 151 | 1,440 | | met |
+| Spare groups | in every unit's region and die port strip, within 50 um of every logic cell | 42 groups, farthest logic cell 45.2 um | none | none | met |
+| SRAM macros | 16 | 16 `fakeram_256x64` | | | met |
+| Drain of a full slot | at most 1,024 cycles | 1,024 | | | met |
+| Barrier decision | at most 11 core cycles | 10 | | | met |
+| core_clk skew and insertion | at most 60 ps and 380 ps | 39.7 ps and 368.3 ps at SS | | insertion 368.2 ps | met |
+| Receive clock insertion | 200 ps | means of 176 to 197 ps at SS | | | met |
+| Receive lane skew | within ±70 ps at SS and FF | largest 26.6 ps | | | met |
+| Transmit lane offset | within ±60 ps of the half-period at SS and FF | largest 23.4 ps | | | met |
+| Scan shift | every chain flushed | 16 of 16 | | | met |
+| SLVT share | at most 35% of instances | 7.61% | 7.66% | 7.24% | met |
+| Die area | at most 41,500 um2 | 41,457 um2, 62.04% starting utilization | | | met |
+| Routing | signals on M1 to M7, no violation | M2 to M7, 0 router violations, DRC 0 | | | met |
+| Static IR drop | at most 2% per rail | 0.91% VDD, 1.14% VSS | | | met (estimate) |
+| Testbench, coverage, mutants | sign-off bars | 12 of 12 runs, lines 99.7%, branches 99.1%, mutants 28 of 30 and 20 of 20 | | 11 of 11 runs | met |
+| Equivalence | routed netlist equal to the RTL | proved against release 1.1's patched RTL | | | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, per-lane report | SDC within 0.19 ps, models at most 0.97 ps optimistic | SDC within 0.096 ps, models at most 0.97 ps optimistic | SDC within 0.09 ps | met |
 
 ## What is open
 
-One row is open, in the flow's own slack gate (`eco1_flow_slack` in `signoff/pending`). The flow's timer reads -2.4 ps at SS on 40 adapter B inputs of release 1.1, because the new registers moved the mean core_clk arrival that the adapter budgets count from. Sign-off passes the same inputs at +1.25 ps.
+No row is open in `signoff/pending`. The flow's own slack gate, which read -2.4 ps on 40 adapter B inputs of release 1.1, now agrees with sign-off: the layout tool's timer had timed the clock mux's two core_clk inputs as switching together, and the final stage now times them one by one (*Release status*).
 
 The known weaknesses are these:
 
-- The margins are small: +1.25 ps of setup on an adapter input, +1.0 ps of hold on the transmit lanes and 368.3 ps of core_clk insertion against 380 ps.
-- The ECO's goals come from the specification's estimate, not from the trials of the edit stage.
+- The margins are small: +2.1 ps of setup on an adapter input, +1.0 ps of hold on the transmit lanes and 368.3 ps of core_clk insertion against 380 ps. Which register the adapter budgets count from is close to a coin-toss among registers near the mean arrival, and moved release 1.2's setup slack by 0.9 ps although no path changed.
+- No fix has been made with the spare cells yet, so the steps in the integration notes are untried.
+- The ECOs' goals come from the specification's estimates, not from the trials of the edit stages.
 - `release_count` does not simulate a counter's wrap or a read in the first cycles after a core reset.
 - Mutant 109 is caught only on die port B, and only while its receive clock is faster than 740.65 ps. Mutants 3 and 27 are argued equivalent.
 - An acknowledgment within four words of a flit header cut by a link restart sets `STATUS.rx_framing`.
 - The static drop, the macros' power and the timing through the macros are estimates from a typical-only macro model. The SPEF at FF is the SS one, the timing models are pessimistic, and only scan shift is constrained for test.
 
-Each is described in [*Release status*](runs/status.rst).
+Each is described in [*Release status*](runs/status.rst) and [runs/eco2.rst](runs/eco2.rst).
 
 ## Releases
 
@@ -56,6 +58,7 @@ Each is described in [*Release status*](runs/status.rst).
 |---|---|---|---|
 | 1.0 | a21acc7 (first released from 2b626df) | first release, run 13's layout | `make release` from a clean checkout of a21acc7, `SIGNOFF PASS skardu_elf: 29 passed` (first by `make release` from a clean checkout of 2b626df) |
 | 1.1 | a21acc7 (first released from 6522549) | `RELEASES_A` and `RELEASES_B` as a functional ECO on release 1.0's routed layout (ECO E1) | `make release` from a clean checkout of a21acc7, `SIGNOFF PASS skardu_elf_eco1: 30 passed` (first by `make release SIGNOFF_RELEASES=1.1` from a clean checkout of 6522549) |
+| 1.2 | not yet released | 42 groups of spare cells on release 1.1's routed layout (ECO E2) | `signoff run signoff/skardu_elf_eco2.toml --record` on the layout of 2817a85, `SIGNOFF PASS skardu_elf_eco2: 29 passed`, without the release bars |
 
 Each run is described under its commit in [*Sign-off records*](runs/signoff.rst).
 
@@ -70,8 +73,9 @@ You need the installed tools of the team's flow, Verilator, OpenROAD and KLayout
 | `make bench`, `make checks`, `make equiv` | the testbench, the project's own target checks and equivalence |
 | `make eco-src eco1 eco1-final eco1-gds` | release 1.1 on release 1.0's layout, in `build/eco1/` |
 | `make eco1-views`, `make eco1-checks`, `make eco1-check-handoff`, `make eco1-equiv`, `make eco1-bench` | the same checks and views for release 1.1 |
-| `make ci` | the test command, which `.ci/run` calls |
-| `make signoff` | both releases to GDS and views, then `signoff run`, the own checks and the views check for each |
+| `make eco2 eco2-final eco2-gds`, `make eco2-views`, `make eco2-checks`, `make eco2-check-handoff`, `make eco2-equiv` | release 1.2 on release 1.1's layout, in `build/eco2/`, with its views and checks (`make check-spares` among them) |
+| `make ci` | the test command, which `.ci/run` calls; release 1.2's sources are release 1.1's, so CI runs the design, bench and coverage checks once for both |
+| `make signoff` | all three layouts, then `signoff run`, the own checks and the views check of release 1.2 (`SIGNOFF_RELEASES="1.2 1.1 1.0"` adds the older ones) |
 | `make release` | `make signoff` from a clean checkout with sign-off's release bars |
 
 Every target, what CI runs and the folders of the repository are described in [*Building Skardu-ELF*](doc/build.rst).
