@@ -25,6 +25,8 @@ nets rerouted (sign-off)                       1,440                   151
 sign-off setup at SS, worst                    +1.25 ps                +2.1 ps
 sign-off hold, transmit lanes at SS            +1.0 ps                 +1.0 ps
 sign-off hold inside the block, SS / FF        +21.4 / +4.9 ps         +21.4 / +5.0 ps
+sign-off shift mode, setup at SS               +5.61 ns                +5.61 ns
+sign-off shift mode, hold SS / FF              +21.4 / +5.1 ps         +21.4 / +5.0 ps
 flow setup at SS, worst                        +1.4 ps                 +1.4 ps
 flow hold at SS / FF, worst                    +19.3 / +4.3 ps         +19.3 / +4.3 ps
 router violations, rule markers                0, 0                    0, 0

@@ -10,7 +10,7 @@ The current design is release 1.2. Release 1.1 added two configuration registers
 
 ## Targets and results
 
-Release 1.2's figures come from ECO E2 (*Spare cell ECO (release 1.2)* in [runs/eco2.rst](runs/eco2.rst)) and its sign-off run on the layout of commit 2817a85, release 1.1's from ECO E1 and release 1.0's from run 13, as rebuilt by `make release` from a clean checkout of a21acc7. The flow's timing figures are those of commit db350c3. An earlier release's figure is given only where it differs. The full table for releases 1.0 and 1.1 is in [*Release status*](runs/status.rst).
+Release 1.2's figures come from ECO E2 ([runs/eco2.rst](runs/eco2.rst)) and its sign-off run on the layout of commit 2817a85, release 1.1's from ECO E1 and release 1.0's from run 13, as rebuilt from a clean checkout of a21acc7. The flow's timing is that of commit db350c3. An earlier release's figure is given only where it differs ([*Release status*](runs/status.rst)).
 
 | Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | State |
 |---|---|---|---|---|---|
@@ -38,11 +38,11 @@ Release 1.2's figures come from ECO E2 (*Spare cell ECO (release 1.2)* in [runs/
 
 ## What is open
 
-No row is open in `signoff/pending`. The flow's own slack gate, which read -2.4 ps on 40 adapter B inputs of release 1.1, now agrees with sign-off: the layout tool's timer had timed the clock mux's two core_clk inputs as switching together, and the final stage now times them one by one (*Release status*).
+No row is open in `signoff/pending`. The flow's own slack gate, which read -2.4 ps on 40 adapter B inputs of release 1.1, now agrees with sign-off, since the final stage times the clock mux's two core_clk inputs one by one.
 
 The known weaknesses are these:
 
-- The margins are small: +2.1 ps of setup on an adapter input, +1.0 ps of hold on the transmit lanes and 368.3 ps of core_clk insertion against 380 ps. Which register the adapter budgets count from is close to a coin-toss among registers near the mean arrival, and moved release 1.2's setup slack by 0.9 ps although no path changed.
+- The margins are small: +2.1 ps of setup on an adapter input, +1.0 ps of hold on the transmit lanes and 368.3 ps of core_clk insertion against 380 ps. The register that the adapter budgets count from is one of many near the mean arrival, and its choice moved release 1.2's setup slack by 0.9 ps.
 - No fix has been made with the spare cells yet, so the steps in the integration notes are untried.
 - The ECOs' goals come from the specification's estimates, not from the trials of the edit stages.
 - `release_count` does not simulate a counter's wrap or a read in the first cycles after a core reset.
