@@ -1,6 +1,52 @@
 Sign-off records
 ================
 
+Release 1.2, clean checkout of 1b70d2d
+--------------------------------------
+
+``make release`` ran from a clean checkout of commit 1b70d2d, inside the project's folder, with an empty ``build/``. By default it now signs off the newest release alone, building releases 1.0 and 1.1 as its start. The flow rebuilt run 13's layout, ECO E1 release 1.1's and ECO E2 release 1.2's, all byte for byte (final DEFs 664fcd6b..., cb3167a2... and 205197e4..., the same as the recorded runs), in 30 minutes including release 1.2's hand-off views and lane reports. Then ``signoff run signoff/skardu_elf_eco2.toml -j 12 --release`` ran every check with the release bars and compared its figures with release 1.2's rows of ``runs/signoff.csv``. It took 122 minutes, of which the timing audit took 80 after the other checks. Its lines, as printed, with the notes cut:
+
+::
+
+   PASS lane-skew: receive lanes within ±70 ps (0 over, largest 26.6), transmit lanes within ±60 ps (0 over, largest 23.4) at SS and FF
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 165 s
+   PASS  design       14 of 14 items passed, 188 s
+   PASS  structure    6 of 6 items passed, 216 s
+   PASS  bench        17 of 17 items passed, 338 s
+   PASS  coverage     3 of 3 items passed, 381 s
+   PASS  grid         7 of 7 items passed, 401 s
+   PASS  equiv        6 of 6 items passed, 574 s
+   PASS  frozen       8 of 8 items passed, 895 s
+   PASS  crossings    6 of 6 items passed, 910 s
+   PASS  rtl          6 of 6 items passed, 1006 s
+   PASS  placement    4 of 4 items passed, 1018 s
+   PASS  macros       7 of 7 items passed, 1075 s
+   PASS  lvs          7 of 7 items passed, 1179 s
+   PASS  gatesim      24 of 24 items passed, 1523 s
+   PASS  electrical   13 of 13 items passed, 1626 s
+   PASS  parasitics   3 of 3 items passed, 1630 s
+   PASS  slack        39 of 39 items passed, 1642 s
+   PASS  corners      11 of 11 items passed, 1644 s
+   PASS  power        5 of 5 items passed, 1939 s
+   PASS  drc          3 of 3 items passed, 2392 s
+   PASS  mutants      2 of 2 items passed, 2425 s
+   PASS  routing      5 of 5 items passed, 2451 s
+   PASS  ir           2 of 2 items passed, 2526 s
+   PASS  exceptions   3 of 3 items passed, 7327 s
+   PASS  constrained  19 of 19 items passed, 7328 s
+   PASS  clocks       16 of 16 items passed, 7329 s
+   PASS  sdc          24 of 24 items passed, 7331 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS skardu_elf_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures equal the recorded run's: 588 cells added and 151 nets rerouted, none removed, moved or resized, setup +2.1 ps at SS and hold +1.0 ps on the transmit lanes. The project's own checks then passed on release 1.2's layout (``make eco2-checks``: utilization, SLVT share 7.61%, all 16 chains flushed, no control output unknown after reset, core_clk skew 39.7 ps and insertion 368.3 ps at SS, receive clocks, lane windows, and the spare check with every group in place and the farthest logic cell 45.2 um from a group), and the views check (``make eco2-check-handoff``) passed in 782 s, the hand-off SDC within 0.188 ps of the project's port slacks and the models at most 0.97 ps optimistic. The run printed ``signoff: releases 1.2 passed`` and ended with exit status 0 after 167 minutes. Releases 1.0 and 1.1 were built but not signed off in this run; they were last signed off from a clean checkout of a21acc7 (below), and their layouts are the same.
+
 Release 1.2, recorded run on the layout of 2817a85
 --------------------------------------------------
 

@@ -1,11 +1,11 @@
 Release status
 ==============
 
-Releases 1.0 and 1.1 of Skardu-ELF are **signed off** on the layouts that this repository builds. ``make release`` from a clean checkout of commit a21acc7 rebuilt both layouts byte for byte and signed off each configuration under ``--release``, with the record check comparing every figure with the recorded runs. It printed ``SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` for release 1.1 and ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` for release 1.0. The project's own checks and the views check passed on both layouts, and the whole run ended with exit status 0 after 245 minutes (*Sign-off records*, section "Both releases, clean checkout of a21acc7"). Later commits add release 1.2 (*Releases* below) and change the flow's timing reports (commit db350c3). Every final DEF, netlist and SPEF of releases 1.0 and 1.1 stayed byte for byte the same.
+Releases 1.0, 1.1 and 1.2 of Skardu-ELF are **signed off** on the layouts that this repository builds. Release 1.2 was signed off by ``make release`` from a clean checkout of commit 1b70d2d, which rebuilt all three layouts byte for byte and printed ``SIGNOFF PASS skardu_elf_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults``, its own checks and views check passing, exit status 0 after 167 minutes (*Sign-off records*, section "Release 1.2, clean checkout of 1b70d2d"). ``make release`` from a clean checkout of commit a21acc7 rebuilt both layouts byte for byte and signed off each configuration under ``--release``, with the record check comparing every figure with the recorded runs. It printed ``SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` for release 1.1 and ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` for release 1.0. The project's own checks and the views check passed on both layouts, and the whole run ended with exit status 0 after 245 minutes (*Sign-off records*, section "Both releases, clean checkout of a21acc7"). Later commits add release 1.2 (*Releases* below) and change the flow's timing reports (commit db350c3). Every final DEF, netlist and SPEF of releases 1.0 and 1.1 stayed byte for byte the same.
 
 Release 1.1's figures in the table below were recorded by its whole sign-off with ``--record`` (``SIGNOFF PASS skardu_elf_eco1: 29 passed``, record not applicable), and release 1.0's by run 13. The release run gave the same timing, power and area figures for both. It ran the current testbench, whose ``link_faults`` gained the checks of words received during a link restart, and on it release 1.0's mutant draw caught 20 of 20 in control logic, where run 13's caught 18.
 
-One ``make release`` of both releases at a21acc7 took about four hours on this machine, one sign-off run at a time. The flow and the ECO with their views take 22 minutes, release 1.1's sign-off 88 minutes and its own checks and views check 13, and release 1.0's sign-off 106 minutes and its checks 15. ``make release SIGNOFF_RELEASES=1.1`` signs off release 1.1 alone in about two and a quarter hours. Since release 1.2 was added, ``make release`` signs off release 1.2 alone by default, and ``SIGNOFF_RELEASES="1.2 1.1 1.0"`` signs off all three.
+One ``make release`` of releases 1.0 and 1.1 at a21acc7 took about four hours on this machine, one sign-off run at a time. The flow and the ECO with their views take 22 minutes, release 1.1's sign-off 88 minutes and its own checks and views check 13, and release 1.0's sign-off 106 minutes and its checks 15. ``make release SIGNOFF_RELEASES=1.1`` signs off release 1.1 alone in about two and a quarter hours. Since release 1.2 was added, ``make release`` signs off release 1.2 alone by default, in 167 minutes at 1b70d2d (30 to build the three layouts and release 1.2's views, 122 for sign-off and 15 for the own checks and views check), and ``SIGNOFF_RELEASES="1.2 1.1 1.0"`` signs off all three.
 
 Targets and results
 -------------------
@@ -178,7 +178,7 @@ What neither release covers
 Releases
 --------
 
-Release 1.2 is the spare cell ECO of ``make eco2 eco2-final eco2-gds`` on release 1.1's layout, with the views of ``make eco2-views`` in ``build/eco2/views/`` (*Skardu-ELF integration notes*, section "Release 1.2"). It adds 42 groups of spare cells and moves, resizes or removes no start cell. Its figures are in *Spare cell ECO (release 1.2)*. ``signoff run`` on its layout with ``--record`` and without the release bars printed ``SIGNOFF PASS skardu_elf_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, with sign-off's worst setup slack at +2.1 ps at SS.
+Release 1.2 is the spare cell ECO of ``make eco2 eco2-final eco2-gds`` on release 1.1's layout, with the views of ``make eco2-views`` in ``build/eco2/views/`` (*Skardu-ELF integration notes*, section "Release 1.2"). It adds 42 groups of spare cells and moves, resizes or removes no start cell. Its figures are in *Spare cell ECO (release 1.2)*. ``signoff run`` on its layout with ``--record`` and without the release bars printed ``SIGNOFF PASS skardu_elf_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, with sign-off's worst setup slack at +2.1 ps at SS. ``make release`` from a clean checkout of commit 1b70d2d then signed it off with the release bars (30 passed, the record check comparing every figure with that run's).
 
 Release 1.1 is the ECO layout of ``make eco1-final eco1-gds`` on release 1.0's layout, with the views of ``make eco1-views`` in ``build/eco1/views/`` (*Skardu-ELF integration notes*, section "Release 1.1"). It adds ``RELEASES_A`` and ``RELEASES_B`` and changes no port, pin, clock or mode. It was released with one open row of the flow's own slack gate, ``eco1_flow_slack`` (-2.4 ps on 40 adapter B inputs by the flow's timer, which sign-off passed at +1.25 ps). The row was closed at commit db350c3 without a change to the layout, as given under "Open items" above. It was first signed off with the release bars by ``make release SIGNOFF_RELEASES=1.1`` from a clean checkout of commit 6522549 (*Sign-off records*, section "Release 1.1, clean checkout of 6522549").
 

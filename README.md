@@ -10,7 +10,7 @@ The current design is release 1.2. Release 1.1 added two configuration registers
 
 ## Targets and results
 
-Release 1.2's figures come from ECO E2 ([runs/eco2.rst](runs/eco2.rst)) and its sign-off run on the layout of commit 2817a85, release 1.1's from ECO E1 and release 1.0's from run 13, as rebuilt from a clean checkout of a21acc7. The flow's timing is that of commit db350c3. An earlier release's figure is given only where it differs ([*Release status*](runs/status.rst)).
+Release 1.2's figures come from ECO E2 ([runs/eco2.rst](runs/eco2.rst)) and `make release` from a clean checkout of commit 1b70d2d, which gave the recorded run's figures, release 1.1's from ECO E1 and release 1.0's from run 13, as rebuilt from a clean checkout of a21acc7. The flow's timing is that of commit db350c3. An earlier release's figure is given only where it differs ([*Release status*](runs/status.rst)).
 
 | Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | State |
 |---|---|---|---|---|---|
@@ -58,7 +58,7 @@ Each is described in [*Release status*](runs/status.rst) and [runs/eco2.rst](run
 |---|---|---|---|
 | 1.0 | a21acc7 (first released from 2b626df) | first release, run 13's layout | `make release` from a clean checkout of a21acc7, `SIGNOFF PASS skardu_elf: 29 passed` (first by `make release` from a clean checkout of 2b626df) |
 | 1.1 | a21acc7 (first released from 6522549) | `RELEASES_A` and `RELEASES_B` as a functional ECO on release 1.0's routed layout (ECO E1) | `make release` from a clean checkout of a21acc7, `SIGNOFF PASS skardu_elf_eco1: 30 passed` (first by `make release SIGNOFF_RELEASES=1.1` from a clean checkout of 6522549) |
-| 1.2 | not yet released | 42 groups of spare cells on release 1.1's routed layout (ECO E2) | `signoff run signoff/skardu_elf_eco2.toml --record` on the layout of 2817a85, `SIGNOFF PASS skardu_elf_eco2: 29 passed`, without the release bars |
+| 1.2 | 1b70d2d | 42 groups of spare cells on release 1.1's routed layout (ECO E2) | `make release` from a clean checkout of 1b70d2d, `SIGNOFF PASS skardu_elf_eco2: 30 passed` |
 
 Each run is described under its commit in [*Sign-off records*](runs/signoff.rst).
 
