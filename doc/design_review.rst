@@ -1,7 +1,7 @@
 Skardu-ELF design review
 ========================
 
-The plan of Skardu-ELF was reviewed twice by reading, against the customer's requirements. Nothing was run for either review. Each fault below is shown by a concrete failing case. Rows R1 to R12 are from the first review and rows S1 to S6 from the second. The fixes are part of *Skardu-ELF specification* and *Skardu-ELF interface*.
+The plan of Skardu-ELF was reviewed twice by reading, against the customer's requirements. Nothing was run for either review. Each fault below is shown by a concrete failing case. Rows R1 to R12 are from the first review and rows S1 to S6 from the second. The fixes are part of *Skardu-ELF specification* and *Skardu-ELF interface*. A third review, of release 1.3's receive framing change, worked the interface, the RTL with the changed line and the gate change on release 1.2's routed netlist, and gave row T1.
 
 A bench run in the last column is a run of the top-level testbench of that name. Where a row names sign-off, it means the sign-off check of that name on the routed design.
 
@@ -104,3 +104,8 @@ A bench run in the last column is a run of the top-level testbench of that name.
      - serious
      - A side that enters reset closes and freezes its pointer, and clears it only once it sees the other side closed. Reopening is ordered, write side first. Each side's closed flag and pointer cross through two-flop synchronizers.
      - Bench runs ``reset_rx``, ``reset_core`` and ``link_faults``, with a reset of each domain alone in mid-traffic at random phases and an access in the first cycle after it ends. Bench run ``clock_offset``.
+   * - T1
+     - A restart word is still unacknowledged when a core reset closes the port (or a receive reset does), and the die's acknowledgment of it arrives after the receive FIFO reopens. It ends the packer's link wait, as *Skardu-ELF interface*, section "Link restart", allows. The next restart word then cuts a flit, and its acknowledgment finds the link up. The packer drops the cut flit with its link credit, and the flits still in the FIFO or on the lanes when the restart word left return theirs, all after the restart word has set the die's count to 6. The die ends with 7 or more link credits for a 6-flit buffer, so with adapter ready held low a flit is dropped with ``rx_overflow`` and its frame never completes. From release 1.3 the case sets no status bit, where release 1.2 set ``rx_framing``.
+     - serious
+     - None in the metal-only change, which leaves the packer as it is. In RTL, the packer counts restart words sent since the core reset less acknowledgments taken, keeps the link down until the count is zero and drops an acknowledgment taken with none outstanding. Until then the interface names this case and its extra link credits.
+     - Open in release 1.3, and stated in *Skardu-ELF interface*, section "Link restart". No bench run sends an acknowledgment of a restart word after a reset yet. A run that covers it resets the core on one die port and the receive domain on the other while the die holds its acknowledgment, sends the acknowledgment once the FIFO has reopened, starts a flit that the next restart word cuts, and checks the die's link credits after the second acknowledgment with adapter ready held low.

@@ -79,7 +79,29 @@ frame high, ``data[63:60]`` = 1     link acknowledgment, no payload words
 frame low, outside a flit           idle, never stored
 ==================================  =========================================================
 
-The four words that follow a flit header word are its payload words, and a word with the frame lane low among them is taken as payload whatever it holds. A word with the frame lane high among them ends the partial flit, which is dropped, and sets ``STATUS.rx_framing``. This holds for a link acknowledgment as well, which still takes effect (section "Link restart"). Other values of ``data[63:60]`` with the frame lane high are reserved: the word is dropped and sets ``STATUS.rx_framing``. Framing is checked whenever the receive FIFO is open, also while the link waits for an acknowledgment.
+The four words that follow a flit header word are its payload words, and a word with the frame lane low among them is taken as payload whatever it holds. A word with the frame lane high among them ends the partial flit, which is dropped. Other values of ``data[63:60]`` with the frame lane high are reserved. Framing is checked whenever the receive FIFO is open, also while the link waits for an acknowledgment (section "Link restart"). The table gives what each word with the frame lane high does, among a flit's payload words and outside a flit. A word that is stored goes into the receive FIFO and on to the packer.
+
+===========================  ==================================================  ==================================
+Word with the frame lane     Among a flit's payload words                        Outside a flit
+high
+===========================  ==================================================  ==================================
+flit header                  Stored. The partial flit is dropped and the word    Stored, starts a flit
+                             starts a new flit. Sets ``STATUS.rx_framing``.
+link acknowledgment, the     Stored. The partial flit is the one that the        Stored, ends the wait
+link waits for it            restart cut: it is dropped without a link credit,
+                             and the wait ends. Sets no status bit from
+                             release 1.3; releases 1.0 to 1.2 set
+                             ``STATUS.rx_framing``.
+link acknowledgment, no      Stored. The partial flit is dropped and returns     Stored, no effect
+restart pending              its link credit; the acknowledgment has no other
+                             effect. Sets no status bit from release 1.3;
+                             releases 1.0 to 1.2 set ``STATUS.rx_framing``.
+reserved                     Not stored. The partial flit is dropped when the    Not stored. Sets
+                             next flit header or acknowledgment arrives. Sets    ``STATUS.rx_framing``
+                             ``STATUS.rx_framing``.
+===========================  ==================================================  ==================================
+
+The link waits from a reset of the core or of the port's receive domain until the first acknowledgment that the packer takes after it, whichever restart word the die answered. A dropped partial flit returns its link credit unless the link waits. While the link waits, the packer drops every stored word, so only the acknowledgment acts on it, and flits are accepted from the next word on.
 
 Link credits
 ~~~~~~~~~~~~
@@ -135,7 +157,9 @@ A reset loses the words in a receive buffer, and with them their link credits, s
 
 On a restart word the die drops any frame it was receiving, stops sending flits, sets its link credits to 6 and sends a link acknowledgment. A flit that the die was sending is cut, and the die sends it again in full after the acknowledgment. From a reset of the core or of the port's receive domain until the acknowledgment, the slice drops every received word but the acknowledgment, and it accepts flits from the next word on. An acknowledgment of a restart sent before a core reset therefore also ends the wait after that reset.
 
-The slice counts four payload words after a cut flit's header word, as after any other. An acknowledgment that reaches the pins within those four words still takes effect, but it also sets ``STATUS.rx_framing`` (section "Receive lanes"). To keep the bit clear, a die that cuts a flit sends idle words until four words have followed the cut flit's header word, and then its acknowledgment. Software that sees ``rx_framing`` set just after a restart cannot tell this case from a framing error of the die.
+The die may send its acknowledgment on the word after the cut, which can fall among the cut flit's four payload words. From release 1.3 such an acknowledgment ends the cut flit and sets no status bit (section "Receive lanes"). Releases 1.0 to 1.2 also set ``STATUS.rx_framing`` for it, and software cannot tell that from a framing error of the die. With those releases a die keeps the bit clear by sending idle words until four words have followed the cut flit's header word, and then its acknowledgment; that order is also correct from release 1.3.
+
+An acknowledgment of a restart word sent before a reset can end the wait after that reset, before the die has seen the restart word that the reset causes. That later restart word then finds the link up. It sets the die's link credits to 6 while flits that the die sent before it are still in the receive buffer, and those flits, and a flit that it cuts, return their link credits afterwards. The die can then hold more link credits than the buffer has room for, and a flit sent with one of them can be dropped with ``STATUS.rx_overflow`` while the buffer is full. Every release behaves so, and only a change of the packer, which would count restart words against acknowledgments, removes it.
 
 Adapter ports
 -------------
@@ -241,7 +265,8 @@ cycle
 Flit for a die whose credit is zero               It waits at the head of its packer's queue and holds back the flits
                                                   behind it.
 Restart word and a flit that the die is sending   The die cuts the flit and sends it again after its acknowledgment.
-                                                  The slice drops the cut words and delivers the flit once. An
+                                                  The slice drops the cut words and delivers the flit once. From
+                                                  release 1.3 no status bit is set. In releases 1.0 to 1.2 an
                                                   acknowledgment within four words of the cut flit's header word
                                                   also sets ``STATUS.rx_framing``.
 Write to ``RELEASES_A`` or ``RELEASES_B`` in the   The write clears the count first and the release is counted after
