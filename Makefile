@@ -83,19 +83,26 @@ ci:
 
 # Every release from a clean build to GDS and the hand-off views, then for each release that
 # SIGNOFF_RELEASES names (the newest by default) the whole sign-off, the project's own checks and the
-# views check, one sign-off run at a time. Releases 1.0 and 1.1 are built either way, as release
-# 1.2's start.
+# views check, one sign-off run at a time. Releases 1.0 to 1.2 are built either way, as release
+# 1.3's start.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-SIGNOFF_RELEASES ?= 1.2
+SIGNOFF_RELEASES ?= 1.3
 signoff:
 	$(MAKE) final gds
 	$(MAKE) eco1-final eco1-gds
 	$(MAKE) eco2-final eco2-gds
-	$(MAKE) -j 4 eco2-views eco2-lanes
+	$(MAKE) eco3-final eco3-gds
+	$(MAKE) -j 4 eco3-views eco3-lanes eco3-paths
+	@if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.2 "; then $(MAKE) -j 4 eco2-views eco2-lanes; fi
 	@if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.1 "; then $(MAKE) -j 4 eco1-views eco1-lanes; fi
 	@if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.0 "; then $(MAKE) -j 4 views lanes; fi
 	@failed=""; \
+	if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.3 "; then \
+	  signoff run signoff/$(TOP)_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco3"; \
+	  $(MAKE) eco3-checks || failed="$$failed eco3-checks"; \
+	  $(MAKE) eco3-check-handoff || failed="$$failed eco3-check-handoff"; \
+	fi; \
 	if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.2 "; then \
 	  signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco2"; \
 	  $(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
@@ -129,3 +136,4 @@ include tools/equiv.mk
 include model/model.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk

@@ -580,3 +580,94 @@ cells_moved        0       every start cell is locked
 cells_resized      0       no start cell is sized
 nets_rerouted      800     84 tie nets and up to 1.2 neighbours for each added cell
 =================  ======  ==========================================================================
+
+Metal-only ECO
+--------------
+
+Release 1.3 changes how each receive front decodes a link acknowledgment among a flit's payload words (*Skardu-ELF interface*, section "Receive lanes"). It is made on release 1.2's routed layout in the metal layers alone: every cell, its place and the fill stay release 1.2's, and one spare gate of each receive front's group takes the change. ``make final gds views``, ``make eco1-final eco1-gds eco1-views`` and ``make eco2-final eco2-gds eco2-views`` still build releases 1.0 to 1.2.
+
+The change
+~~~~~~~~~~
+
+The receive front counts four payload words after a flit header word and takes any word with the frame lane high among them as a framing error. Release 1.3 leaves a link acknowledgment out of that error, in one line of ``die_rx`` (``eco/rx_framing_rtl.patch``)::
+
+   framing_error = write_open && ((capture_frame && inside_flit && !link_ack_word) || reserved_word)
+
+Everything else stays. The acknowledgment still ends the partial flit in the receive front, is stored and reaches the packer, which drops the partial flit and ends a pending wait as before.
+
+Whether a restart is pending is known only in the packer, in ``core_clk``. Leaving the bit clear only for an acknowledgment that ends a wait would need that state in the receive domain, a new register on the receive clock tree, outside the scan chains, set by the resets and cleared by the acknowledgment. That is a new clock sink and more than one group's gates. Gating the core side's framing event with the packer's wait state instead races the synchronizer, because the event and the acknowledgment's FIFO entry cross in separate bits and can arrive a core cycle apart. The change therefore drops the error for every acknowledgment among payload words. An acknowledgment that no restart asked for and that falls inside a flit then sets no status bit, where releases 1.0 to 1.2 set ``rx_framing``. It still drops the partial flit, whose link credit returns, and the frame that lacks it never completes.
+
+Gates
+~~~~~
+
+In release 1.2's netlist each front's framing decision is one net, the inverted framing error, which an ``AO221`` drives into the four binary and four Gray bits of the framing count. The capture registers have ``QN`` only, so the kind bits reach the decode inverted. The patch ORs the acknowledgment term into that net with the group's ``AO22x1``, whose A inputs both take the old net, and the group's ``BUFx4f`` drives the result back to the count::
+
+   framing_open_eco = old_decision | (top_bits_zero & data_bit_60)
+
+``top_bits_zero`` is the existing decode of ``capture_data[63:61]`` equal to zero (with the frame lane on front A), and ``data_bit_60`` the existing inverter of ``capture_data[60]``'s ``QN``. With the frame lane low the old decision is already 1, so the term needs no frame bit. The old net's three loads move to the buffer's output. ``eco/find_framing.py`` finds the nets on release 1.2's netlist by their function: the one net that every framing count bit reads and that alone carries the capture and payload count registers into them, and the decode and the inverter behind it. It evaluates the old and the patched decision from the Liberty functions over all 1,024 states of their ten register inputs against both RTL lines, and stops on any difference.
+
+=========  ===============================  ===========================  ================  ===========================
+Front      Old decision (driver)            Top bits zero (driver)       Data bit 60       Spares
+=========  ===============================  ===========================  ================  ===========================
+A          ``_040244_`` (``AO221x1``)       ``_025553_`` (``AND4x1``)    ``net1212``       ``spare_rxa_mux0``, ``buf0``
+B          ``_040661_`` (``AO221x2``)       ``_027833_`` (``AND3x1``)    ``_027941_``      ``spare_rxb_mux0``, ``buf0``
+=========  ===============================  ===========================  ================  ===========================
+
+The spare's output net is ``u_die_rx_a.framing_open_unbuffered`` (front A), and the buffer's output, which takes the three loads, is ``u_die_rx_a.framing_open_eco``, and likewise for front B. ``eco/framing_spares.tcl`` lists the four spares with the net on each pin, and the spare check holds the layout to it. No register, crossing, clock sink or scan cell is added, so the clock trees and the chains are release 1.2's. Each receive group keeps twelve unused cells, among them its flop.
+
+Wires and timing
+~~~~~~~~~~~~~~~~
+
+The receive groups stand at the inner end of the receive regions, 14.8 um from the core's west edge, and the framing logic was placed by the flow in the band between the arrays, 25 to 50 um east of them. Every new wire but the short one inside the group therefore runs 35 to 90 um. The wire back to the count is the longest, and a first layout without the buffer drove front B's 87.8 um of it from the ``AO22x1`` alone, with a slew of 266 ps at SS against the 320 ps limit. The group's ``BUFx4f`` now drives it, as section "Spare cells" asks for any wire over about 40 um. The wires into the spare come from the logic's own gates, at up to 66 um.
+
+The stage reports each routed net's wire before and after (``build/eco3/eco/eco_changes.rpt``):
+
+==========================================  ======================================  ========  =======
+Net                                         Role                                    Before    After
+==========================================  ======================================  ========  =======
+``_040244_``                                front A old decision, to the spare      27.3 um   53.3 um
+``_025553_``                                front A top bits zero, also the spare   2.3 um    51.9 um
+``net1212``                                 front A data bit 60, also the spare     30.2 um   51.9 um
+``u_die_rx_a.framing_open_unbuffered``      front A spare to buffer                 new       1.5 um
+``u_die_rx_a.framing_open_eco``             front A buffer to the count             new       60.2 um
+``spare_rxa_low1``                          group tie net, two fewer pins           3.7 um    2.9 um
+``_040661_``                                front B old decision, to the spare      52.7 um   33.8 um
+``_027833_``                                front B top bits zero, also the spare   2.0 um    35.8 um
+``_027941_``                                front B data bit 60, also the spare     29.6 um   65.8 um
+``u_die_rx_b.framing_open_unbuffered``      front B spare to buffer                 new       1.3 um
+``u_die_rx_b.framing_open_eco``             front B buffer to the count             new       85.9 um
+``spare_rxb_low1``                          group tie net, two fewer pins           3.3 um    2.9 um
+==========================================  ======================================  ========  =======
+
+The longest net, 85.9 um, is within the 100 um, and the fix adds 158 um of wire on front A and 138 um on front B.
+
+The changed paths start at the capture registers and end at the framing count registers, in the receive clock. ``make eco3-paths`` times the worst path through each buffer's output on the ECO's layout, and through the old decision on release 1.2's, one corner a session with the extracted parasitics:
+
+=========  ==========================  ==========================  ===========================
+Front      Setup at SS, release 1.2    Setup at SS, release 1.3    Hold at FF, 1.2 and 1.3
+=========  ==========================  ==========================  ===========================
+A          +298.0 ps                   +76.5 ps                    +69.3 ps, +103.5 ps
+B          +265.8 ps                   +152.7 ps                   +81.8 ps, +123.1 ps
+=========  ==========================  ==========================  ===========================
+
+Front A's path goes from ``capture_frame`` through the decode and the ``AO221`` to the group and back, about 113 um of wire in all, and ends at ``framing_binary[3]``.
+
+Layers
+~~~~~~
+
+The spares' pins and the logic's pins are on M1, and M2 to M4 reach between them in the band between the arrays. The changed nets are routed on M2 to M4, with pin access on M1. Their old wires are taken off, and those of four of them (the two old decisions and the two data bit 60 nets) climb to M5 and M6 on their way east or south, so M1 to M6 and V1 to V5 change. V6 and every layer above are kept, and the sign-off configuration compares them with release 1.2's under ``layers``. Keeping the old wires on M5 and M6 would leave each old decision net's wire on the pins of loads that are now on another net, and cutting them only below M5 would leave stubs that no net uses.
+
+Estimate and how other wires are held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each front changes the pins of six nets: the old decision, the top-bits decode, the data bit inverter, the spare's output, the buffer's output and the tie net that held the spare's and the buffer's inputs (``spare_rxa_low1``, ``spare_rxb_low1``). Twelve nets in all. ``make eco3`` runs ``eco/framing_eco.tcl`` on release 1.2's final database. It reconnects the spares, removes the wires of the changed nets, and holds every other net by giving it a copy of its wires as special wiring, which the router treats as fixed. It routes the changed nets alone, then takes the copies off, so each held net keeps its own wires. It stops if any cell was added, removed, moved or resized, or if any other net's wires differ from release 1.2's. No repair runs.
+
+=================  ======  ==========================================================================
+Figure             Most    From
+=================  ======  ==========================================================================
+cells_added        0       the spares are release 1.2's cells
+cells_removed      0       no cell is removed
+cells_moved        0       no cell moves
+cells_resized      0       no cell is sized
+nets_rerouted      12      six nets a front
+=================  ======  ==========================================================================

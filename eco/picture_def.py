@@ -10,6 +10,7 @@ parser.add_argument("--def", dest="source", required=True)
 parser.add_argument("--keep", required=True, help="regular expression of the instance names to keep")
 parser.add_argument("--out", required=True)
 parser.add_argument("--no-supply-pins", action="store_true", help="leave out the supply pins, whose straps cover small cells")
+parser.add_argument("--nets", nargs="*", default=[], help="nets whose wires to keep, without their pins")
 options = parser.parse_args()
 keep = re.compile(options.keep)
 
@@ -29,6 +30,26 @@ for line in lines:
         out.append(f"COMPONENTS {len(kept)} ;")
         out.extend(line for item in kept for line in item)
         out.append("END COMPONENTS")
+        continue
+    if words[:1] == ["NETS"] and options.nets:
+        section = "wires"
+        wires = []
+        net = None
+        continue
+    if section == "wires":
+        if words[:2] == ["END", "NETS"]:
+            section = None
+            out.append(f"NETS {len(wires)} ;")
+            out.extend(line for item in wires for line in item)
+            out.append("END NETS")
+        elif line.startswith("    - "):
+            net = words[1] if words[1].replace("\\", "") in options.nets else None
+            if net:
+                wires.append([f"    - {net} + USE SIGNAL"])
+        elif net and line.lstrip().startswith(("+ ROUTED", "NEW")):
+            wires[-1].append(line)
+        if net and line.rstrip().endswith(";") and not wires[-1][-1].rstrip().endswith(";"):
+            wires[-1][-1] += " ;"
         continue
     if words[:1] in (["NETS"], ["SPECIALNETS"], ["GROUPS"]):
         section = "nets"
@@ -66,5 +87,5 @@ for line in lines:
         continue
     out.append(line)
 open(options.out, "w").write("\n".join(out) + "\n")
-print(f"picture: {len(kept)} instances kept")
+print(f"picture: {len(kept)} instances kept" + (f", wires of {len(wires)} nets" if options.nets else ""))
 sys.exit(0 if kept else 1)

@@ -56,6 +56,20 @@ set settings [read_settings $cells_file \
 dict with settings {}
 set plan [dict get [read_settings $plan_file spare_groups] spare_groups]
 
+# Read the spares that an ECO uses, with the net on each of their pins
+set used_file [setting SPARE_USED ""]
+set used_pins {}
+if {$used_file ne ""} {
+  puts "check: reading $used_file"
+  foreach item [dict get [read_settings $used_file spare_used] spare_used] {
+    lassign $item cell pins
+    if {[llength $item] != 2 || ![string match spare_* $cell] || [llength $pins] % 2} {
+      give_up "$used_file: item {$item} does not parse"
+    }
+    foreach {pin net} $pins { dict set used_pins "$cell $pin" $net }
+  }
+}
+
 set unparsed {}
 set kinds {}
 foreach item $spare_mix {
@@ -482,10 +496,11 @@ dict for {group cells} $members {
     dict set tie_nets [$net getName] $group
   }
 
-  # Check that every input is on a tie net of its own group
+  # Check that every input is on a tie net of its own group, but for the pins that an ECO uses
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      if {[dict exists $used_pins "[$inst getName] [[$iterm getMTerm] getName]"]} continue
       incr input_count
       set net [$iterm getNet]
       if {$net eq "NULL"} {
@@ -527,6 +542,7 @@ dict for {group cells} $members {
     if {[regexp {_tie[0-9]+$} [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [[$iterm getMTerm] getIoType] eq "INPUT"} continue
+      if {[dict exists $used_pins "[$inst getName] [[$iterm getMTerm] getName]"]} continue
       incr output_count
       set net [$iterm getNet]
       if {$net eq "NULL"} continue
@@ -541,6 +557,33 @@ dict for {group cells} $members {
 verdict [expr {$output_count > 0 && ![llength $output_faults]}] "every one of $output_count spare outputs\
   unconnected ([llength $output_faults] connected)"
 list_offenders $output_faults
+
+# Check the pins that an ECO uses
+# Each must be on its listed net, and a used output must drive at least one cell besides the spare.
+if {[dict size $used_pins]} {
+  puts "check: used spares"
+  set used_faults {}
+  dict for {key net_name} $used_pins {
+    lassign $key cell pin
+    set inst [$block findInst $cell]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    if {$iterm eq "NULL"} {
+      lappend used_faults "$cell/$pin is not in the layout"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne $net_name} {
+      lappend used_faults "$cell/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], $net_name wanted"
+      continue
+    }
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2} {
+      lappend used_faults "$cell/$pin drives $net_name, which reaches no other cell"
+    }
+  }
+  verdict [expr {![llength $used_faults]}] "each of [dict size $used_pins] used spare pins on its listed net\
+    ([llength $used_faults] faults)"
+  list_offenders $used_faults
+}
 
 # Check that no spare pin is on a clock or scan net
 puts "check: clock and scan"

@@ -256,11 +256,13 @@ checks-bad: checks-bad-inputs
 # Spare cell groups of release 1.2 on its final layout
 SPARE_DB = build/eco2/final/final.odb
 SPARE_GROUPS = eco/spare_groups.tcl
+SPARE_USED =
 
-.PHONY: check-spares checks-bad-spares
+.PHONY: check-spares checks-bad-spares checks-bad-used-spares
 
 check-spares:
-	SPARE_DB=$(SPARE_DB) SPARE_GROUPS=$(SPARE_GROUPS) CHECK_THREADS=$(THREADS) $(PNR_RUN) scripts/check_spares.tcl
+	SPARE_DB=$(SPARE_DB) SPARE_GROUPS=$(SPARE_GROUPS) SPARE_USED=$(SPARE_USED) CHECK_THREADS=$(THREADS) \
+	  $(PNR_RUN) scripts/check_spares.tcl
 
 # Bad inputs of the spare check
 # The plan gains a copy of its last group under a new name, which the layout lacks, and one spare
@@ -280,3 +282,15 @@ checks-bad-spares:
 	$(call expect,fail,spares-output-connected,check-spares SPARE_DB=$(BAD_DIR)/spare_output.odb); \
 	if [ $$wrong -ne 0 ]; then echo "checks-bad: $$wrong runs did not end as expected"; exit 1; fi; \
 	echo "checks-bad: the spare check failed on both bad inputs"
+
+# Bad input of the used spare list
+# One used pin is listed on its neighbour's net, which the layout does not have there.
+checks-bad-used-spares:
+	@mkdir -p $(BAD_DIR)
+	@test -f '$(SPARE_USED)' && test -f '$(SPARE_DB)' || { echo "checks-bad: no used spare list or layout"; exit 1; }
+	awk '!done && /B2 / { sub(/B2 [^ ]+/, "B2 " $$3); done = 1 } { print }' $(SPARE_USED) > $(BAD_DIR)/spares_used_wrong.tcl
+	@if cmp -s $(SPARE_USED) $(BAD_DIR)/spares_used_wrong.tcl; then echo "checks-bad: no pin to move"; exit 1; fi
+	@wrong=0; \
+	$(call expect,fail,spares-used-pin-wrong,check-spares SPARE_USED=$(BAD_DIR)/spares_used_wrong.tcl); \
+	if [ $$wrong -ne 0 ]; then echo "checks-bad: $$wrong runs did not end as expected"; exit 1; fi; \
+	echo "checks-bad: the spare check failed on the wrong used pin"
