@@ -213,12 +213,14 @@ A reset loses the flits in a receive buffer together with their link credits, so
 
 1. Count link credits. Start with 6 after a restart. Spend one on every flit header word, and add one for every payload word whose frame lane is high and the count in every link-credit word.
 2. Count each frame's payload words (4 *L* after a frame header word of length *L*), so that you can tell payload from other words.
-3. On a restart word, drop any frame you are receiving, stop sending flits, set your link credits to 6 and send one link acknowledgment word (frame lane high, ``data[63:60]`` = 1). If the restart cuts a flit that you are sending, send idle words (frame lane low) until four words have followed its header word, and only then the acknowledgment.
+3. On a restart word, drop any frame you are receiving, stop sending flits, set your link credits to 6 and send one link acknowledgment word (frame lane high, ``data[63:60]`` = 1). With releases 1.0 to 1.2, if the restart cuts a flit that you are sending, send idle words (frame lane low) until four words have followed its header word, and only then the acknowledgment. From release 1.3 the acknowledgment may follow the cut at once.
 4. Send flits again from the word after the acknowledgment, the cut flit first.
 
 After a core reset the slice's transmit lanes stay idle for 1,040 cycles after the reset ends, so that a die cut off in the middle of a frame finishes counting its payload, and then the restart word follows. It goes before any frame, even one that became ready during the gap. A configuration answer, credit or link-credit word can precede it only if your die sent flits during the gap, and your die handles such a word as usual (*Skardu-ELF specification*, section "Link restart"). Layouts before run 13 could send a frame ahead of the restart word in that case. After a receive reset alone the restart word comes between frames once the receive buffer is empty. From the reset until it sees your acknowledgment, the slice drops every received word but the acknowledgment, and returns no link credit for them.
 
-The slice counts four payload words after every flit header word, also after one that the restart cut. An acknowledgment inside that count still ends the restart, but the slice also takes it as a framing error and sets ``STATUS.rx_framing``, which is why step 3 pads the cut flit. A reserved word sent while the slice waits for the acknowledgment sets ``STATUS.rx_framing`` as well.
+The slice counts four payload words after every flit header word, also after one that the restart cut. From release 1.3 an acknowledgment inside that count ends the cut flit and the restart and sets no status bit, so your die may acknowledge on the word after the cut. Releases 1.0 to 1.2 also take it as a framing error and set ``STATUS.rx_framing``, which is why step 3 pads the cut flit; the padding is correct with every release. A reserved word sent while the slice waits for the acknowledgment sets ``STATUS.rx_framing`` in every release.
+
+An acknowledgment that your die sends for a restart word from before a reset of the slice can end the wait after that reset, and the restart word that follows then finds the link up. Your die can then hold more link credits than the slice's buffer has room for (*Skardu-ELF interface*, section "Link restart"). This holds for every release.
 
 To keep one flit per five cycles on a receive port, send your next header word within 16 cycles of sampling a returned link credit. The slice uses the other 14 of the 30 cycles that 6 credits cover.
 
@@ -322,7 +324,8 @@ Known weaknesses
 
 - The match of the receive lanes to their clock depended on the clock tree stage. In trials 9 to 9c die B's lanes came out of that stage 40 to 55 ps early at SS, and in two of them nine lanes ended at up to 85 ps against the ±70 ps window. The flow's lane offset had read the receive reset path through each lane's reset gate. The flow now times the offset on the lane's own path and fixes the lane cells at the pins, and run 13's lanes end within 26.6 ps. Read the lane skew report of every new layout.
 - The macro model is typical-only, as described above.
-- An acknowledgment that follows a cut flit's header word within four words sets ``STATUS.rx_framing``, although a die that acknowledges at once breaks no rule of the link. The slice's receive front counts the cut flit's payload words and does not know about the restart. No word is lost or duplicated, and padding the cut flit (step 3 of *Link restart*) keeps the bit clear. Changing this would need an ECO of the receive front (``die_rx``).
+- In releases 1.0 to 1.2 an acknowledgment that follows a cut flit's header word within four words sets ``STATUS.rx_framing``, although a die that acknowledges at once breaks no rule of the link. Padding the cut flit (step 3 of *Link restart*) keeps the bit clear. Release 1.3 removes this in the receive front (``die_rx``). In exchange, from release 1.3 an acknowledgment that no restart asked for sets no status bit when it falls inside a flit. It still drops that partial flit.
+- An acknowledgment of a restart word from before a reset of the slice can end the wait after that reset, and the die can then hold more link credits than the receive buffer has room for (*Link restart* above). Only a change of the packer's RTL removes it, which a metal-only ECO cannot make.
 - The margins are small. Sign-off's worst setup slack at SS is +2.3 ps on ``adpb_in_flit[173]`` in run 13, +1.25 ps in release 1.1 and +2.1 ps in release 1.2. The flow's own timer reads +3.9, +1.4 and +1.4 ps on the same layouts since commit db350c3, whose final stage times the core clock mux as sign-off does (*Release counter ECO (release 1.1)*, section "The flow's adapter slack"). Sign-off puts the hold of the transmit lanes at +1.0 ps at SS (``txa_data[34]``), and the latest ``core_clk`` sink arrives 368.2 ps after the pin at SS against the specification's 380 ps. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
 - In ``shift``, the paths into the flip-flops' D pins and the clock gates' enables are false paths. The scan shift simulation, which drives every functional input with new random values on each shift cycle and still flushes every chain, is the evidence for them.
 - The timing models are pessimistic against the flat block. In run 13's views check a port's slack through the model is lower than on the flat block by up to 58.5 ps in ``func`` at SS (the setup of ``core_rst_n``), 30 to 35 ps on the adapter outputs and ``adp*_in_ready``, 4 to 8 ps on the adapter inputs and 13 to 16 ps on the transmit lanes' setup. In ``shift`` the difference reaches 122.9 ps at SS (``txa_data[32]``). At FF the largest differences are 34.6 ps in ``func`` and 67.5 ps in ``shift``. A top timed through the models therefore sees 25 slacks in ``func`` at SS that are negative through the model and met on the flat block (the setup of 23 adapter inputs, 22 of them on adapter B, the setup of ``txb_data[24]`` and the hold of ``txa_data[34]``), and in ``shift`` the hold of 6 ``scan_in`` ports at SS and 14 at FF. Time these ports on the flat block, with the netlist, the SPEF and the hand-off SDC, before you treat them as misses.

@@ -101,6 +101,8 @@ reserved                     Not stored. The partial flit is dropped when the   
                              ``STATUS.rx_framing``.
 ===========================  ==================================================  ==================================
 
+A reserved word among a flit's payload words also ends the count of payload words: the words with the frame lane low that would have filled the flit's remaining payload slots are idle and not stored, in every release.
+
 The link waits from a reset of the core or of the port's receive domain until the first acknowledgment that the packer takes after it, whichever restart word the die answered. A dropped partial flit returns its link credit unless the link waits. While the link waits, the packer drops every stored word, so only the acknowledgment acts on it, and flits are accepted from the next word on.
 
 Link credits

@@ -46,18 +46,24 @@ signoff_verdict() {
   [[ "$verdict" =~ ^SIGNOFF\ ($accept) ]]
 }
 
+# Release 1.3's sources, the newest, with their testbench, mutants and coverage
 function_checks() {
-  signoff run signoff/skardu_elf.toml --only lock,design,bench,mutants,coverage -j 4 \
+  make eco3-src || return 1
+  signoff run signoff/skardu_elf_eco3.toml --only lock,design,bench,mutants,coverage -j 4 \
     --out build/signoff_function
   signoff_verdict build/ci/function.log "PASS|OPEN|PARTIAL"
 }
 
-# The release counter ECO's sources, testbench and coverage, on the patched copy
-eco_function_checks() {
+# The frozen sources of releases 1.0 and 1.1, design and testbench only
+# Their RTL changes no more, and release 1.3's mutants and coverage run over the same modules.
+older_function_checks() {
   make eco-src || return 1
-  signoff run signoff/skardu_elf_eco1.toml --only lock,design,bench,coverage -j 2 \
-    --out build/signoff_eco1_function
-  signoff_verdict build/ci/eco_function.log "PASS|OPEN|PARTIAL"
+  signoff run signoff/skardu_elf.toml --only lock,design,bench -j 2 --out build/signoff_base_function \
+    > build/ci/base_function.log 2>&1
+  signoff_verdict build/ci/base_function.log "PASS|OPEN|PARTIAL" || return 1
+  signoff run signoff/skardu_elf_eco1.toml --only lock,design,bench -j 2 --out build/signoff_eco1_function \
+    > build/ci/eco1_function.log 2>&1
+  signoff_verdict build/ci/eco1_function.log "PASS|OPEN|PARTIAL"
 }
 
 early_checks() {
@@ -72,10 +78,10 @@ echo "ci: function started"
 function_checks > build/ci/function.log 2>&1 &
 function_job=$!
 
-eco_function_start=$(date +%s)
-echo "ci: eco_function started"
-eco_function_checks > build/ci/eco_function.log 2>&1 &
-eco_function_job=$!
+older_function_start=$(date +%s)
+echo "ci: older_function started"
+older_function_checks > build/ci/older_function.log 2>&1 &
+older_function_job=$!
 
 # Run the flow at full size through detailed routing and the final netlist, then hold it to its targets
 step flow make final
@@ -96,10 +102,17 @@ step spares_results make eco2-flow-gate
 step spares_placement make check-spares
 step spares_equivalence make eco2-equiv
 
+# Fix the receive framing in the metal layers on that layout, hold it to the same gates and prove it
+# against release 1.3's patched RTL
+step framing_flow make eco3-final
+step framing_results make eco3-flow-gate
+step framing_spares make check-spares SPARE_DB=build/eco3/final/final.odb SPARE_USED=eco/framing_spares.tcl
+step framing_equivalence make eco3-equiv
+
 wait "$function_job"
 record function $? $(( $(date +%s) - function_start ))
-wait "$eco_function_job"
-record eco_function $? $(( $(date +%s) - eco_function_start ))
+wait "$older_function_job"
+record older_function $? $(( $(date +%s) - older_function_start ))
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
