@@ -92,7 +92,7 @@ signoff:
 	$(MAKE) final gds
 	$(MAKE) eco1-final eco1-gds
 	$(MAKE) eco2-final eco2-gds
-	$(MAKE) eco3-final eco3-gds
+	$(MAKE) eco3-synth eco3-final eco3-gds
 	$(MAKE) -j 4 eco3-views eco3-lanes eco3-paths
 	@if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.2 "; then $(MAKE) -j 4 eco2-views eco2-lanes; fi
 	@if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.1 "; then $(MAKE) -j 4 eco1-views eco1-lanes; fi

@@ -152,7 +152,7 @@ eco3-check-handoff:
 	$(CHECK_MAKE) check-handoff $(FRAMING_CHECK_VARS)
 
 # ECO netlist against release 1.3's patched RTL
-eco3-equiv:
+eco3-equiv: $(FRAMING_DIR)/synth/$(TOP).v
 	$(CHECK_MAKE) equiv EQUIV_DIR=$(shell readlink -f build)/eco3/equiv EQUIV_NETLIST=$(FRAMING_DIR)/final/$(TOP).v \
 	  RTL_FILES="$(FRAMING_RTL_FILES)" SYNTH_DIR=$(FRAMING_DIR)/synth
 

@@ -57,7 +57,8 @@ dict with settings {}
 set plan [dict get [read_settings $plan_file spare_groups] spare_groups]
 
 # Read the spares that an ECO uses, with the net on each of their pins
-set used_file [setting SPARE_USED ""]
+# No list means that no spare is used yet, as in release 1.2
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
 set used_pins {}
 if {$used_file ne ""} {
   puts "check: reading $used_file"
