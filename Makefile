@@ -122,7 +122,7 @@ signoff:
 	echo "signoff: releases $(SIGNOFF_RELEASES) passed"
 
 # The same from a clean checkout with the release bars, under which any open item fails
-# RELEASE_FLAGS=--record also writes each configuration's figures to runs/signoff.csv.
+# The release bars compare the figures with runs/signoff.csv, which make signoff SIGNOFF_FLAGS=--record writes.
 RELEASE_FLAGS ?=
 release:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }

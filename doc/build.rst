@@ -70,7 +70,7 @@ Commands
    * - ``make signoff``
      - releases 1.0 to 1.2 to GDS as the start of release 1.3, release 1.3 to GDS with its views, lane windows and framing paths, then ``signoff run`` on release 1.3's configuration, ``make eco3-checks`` and ``make eco3-check-handoff``; it fails at the end if any of them failed. ``SIGNOFF_RELEASES="1.3 1.2 1.1 1.0"`` also builds the views of the older releases and signs them off in turn
    * - ``make release``
-     - ``make signoff`` (release 1.3 by default) with sign-off's release bars (``--release``), under which any open item fails; the checkout must have no changes, and ``RELEASE_FLAGS=--record`` also records the figures
+     - ``make signoff`` (release 1.3 by default) with sign-off's release bars (``--release``), under which any open item fails; the checkout must have no changes. The release bars compare the figures with the record, so a new release is first recorded by ``make signoff SIGNOFF_FLAGS=--record``, whose figures are committed to ``runs/signoff.csv``
 
 ``make ci`` is the test command that ``.ci/run`` calls after it has checked that ``signoff``, ``verilator`` and ``openroad`` are installed. The result of its latest run is given in *Release status*, section "Continuous integration".
 

@@ -3,7 +3,7 @@ Skardu-ELF integration notes
 
 Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is a rectangle about 183 um wide and 227 um tall (the LEF gives the exact outline), with signal pins on M4 to M7 and supply pins on M9. Eight of these slices sit on the emulation interconnect die. Each slice connects two local emulation dies on its west edge to SerDes link adapter A on its north edge and adapter B on its south edge. The block is built with ``NUM_DIES`` = 32 tracked dies. The signals at the pins, the flit format and the register map are given in *Skardu-ELF interface*, and the structure and budgets behind them in *Skardu-ELF specification*. These notes give what you need to place, clock, reset, power and connect the block.
 
-Each measured figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. The current release is 1.2, built on release 1.0's layout by two ECOs (below). Release 1.1 added the release counters and release 1.2 added spare cells. Release 1.0's layout is that of run 13, which the current commit builds. Run 13 is ``make signoff`` with ``--record`` from a clean checkout of commit 70b4411, on the RTL in which a core reset sends the restart word before any frame (*Link restart* below). It placed 90,751 cells. Its whole sign-off printed ``SIGNOFF PASS skardu_elf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. The project's own checks (utilization, SLVT share, scan shift, four-state reset, core clock tree, receive clocks and lane skew) and the check of the hand-off views passed on the same layout.
+Each measured figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. The current release is 1.3, built on release 1.0's layout by three ECOs (below). Release 1.1 added the release counters, release 1.2 added spare cells and release 1.3 changed the receive fronts' framing in the metal layers. Release 1.0's layout is that of run 13, which the current commit builds. Run 13 is ``make signoff`` with ``--record`` from a clean checkout of commit 70b4411, on the RTL in which a core reset sends the restart word before any frame (*Link restart* below). It placed 90,751 cells. Its whole sign-off printed ``SIGNOFF PASS skardu_elf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. The project's own checks (utilization, SLVT share, scan shift, four-state reset, core clock tree, receive clocks and lane skew) and the check of the hand-off views passed on the same layout.
 
 Release 1.1
 -----------
@@ -22,6 +22,13 @@ Release 1.2
 Release 1.2 is release 1.1 with 42 groups of spare cells for a later fix in the metal layers alone (*Spare cells* below). They were added to release 1.1's routed layout as ECO E2 (*Runs*), so the pins, ports, clocks, modes, outline, pin order and scan chains are release 1.1's, and every start cell is release 1.1's, in the same place and of the same size. Every spare input is tied low and every spare output is open, and the netlist was proved equal to release 1.1's patched RTL. ``make eco2-views`` builds release 1.2's views into ``build/eco2/views/``, the same kinds as the table below, and ``make eco2-check-handoff`` reads them back.
 
 The only sign-off figure that moved is the worst setup slack, +2.1 ps at SS on ``adpb_in_flit[173]`` against release 1.1's +1.25 ps. No path changed. The router moved five ``core_clk`` leaf nets around the new cells, which shifted the mean arrival at SS by 0.003 ps, and sign-off then chose another register nearest the mean to count the adapter budgets from (*Spare cell ECO (release 1.2)*). The other sign-off figures are release 1.1's within 0.1 ps, among them the transmit lanes' hold, the static drop and the power on the workload.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one change of behaviour. A link acknowledgment among a flit's payload words no longer sets ``STATUS.rx_framing`` (*Skardu-ELF interface*, section "Receive lanes"), so your die may acknowledge a restart on the word after a cut flit (*Link restart* below). The change was made on release 1.2's routed layout in the metal layers alone (ECO E3 in *Runs*). Every cell, its place and the fill are release 1.2's, and so are the pins, ports, clocks, modes, outline, pin order, clock trees and scan chains. The spare ``AO22x1`` and ``BUFx4f`` of the ``rxa`` and ``rxb`` groups now carry the change (``spare_rxa_mux0``, ``spare_rxa_buf0``, ``spare_rxb_mux0`` and ``spare_rxb_buf0``), and the netlist was proved equal to release 1.3's patched RTL. ``make eco3-views`` builds release 1.3's views into ``build/eco3/views/``, the same kinds as the table below, and ``make eco3-check-handoff`` reads them back.
+
+The flow's worst slacks, the clock trees, the lane windows and the chains are release 1.2's. The lane report differs in one arrival by 0.1 ps, and the changed framing paths keep at least 76.5 ps of setup at SS and 103.5 ps of hold at FF (*Receive framing ECO (release 1.3)*).
 
 The other figures in these notes are release 1.0's (run 13) where they do not say otherwise.
 
@@ -307,6 +314,8 @@ A metal-only fix takes the nearest group's cells as follows:
 - Route only the nets that changed, and compare the layout with release 1.2's under sign-off's ``[frozen]`` check with ``base_layers`` kept, so that only metal and via layers differ.
 
 The spare gates, the buffers and the tie cells are marked don't-touch in the database, so the flow's repair leaves them alone. The flops are left free, because a don't-touch flop stops the clock tree builder.
+
+Release 1.3 followed these steps with ``make eco3`` and used four cells: the ``AO22x1`` and ``BUFx4f`` of the ``rxa`` group and of the ``rxb`` group. ``eco/framing_spares.tcl`` lists each used cell with the net on every pin, and ``make check-spares SPARE_USED=eco/framing_spares.tcl`` holds the layout to it. Each receive group keeps its other twelve cells, among them its flop, and the other 40 groups are untouched. The stage kept the layers from V6 up, because the changed nets' old wires reached M6.
 
 Estimates
 ---------

@@ -83,6 +83,10 @@ E1r    32          ECO final    +1.4       0           +4.3 FF    0         0   
 E2     32          ECO final    +1.4       0           +4.3 FF    0         0      91,866         42 spare groups on E1; no start cell
                                                                                                   moved; see *Spare cell ECO (release
                                                                                                   1.2)*
+E3     32          ECO final    +1.4       0           +4.3 FF    0         0      91,866         metal only on E2: two spares of each
+                                                                                                  receive group, 12 nets routed, every
+                                                                                                  other wire held; see *Receive framing
+                                                                                                  ECO (release 1.3)*
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
 
 Placement of the transmit lanes

@@ -1,7 +1,7 @@
 Release status
 ==============
 
-Releases 1.0, 1.1 and 1.2 of Skardu-ELF are **signed off** on the layouts that this repository builds. Release 1.2 was signed off by ``make release`` from a clean checkout of commit 1b70d2d, which rebuilt all three layouts byte for byte and printed ``SIGNOFF PASS skardu_elf_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults``, its own checks and views check passing, exit status 0 after 167 minutes (*Sign-off records*, section "Release 1.2, clean checkout of 1b70d2d"). ``make release`` from a clean checkout of commit a21acc7 rebuilt both layouts byte for byte and signed off each configuration under ``--release``, with the record check comparing every figure with the recorded runs. It printed ``SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` for release 1.1 and ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` for release 1.0. The project's own checks and the views check passed on both layouts, and the whole run ended with exit status 0 after 245 minutes (*Sign-off records*, section "Both releases, clean checkout of a21acc7"). Later commits add release 1.2 (*Releases* below) and change the flow's timing reports (commit db350c3). Every final DEF, netlist and SPEF of releases 1.0 and 1.1 stayed byte for byte the same.
+Release 1.3 of Skardu-ELF, the receive framing ECO on release 1.2's layout, is described at the end of this section and under *Releases* below. Releases 1.0, 1.1 and 1.2 are **signed off** on the layouts that this repository builds. Release 1.2 was signed off by ``make release`` from a clean checkout of commit 1b70d2d, which rebuilt all three layouts byte for byte and printed ``SIGNOFF PASS skardu_elf_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults``, its own checks and views check passing, exit status 0 after 167 minutes (*Sign-off records*, section "Release 1.2, clean checkout of 1b70d2d"). ``make release`` from a clean checkout of commit a21acc7 rebuilt both layouts byte for byte and signed off each configuration under ``--release``, with the record check comparing every figure with the recorded runs. It printed ``SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` for release 1.1 and ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` for release 1.0. The project's own checks and the views check passed on both layouts, and the whole run ended with exit status 0 after 245 minutes (*Sign-off records*, section "Both releases, clean checkout of a21acc7"). Later commits add release 1.2 (*Releases* below) and change the flow's timing reports (commit db350c3). Every final DEF, netlist and SPEF of releases 1.0 and 1.1 stayed byte for byte the same.
 
 Release 1.1's figures in the table below were recorded by its whole sign-off with ``--record`` (``SIGNOFF PASS skardu_elf_eco1: 29 passed``, record not applicable), and release 1.0's by run 13. The release run gave the same timing, power and area figures for both. It ran the current testbench, whose ``link_faults`` gained the checks of words received during a link restart, and on it release 1.0's mutant draw caught 20 of 20 in control logic, where run 13's caught 18.
 
@@ -163,7 +163,8 @@ Each weakness below has its record in the run records.
 - The ECO's goals in ``signoff/skardu_elf_eco1.toml`` were written after five trials of the edit stage in a scratch folder (*Release counter ECO (release 1.1)*, section "What failed on the way"). They come from the estimate in the specification, not from the trials' figures.
 - ``release_count`` does not simulate a counter's wrap from 65,535 to 0, which would take about 45 s of simulation. It reads the counters about 30 cycles after a core reset ends rather than in its first cycle, which the link restart does not allow. It bounds a clear in mid-traffic with a figure derived from the barrier latency rather than one that the interface states.
 - Mutant 109 is caught by ``link_faults`` only because the interface now states that framing and overflow events pass one per core cycle in order. With die B's receive clock at 740.65 ps or slower the check misses it, and the same mutation on die port A is not checked (*Surviving mutants of the testbench*, section "Framing pulses (mutant 109)"). Mutants 3 and 27 are argued equivalent.
-- A die that acknowledges a link restart within four words of a flit header that the restart cut sets ``STATUS.rx_framing``, although it breaks no rule of the link, because the receive front counts the cut flit's payload words and does not see the restart. A reserved word sent while the link waits sets it too. No word is lost or duplicated. The interface and the integration notes state this and tell a die to pad a cut flit with idle words, and only an ECO of the receive front would remove it. ``link_faults`` checks both cases, but no acknowledgment in the fourth payload slot, and only at the bench's default clock periods (*Words received during a link restart*).
+- Closed from release 1.3: in releases 1.0 to 1.2 a die that acknowledges a link restart within four words of a flit header that the restart cut sets ``STATUS.rx_framing``, although it breaks no rule of the link. Release 1.3 removes this in the metal layers (*Receive framing ECO (release 1.3)*), and its ``link_faults`` covers cuts after 1 to 4 words on both die ports with the receive clocks at both ends of ±200 ppm. The same run fails on release 1.2's RTL. In exchange, an acknowledgment that no restart asked for and that falls inside a flit sets no status bit from release 1.3. A reserved word sent while the link waits sets ``rx_framing`` in every release.
+- An acknowledgment of a restart word from before a reset of the slice can end the wait after that reset, and the die can then hold more link credits than the receive buffer has room for (*Skardu-ELF design review*, row T1). It holds for every release, no bench run covers it, and only a change of the packer's RTL removes it.
 - The timing models of the views are safe but pessimistic against the flat block, the shift model leaves out exceptions that name ``-to`` or ``-through`` pins, the SPEF at FF is the SS one (one set of extraction rules), and only scan shift is constrained for test (*Skardu-ELF integration notes*, section "Known weaknesses").
 - The static drop, the macros' power and the timing through the macros rest on the macro's typical-only Liberty and are estimates.
 - The flow aims the receive lanes at about -15 ps of its own reading, which lands them between about -27 and +24 ps in the lane check (*Runs*, section "Runs 11 and 12: the receive lanes' match").

@@ -2,11 +2,11 @@
 
 Skardu-ELF is one slice of an emulation interconnect die. It joins two local emulation dies (die ports A and B, west edge) and two SerDes link adapters (adapter A north, adapter B south) through a pipelined 4x4 crossbar that moves 288-bit flits. A frame assembler for each local die stores the payloads of one emulated cycle in two frame slots of four SRAM macros each, and a barrier unit counts each source's flits against its end-of-cycle marker, releases complete frames to the die and returns credits as flits. The block is implemented flat, as one level named `skardu_elf`, on ASAP7 at a 1.35 GHz core clock, from SystemVerilog to GDS with the project's own Tcl flow.
 
-The current design is release 1.2. Release 1.1 added two configuration registers, `RELEASES_A` and `RELEASES_B`, which count the frames released to each local die, as a functional ECO on release 1.0's routed layout. Release 1.2 adds 42 groups of spare cells to release 1.1's routed layout and changes nothing else, so that a later fix can be made in the metal layers alone.
+The current design is release 1.3. Release 1.1 added two configuration registers, `RELEASES_A` and `RELEASES_B`, which count the frames released to each local die, as a functional ECO on release 1.0's routed layout. Release 1.2 adds 42 groups of spare cells to release 1.1's routed layout and changes nothing else, so that a later fix can be made in the metal layers alone. Release 1.3 is the first such fix: on release 1.2's routed layout, with every cell, its place and the fill kept, two spare gates of each receive front's group stop a link acknowledgment among a flit's payload words from setting `STATUS.rx_framing`.
 
 <img src="runs/place.png" alt="Placed layout of skardu_elf" width="300">
 
-*Release 1.0's placed block (run 13), which releases 1.1 and 1.2 keep cell for cell apart from their ECOs' cells. Frame assembler A's macros are in the upper half and B's in the lower half, the die ports on the west edge and the adapter pins on the north and south edges. The spare groups are shown in [runs/eco2.png](runs/eco2.png).*
+*Release 1.0's placed block (run 13), which releases 1.1 and 1.2 keep cell for cell apart from their ECOs' cells. Frame assembler A's macros are in the upper half and B's in the lower half, the die ports on the west edge and the adapter pins on the north and south edges. The spare groups are shown in [runs/eco2.png](runs/eco2.png), and release 1.3's changed wires in [runs/eco3.png](runs/eco3.png).*
 
 ## Targets and results
 
@@ -74,8 +74,9 @@ You need the installed tools of the team's flow, Verilator, OpenROAD and KLayout
 | `make eco-src eco1 eco1-final eco1-gds` | release 1.1 on release 1.0's layout, in `build/eco1/` |
 | `make eco1-views`, `make eco1-checks`, `make eco1-check-handoff`, `make eco1-equiv`, `make eco1-bench` | the same checks and views for release 1.1 |
 | `make eco2 eco2-final eco2-gds`, `make eco2-views`, `make eco2-checks`, `make eco2-check-handoff`, `make eco2-equiv` | release 1.2 on release 1.1's layout, in `build/eco2/`, with its views and checks (`make check-spares` among them) |
-| `make ci` | the test command, which `.ci/run` calls; release 1.2's sources are release 1.1's, so CI runs the design, bench and coverage checks once for both |
-| `make signoff` | all three layouts, then `signoff run`, the own checks and the views check of release 1.2 (`SIGNOFF_RELEASES="1.2 1.1 1.0"` adds the older ones) |
+| `make eco3-src eco3-synth eco3 eco3-final eco3-gds`, `make eco3-views`, `make eco3-paths`, `make eco3-checks`, `make eco3-check-handoff`, `make eco3-equiv`, `make eco3-bench` | release 1.3 on release 1.2's layout, metal only, in `build/eco3/`, with the changed paths' timing, its views and checks |
+| `make ci` | the test command, which `.ci/run` calls; it builds all four layouts and runs release 1.3's design, bench, mutant and coverage checks, and the design and bench checks of releases 1.0 and 1.1 (release 1.2's sources are release 1.1's) |
+| `make signoff` | all four layouts, then `signoff run`, the own checks and the views check of release 1.3 (`SIGNOFF_RELEASES="1.3 1.2 1.1 1.0"` adds the older ones) |
 | `make release` | `make signoff` from a clean checkout with sign-off's release bars |
 
 Every target, what CI runs and the folders of the repository are described in [*Building Skardu-ELF*](doc/build.rst).
