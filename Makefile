@@ -137,3 +137,4 @@ include model/model.mk
 include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/release_wrap.mk

@@ -52,6 +52,13 @@ The changed paths start at the capture registers and end at the framing count, i
 
 The per-lane report (``runs/eco3_lane_skew.rpt``) equals release 1.2's but for one figure: the late FF arrival of ``rxa_data[0]``'s capture clock reads 184.5 ps for 184.4 ps. The frozen check keeps the receive clock tree and its wires, so the 0.1 ps comes from the coupling of the new wires in the extracted parasitics.
 
+Sign-off
+--------
+
+``signoff run signoff/skardu_elf_eco3.toml -j 12 --record --out build/signoff_eco3_record`` on the build of ``make release`` at commit 7da5c40 took 39 minutes and printed ``SIGNOFF PASS skardu_elf_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``. The record check wrote the run's 15 figures to ``runs/signoff.csv`` and compared nothing. The frozen check passed 15 of 15 items against release 1.2's final DEF with ``base_layers`` and the layers from V6 up kept, and the goals passed at cells_added, cells_removed, cells_moved and cells_resized 0 (at most 0) and nets_rerouted 12 (at most 12). Sign-off's slack figures are release 1.2's: worst setup +2.135 ps and worst hold +1.004 ps. Its static drop is 0.91% on VDD and 1.14% on VSS, and the equivalence, DRC, LVS, routing, gate-level and crossing checks passed. On release 1.3's sources the testbench passed 17 of 17 items, coverage reached 99.66% of lines and 99.07% of branches, and the mutants 28 of 30 (93.3%) and 20 of 20 in control logic, with survivors 3 and 27 as in release 1.2.
+
+``make eco3-checks`` passed in the same build (utilization, SLVT share 7.61%, all 16 chains flushed with their lengths unchanged, the four-state reset check, core_clk skew 39.7 ps and insertion 368.3 ps, receive clocks, lane windows and the spare check with the used spares), and ``make eco3-check-handoff`` passed in 297 s.
+
 The tests that failed on release 1.2
 ------------------------------------
 
@@ -76,6 +83,18 @@ The views check's largest SDC difference grew from 0.096 ps in release 1.1 to 0.
 Not run here
 ------------
 
-- The wrap of ``RELEASES_A`` and ``RELEASES_B`` from 65,535 to 0 is not in the sign-off testbench, whose runs must fit the bench's time budget. It has a run of its own (section "The counters' wrap" below, where it has one).
+- The wrap of ``RELEASES_A`` and ``RELEASES_B`` from 65,535 to 0 is not in the sign-off testbench, whose runs must fit its time budget. ``make eco3-wrap`` runs it on its own (section "The counters' wrap").
+- No ``make release`` with the release bars has run on release 1.3 yet. The run above is the recorded run, without the bars.
 - An acknowledgment from before a reset of the slice can end the wait after that reset and leave the die with extra link credits (*Skardu-ELF design review*, row T1). No bench run covers it, and only a change of the packer's RTL would remove it.
 - The metal-only stage was not tried with any other spare, and the other 40 groups are untouched.
+
+The counters' wrap
+------------------
+
+``eco/release_wrap_tb.patch`` adds a run ``release_wrap`` to release 1.3's testbench, and ``make eco3-wrap`` runs it alone, outside the sign-off bench. Each die is the only source of its own frames, with frame lengths of 1 and markers of count 0, so each die completes a frame about every 10 core cycles. The run sends 65,538 frames to each die in 657,226 cycles (13.6 s of simulation) and reads both counters from both die ports after frame 65,532 and after each of the next six frames, against the model and the frames seen on the lanes::
+
+   [656718] after frame 65535: die port A reads RELEASES_A 65535, RELEASES_B 65535; model 65535 and 65535, lanes 65535 and 65535
+   [656789] after frame 65536: die port A reads RELEASES_A 0, RELEASES_B 0; model 0 and 0, lanes 0 and 0
+
+``make eco3-wrap-bad`` runs it on a copy whose counters stop at 65,535, and the run failed as it must (``RELEASES_A reads 65535 on die port A, expected 0``). The counters are read only while the traffic is stopped, so a read or a clearing write in the cycle of the wrap is not simulated. The project's bench runner exits 0 when a test fails, so both targets judge its summary line (``1 passed, 0 failed``). ``make bench`` and ``make eco3-bench`` report a failed run in that line only, and their exit status is not a verdict. The sign-off bench judges each run itself.
+

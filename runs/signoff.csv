@@ -44,3 +44,18 @@ skardu_elf_eco2,setup_slack_ns,0.002135
 skardu_elf_eco2,synth_cells,74716
 skardu_elf_eco2,timed_endpoints,68208
 skardu_elf_eco2,wire_length_um,859807
+skardu_elf_eco3,bench_barrier_cycles,10
+skardu_elf_eco3,bench_drain_cycles,1024
+skardu_elf_eco3,cell_area_um2,14961.3
+skardu_elf_eco3,core_area_um2,39706.1
+skardu_elf_eco3,die_area_um2,41457.1
+skardu_elf_eco3,excepted_endpoints,22766
+skardu_elf_eco3,exceptions,17
+skardu_elf_eco3,hold_slack_ns,0.001004
+skardu_elf_eco3,max_delays_ns,0.74
+skardu_elf_eco3,period_ns,0.74
+skardu_elf_eco3,power_mw,124.5
+skardu_elf_eco3,setup_slack_ns,0.002135
+skardu_elf_eco3,synth_cells,71218
+skardu_elf_eco3,timed_endpoints,68208
+skardu_elf_eco3,wire_length_um,860101

@@ -1,7 +1,7 @@
 Release status
 ==============
 
-Release 1.3 of Skardu-ELF, the receive framing ECO on release 1.2's layout, is described at the end of this section and under *Releases* below. Releases 1.0, 1.1 and 1.2 are **signed off** on the layouts that this repository builds. Release 1.2 was signed off by ``make release`` from a clean checkout of commit 1b70d2d, which rebuilt all three layouts byte for byte and printed ``SIGNOFF PASS skardu_elf_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults``, its own checks and views check passing, exit status 0 after 167 minutes (*Sign-off records*, section "Release 1.2, clean checkout of 1b70d2d"). ``make release`` from a clean checkout of commit a21acc7 rebuilt both layouts byte for byte and signed off each configuration under ``--release``, with the record check comparing every figure with the recorded runs. It printed ``SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` for release 1.1 and ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` for release 1.0. The project's own checks and the views check passed on both layouts, and the whole run ended with exit status 0 after 245 minutes (*Sign-off records*, section "Both releases, clean checkout of a21acc7"). Later commits add release 1.2 (*Releases* below) and change the flow's timing reports (commit db350c3). Every final DEF, netlist and SPEF of releases 1.0 and 1.1 stayed byte for byte the same.
+Release 1.3 of Skardu-ELF, the receive framing ECO on release 1.2's layout, passed its recorded sign-off: ``signoff run signoff/skardu_elf_eco3.toml --record`` on the build of ``make release`` from a clean checkout of commit 7da5c40 printed ``SIGNOFF PASS skardu_elf_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, and its own checks and views check passed on that build. ``make release`` with the release bars, which compares every figure with that record, has not yet run on release 1.3, so release 1.3 is not yet released (*Receive framing ECO (release 1.3)*). Releases 1.0, 1.1 and 1.2 are **signed off** on the layouts that this repository builds. Release 1.2 was signed off by ``make release`` from a clean checkout of commit 1b70d2d, which rebuilt all three layouts byte for byte and printed ``SIGNOFF PASS skardu_elf_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults``, its own checks and views check passing, exit status 0 after 167 minutes (*Sign-off records*, section "Release 1.2, clean checkout of 1b70d2d"). ``make release`` from a clean checkout of commit a21acc7 rebuilt both layouts byte for byte and signed off each configuration under ``--release``, with the record check comparing every figure with the recorded runs. It printed ``SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` for release 1.1 and ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` for release 1.0. The project's own checks and the views check passed on both layouts, and the whole run ended with exit status 0 after 245 minutes (*Sign-off records*, section "Both releases, clean checkout of a21acc7"). Later commits add release 1.2 (*Releases* below) and change the flow's timing reports (commit db350c3). Every final DEF, netlist and SPEF of releases 1.0 and 1.1 stayed byte for byte the same.
 
 Release 1.1's figures in the table below were recorded by its whole sign-off with ``--record`` (``SIGNOFF PASS skardu_elf_eco1: 29 passed``, record not applicable), and release 1.0's by run 13. The release run gave the same timing, power and area figures for both. It ran the current testbench, whose ``link_faults`` gained the checks of words received during a link restart, and on it release 1.0's mutant draw caught 20 of 20 in control logic, where run 13's caught 18.
 
@@ -161,7 +161,7 @@ Each weakness below has its record in the run records.
 
 - The margins are small: +1.25 ps of setup at SS on an adapter input in release 1.1 (+2.3 ps in release 1.0), +1.0 ps of hold on the transmit lanes at SS, and 368.3 ps of core_clk insertion against 380 ps. An ECO that adds clock sinks moves the reference of the adapter budgets, so the next one should choose its leaves to keep the mean arrival where it is.
 - The ECO's goals in ``signoff/skardu_elf_eco1.toml`` were written after five trials of the edit stage in a scratch folder (*Release counter ECO (release 1.1)*, section "What failed on the way"). They come from the estimate in the specification, not from the trials' figures.
-- ``release_count`` does not simulate a counter's wrap from 65,535 to 0, which would take about 45 s of simulation. It reads the counters about 30 cycles after a core reset ends rather than in its first cycle, which the link restart does not allow. It bounds a clear in mid-traffic with a figure derived from the barrier latency rather than one that the interface states.
+- ``release_count`` does not simulate a counter's wrap from 65,535 to 0. A run of its own, ``make eco3-wrap`` on release 1.3's sources, simulates it for both counters in 13.6 s, outside the sign-off bench, and reads the counters only with the traffic stopped (*Receive framing ECO (release 1.3)*, section "The counters' wrap"). ``release_count`` reads the counters about 30 cycles after a core reset ends rather than in its first cycle, which the link restart does not allow. It bounds a clear in mid-traffic with a figure derived from the barrier latency rather than one that the interface states.
 - Mutant 109 is caught by ``link_faults`` only because the interface now states that framing and overflow events pass one per core cycle in order. With die B's receive clock at 740.65 ps or slower the check misses it, and the same mutation on die port A is not checked (*Surviving mutants of the testbench*, section "Framing pulses (mutant 109)"). Mutants 3 and 27 are argued equivalent.
 - Closed from release 1.3: in releases 1.0 to 1.2 a die that acknowledges a link restart within four words of a flit header that the restart cut sets ``STATUS.rx_framing``, although it breaks no rule of the link. Release 1.3 removes this in the metal layers (*Receive framing ECO (release 1.3)*), and its ``link_faults`` covers cuts after 1 to 4 words on both die ports with the receive clocks at both ends of ±200 ppm. The same run fails on release 1.2's RTL. In exchange, an acknowledgment that no restart asked for and that falls inside a flit sets no status bit from release 1.3. A reserved word sent while the link waits sets ``rx_framing`` in every release.
 - An acknowledgment of a restart word from before a reset of the slice can end the wait after that reset, and the die can then hold more link credits than the receive buffer has room for (*Skardu-ELF design review*, row T1). It holds for every release, no bench run covers it, and only a change of the packer's RTL removes it.
@@ -179,6 +179,8 @@ What neither release covers
 Releases
 --------
 
+Release 1.3 is the metal-only ECO of ``make eco3 eco3-final eco3-gds`` on release 1.2's layout, with the views of ``make eco3-views`` in ``build/eco3/views/`` (*Skardu-ELF integration notes*, section "Release 1.3"). Two spare gates of each receive group take the change, twelve nets are routed and every cell, its place, the fill and the layers from V6 up are release 1.2's. Its figures are in *Receive framing ECO (release 1.3)*. It has passed its recorded sign-off but not yet ``make release``. The spares that remain are every cell of the other 40 groups and twelve cells of each receive group, its flop among them.
+
 Release 1.2 is the spare cell ECO of ``make eco2 eco2-final eco2-gds`` on release 1.1's layout, with the views of ``make eco2-views`` in ``build/eco2/views/`` (*Skardu-ELF integration notes*, section "Release 1.2"). It adds 42 groups of spare cells and moves, resizes or removes no start cell. Its figures are in *Spare cell ECO (release 1.2)*. ``signoff run`` on its layout with ``--record`` and without the release bars printed ``SIGNOFF PASS skardu_elf_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, with sign-off's worst setup slack at +2.1 ps at SS. ``make release`` from a clean checkout of commit 1b70d2d then signed it off with the release bars (30 passed, the record check comparing every figure with that run's).
 
 Release 1.1 is the ECO layout of ``make eco1-final eco1-gds`` on release 1.0's layout, with the views of ``make eco1-views`` in ``build/eco1/views/`` (*Skardu-ELF integration notes*, section "Release 1.1"). It adds ``RELEASES_A`` and ``RELEASES_B`` and changes no port, pin, clock or mode. It was released with one open row of the flow's own slack gate, ``eco1_flow_slack`` (-2.4 ps on 40 adapter B inputs by the flow's timer, which sign-off passed at +1.25 ps). The row was closed at commit db350c3 without a change to the layout, as given under "Open items" above. It was first signed off with the release bars by ``make release SIGNOFF_RELEASES=1.1`` from a clean checkout of commit 6522549 (*Sign-off records*, section "Release 1.1, clean checkout of 6522549").
@@ -187,5 +189,7 @@ Release 1.0 was first released from commit 2b626df, whose layout is run 13's. ``
 
 Continuous integration
 ----------------------
+
+Since release 1.3, CI runs release 1.3's design, bench, mutant and coverage checks, and only the design and bench checks of releases 1.0 and 1.1, whose RTL no longer changes and whose modules release 1.3's mutants and coverage cover. It builds release 1.3 on the release 1.2 layout that it has just built, gates its slack and router violations, checks the used spares, proves it against release 1.3's patched RTL and runs the counters' wrap. A run from a clean clone of commit 930c9ed with an empty HOME, alone on the machine, took 17 minutes, the function checks (1,048 s) being the longest step. Two of its 18 steps failed (the spare check of release 1.2 and release 1.3's proof, *Receive framing ECO (release 1.3)*, section "What failed on the way"), and both passed on that build after commit 7da5c40. The wrap step was added later and has run on its own only.
 
 CI (``make ci``, called by ``.ci/run``) runs the testbench, coverage and mutants through ``signoff``, the flow at full size through detailed routing and the final netlist, the floorplan and scan check, early sign-off on the placed block, the flow's slack and router violations against ``signoff/pending``, and equivalence. It then builds the ECO on the layout it has just routed, gates its slack and router violations, proves its netlist against the patched RTL and runs the ECO configuration's design, bench and coverage checks. Last, it builds release 1.2 on that ECO's layout, gates its slack and router violations, runs the spare check and proves its netlist against release 1.1's patched RTL. Release 1.2's sources are release 1.1's, so the design, bench and coverage checks are not repeated for it. Mutants run for release 1.0's configuration, whose RTL the patches leave unchanged but for the counters, and for the ECO configurations in ``make signoff`` only. A run from a clean clone of commit a21acc7, before the release 1.2 steps were added, with an empty HOME and a release sign-off run beside it, passed all ten steps in 31 minutes, the function checks (testbench, coverage and mutants) being the longest step. A run from a clean clone of commit 1b70d2d, with the release 1.2 steps, an empty HOME and ``make release`` of the same commit building and signing off beside it, passed all 14 steps in 48 minutes. The function checks took 48 minutes of it, against 31 in the earlier run, because the release's build and sign-off shared the machine. The flow, ECO E1 and ECO E2 rebuilt the same final DEFs as the release run, and the release 1.2 steps took 3 minutes.

@@ -109,6 +109,9 @@ step framing_results make eco3-flow-gate
 step framing_spares make check-spares SPARE_DB=build/eco3/final/final.odb SPARE_USED=eco/framing_spares.tcl
 step framing_equivalence make eco3-equiv
 
+# Simulate the release counters' wrap from 65,535 to 0, too long for the sign-off bench
+step release_wrap make eco3-wrap
+
 wait "$function_job"
 record function $? $(( $(date +%s) - function_start ))
 wait "$older_function_job"
