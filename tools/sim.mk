@@ -34,6 +34,7 @@ $(VERILATOR_BIN): $(SIM_SOURCES) $(BENCH_CONFIG) tools/sim.mk
 bench-build: $(VERILATOR_BIN)
 
 # Each run: its plusargs, then the clock period, from the project's root
+# The target fails when a run fails or when no run passed.
 bench: $(VERILATOR_BIN)
 	@mkdir -p $(SIM_DIR)/logs
 	@passed=0; failed=0; \
@@ -52,7 +53,8 @@ bench: $(VERILATOR_BIN)
 	  fi; \
 	  grep "^FIGURE\|^RATE" $$log || true; \
 	done; \
-	echo "$$passed passed, $$failed failed"
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # The same runs, four-state
 bench-four-state:
@@ -75,7 +77,8 @@ bench-four-state:
 	    failed=$$((failed + 1)); echo "FAIL $$run ($$seconds s)"; grep "BENCH ERROR" $$log | head -5; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Elaboration of the bench in both simulators, without running it
 bench-lint:
