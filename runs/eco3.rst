@@ -96,5 +96,5 @@ The counters' wrap
    [656718] after frame 65535: die port A reads RELEASES_A 65535, RELEASES_B 65535; model 65535 and 65535, lanes 65535 and 65535
    [656789] after frame 65536: die port A reads RELEASES_A 0, RELEASES_B 0; model 0 and 0, lanes 0 and 0
 
-``make eco3-wrap-bad`` runs it on a copy whose counters stop at 65,535, and the run failed as it must (``RELEASES_A reads 65535 on die port A, expected 0``). The counters are read only while the traffic is stopped, so a read or a clearing write in the cycle of the wrap is not simulated. The project's bench runner exits 0 when a test fails, so both targets judge its summary line (``1 passed, 0 failed``). ``make bench`` and ``make eco3-bench`` report a failed run in that line only, and their exit status is not a verdict. The sign-off bench judges each run itself.
+``make eco3-wrap-bad`` runs it on a copy whose counters stop at 65,535, and the run failed as it must (``RELEASES_A reads 65535 on die port A, expected 0``). The counters are read only while the traffic is stopped, so a read or a clearing write in the cycle of the wrap is not simulated. Both targets judge the bench runner's summary line (``1 passed, 0 failed``), since they pass its output through ``tee``. Until commit 6b89b5d the runner exited 0 when a run failed, so the exit status of ``make bench`` and ``make eco3-bench`` was no verdict; since then ``make bench`` and ``make bench-four-state`` fail when a run fails or none passed. ``make bench`` on the wrap copy whose counters stop at 65,535 exited 2, and on release 1.3's wrap sources 0. The four-state target has the same last line but was not run on a bad input. The sign-off bench judges each run itself.
 

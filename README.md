@@ -47,7 +47,6 @@ The known weaknesses are these:
 - A link acknowledgment from before a reset of the slice can end the wait after it and leave the die with extra link credits (every release; only a packer RTL change removes it).
 - The ECOs' goals come from the specification's estimates, not from the trials of the edit stages.
 - `release_count` does not read the counters in the first cycles after a core reset; the wrap runs only in `make eco3-wrap`, outside the sign-off bench, with the traffic stopped.
-- `make bench` and `make eco3-bench` exit 0 when a test fails; read their summary line.
 - Mutant 109 is caught only on die port B, and only while its receive clock is faster than 740.65 ps. Mutants 3 and 27 are argued equivalent.
 - In releases 1.0 to 1.2 an acknowledgment within four words of a flit header cut by a link restart sets `STATUS.rx_framing`; release 1.3 removes it.
 - The static drop, the macros' power and the timing through the macros are estimates from a typical-only macro model. The SPEF at FF is the SS one, the timing models are pessimistic, and only scan shift is constrained for test.
