@@ -59,6 +59,8 @@ Sign-off
 
 ``make eco3-checks`` passed in the same build (utilization, SLVT share 7.61%, all 16 chains flushed with their lengths unchanged, the four-state reset check, core_clk skew 39.7 ps and insertion 368.3 ps, receive clocks, lane windows and the spare check with the used spares), and ``make eco3-check-handoff`` passed in 297 s.
 
+``make release`` from a clean checkout of commit 6b89b5d then rebuilt the four layouts byte for byte and signed release 1.3 off with the release bars: ``SIGNOFF PASS skardu_elf_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults``, the record check finding each of the 15 figures equal to the recorded run's, in 43 minutes of sign-off. Its own checks and views check passed, and the run ended with exit status 0 after 60 minutes (*Sign-off records*, section "Release 1.3, clean checkout of 6b89b5d").
+
 The tests that failed on release 1.2
 ------------------------------------
 
@@ -84,7 +86,6 @@ Not run here
 ------------
 
 - The wrap of ``RELEASES_A`` and ``RELEASES_B`` from 65,535 to 0 is not in the sign-off testbench, whose runs must fit its time budget. ``make eco3-wrap`` runs it on its own (section "The counters' wrap").
-- No ``make release`` with the release bars has run on release 1.3 yet. The run above is the recorded run, without the bars.
 - An acknowledgment from before a reset of the slice can end the wait after that reset and leave the die with extra link credits (*Skardu-ELF design review*, row T1). No bench run covers it, and only a change of the packer's RTL would remove it.
 - The metal-only stage was not tried with any other spare, and the other 40 groups are untouched.
 

@@ -1,6 +1,52 @@
 Sign-off records
 ================
 
+Release 1.3, clean checkout of 6b89b5d
+--------------------------------------
+
+``make release`` ran from a clean checkout of commit 6b89b5d on a machine whose ``/var/cache`` was empty, with ``build/`` a new link there. By default it signs off the newest release alone, building releases 1.0 to 1.2 as its start. The flow rebuilt run 13's layout, ECO E1 release 1.1's, ECO E2 release 1.2's and ECO E3 release 1.3's, all byte for byte (final DEFs 664fcd6b..., cb3167a2..., 205197e4... and 1aa2bc0e..., the same as the build of the recorded run at 7da5c40), with release 1.3's views, lane reports and changed paths, in about 9 minutes. Then ``signoff run signoff/skardu_elf_eco3.toml -j 12 --release`` ran every check with the release bars and compared its figures with release 1.3's rows of ``runs/signoff.csv``. It took 43 minutes, of which the timing audit took 25 after the other checks. Its lines, as printed, with the notes cut:
+
+::
+
+   PASS lane-skew: receive lanes within ±70 ps (0 over, largest 26.6), transmit lanes within ±60 ps (0 over, largest 23.4) at SS and FF
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  placement    4 of 4 items passed, 62 s
+   PASS  structure    6 of 6 items passed, 82 s
+   PASS  design       14 of 14 items passed, 174 s
+   PASS  equiv        6 of 6 items passed, 198 s
+   PASS  frozen       15 of 15 items passed, 275 s
+   PASS  grid         7 of 7 items passed, 292 s
+   PASS  bench        17 of 17 items passed, 292 s
+   PASS  coverage     3 of 3 items passed, 358 s
+   PASS  lvs          7 of 7 items passed, 417 s
+   PASS  macros       7 of 7 items passed, 500 s
+   PASS  crossings    6 of 6 items passed, 502 s
+   PASS  electrical   13 of 13 items passed, 534 s
+   PASS  parasitics   3 of 3 items passed, 537 s
+   PASS  slack        39 of 39 items passed, 542 s
+   PASS  corners      11 of 11 items passed, 542 s
+   PASS  rtl          6 of 6 items passed, 598 s
+   PASS  gatesim      24 of 24 items passed, 726 s
+   PASS  power        5 of 5 items passed, 780 s
+   PASS  drc          3 of 3 items passed, 958 s
+   PASS  ir           2 of 2 items passed, 973 s
+   PASS  routing      5 of 5 items passed, 979 s
+   PASS  mutants      2 of 2 items passed, 1066 s
+   PASS  exceptions   3 of 3 items passed, 2578 s
+   PASS  constrained  19 of 19 items passed, 2578 s
+   PASS  clocks       16 of 16 items passed, 2578 s
+   PASS  sdc          24 of 24 items passed, 2580 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS skardu_elf_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared the run's 15 figures with the recorded run's and found each equal, among them setup +2.135 ps, hold +1.004 ps, 124.5 mW and 860,100 um of wire. The goals passed with no cell added, removed, moved or resized (at most 0 each) and 12 nets rerouted (at most 12). The frozen check passed 15 of 15 items against release 1.2's final DEF with ``base_layers`` and the layers from V6 up kept. The testbench passed 17 of 17 items on release 1.3's sources, and the mutant draw caught 28 of 30 and 20 of 20 in control logic, with survivors 3 and 27 as before. The project's own checks then passed on release 1.3's layout (``make eco3-checks``: utilization 62.04%, SLVT share 7.61%, all 16 chains flushed with their lengths unchanged, no control output unknown after reset, core_clk skew 39.7 ps and insertion 368.3 ps, receive clock insertion on plan, receive lanes within 26.6 ps and transmit lanes within 23.4 ps, and the spare check with 42 of 42 groups and each of the 14 used spare pins on its listed net). The views check (``make eco3-check-handoff``) passed in 352 s, the hand-off SDC within 0.188 ps of the project's port slacks and the models at most 0.97 ps optimistic. The run printed ``signoff: releases 1.3 passed`` and ended with exit status 0 after 60 minutes. Releases 1.0 to 1.2 were built but not signed off in this run; their layouts are those of their last release runs (below).
+
 Release 1.2, clean checkout of 1b70d2d
 --------------------------------------
 

@@ -1,11 +1,11 @@
 Release status
 ==============
 
-Release 1.3 of Skardu-ELF, the receive framing ECO on release 1.2's layout, passed its recorded sign-off: ``signoff run signoff/skardu_elf_eco3.toml --record`` on the build of ``make release`` from a clean checkout of commit 7da5c40 printed ``SIGNOFF PASS skardu_elf_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, and its own checks and views check passed on that build. ``make release`` with the release bars, which compares every figure with that record, has not yet run on release 1.3, so release 1.3 is not yet released (*Receive framing ECO (release 1.3)*). Releases 1.0, 1.1 and 1.2 are **signed off** on the layouts that this repository builds. Release 1.2 was signed off by ``make release`` from a clean checkout of commit 1b70d2d, which rebuilt all three layouts byte for byte and printed ``SIGNOFF PASS skardu_elf_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults``, its own checks and views check passing, exit status 0 after 167 minutes (*Sign-off records*, section "Release 1.2, clean checkout of 1b70d2d"). ``make release`` from a clean checkout of commit a21acc7 rebuilt both layouts byte for byte and signed off each configuration under ``--release``, with the record check comparing every figure with the recorded runs. It printed ``SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` for release 1.1 and ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` for release 1.0. The project's own checks and the views check passed on both layouts, and the whole run ended with exit status 0 after 245 minutes (*Sign-off records*, section "Both releases, clean checkout of a21acc7"). Later commits add release 1.2 (*Releases* below) and change the flow's timing reports (commit db350c3). Every final DEF, netlist and SPEF of releases 1.0 and 1.1 stayed byte for byte the same.
+Release 1.3 of Skardu-ELF, the receive framing ECO on release 1.2's layout, is **signed off**. ``make release`` from a clean checkout of commit 6b89b5d rebuilt all four layouts byte for byte and printed ``SIGNOFF PASS skardu_elf_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults`` under ``--release``, the record check finding each of the 15 figures equal to those of the recorded run (``signoff run signoff/skardu_elf_eco3.toml --record`` on the build of ``make release`` at commit 7da5c40, 29 passed). Its own checks and views check passed, and the run ended with exit status 0 after 60 minutes (*Sign-off records*, section "Release 1.3, clean checkout of 6b89b5d"). Releases 1.0, 1.1 and 1.2 are **signed off** on the layouts that this repository builds. Release 1.2 was signed off by ``make release`` from a clean checkout of commit 1b70d2d, which rebuilt all three layouts byte for byte and printed ``SIGNOFF PASS skardu_elf_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults``, its own checks and views check passing, exit status 0 after 167 minutes (*Sign-off records*, section "Release 1.2, clean checkout of 1b70d2d"). ``make release`` from a clean checkout of commit a21acc7 rebuilt both layouts byte for byte and signed off each configuration under ``--release``, with the record check comparing every figure with the recorded runs. It printed ``SIGNOFF PASS skardu_elf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` for release 1.1 and ``SIGNOFF PASS skardu_elf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` for release 1.0. The project's own checks and the views check passed on both layouts, and the whole run ended with exit status 0 after 245 minutes (*Sign-off records*, section "Both releases, clean checkout of a21acc7"). Later commits add release 1.2 (*Releases* below) and change the flow's timing reports (commit db350c3). Every final DEF, netlist and SPEF of releases 1.0 and 1.1 stayed byte for byte the same.
 
 Release 1.1's figures in the table below were recorded by its whole sign-off with ``--record`` (``SIGNOFF PASS skardu_elf_eco1: 29 passed``, record not applicable), and release 1.0's by run 13. The release run gave the same timing, power and area figures for both. It ran the current testbench, whose ``link_faults`` gained the checks of words received during a link restart, and on it release 1.0's mutant draw caught 20 of 20 in control logic, where run 13's caught 18.
 
-One ``make release`` of releases 1.0 and 1.1 at a21acc7 took about four hours on this machine, one sign-off run at a time. The flow and the ECO with their views take 22 minutes, release 1.1's sign-off 88 minutes and its own checks and views check 13, and release 1.0's sign-off 106 minutes and its checks 15. ``make release SIGNOFF_RELEASES=1.1`` signs off release 1.1 alone in about two and a quarter hours. Since release 1.2 was added, ``make release`` signs off release 1.2 alone by default, in 167 minutes at 1b70d2d (30 to build the three layouts and release 1.2's views, 122 for sign-off and 15 for the own checks and views check), and ``SIGNOFF_RELEASES="1.2 1.1 1.0"`` signs off all three.
+One ``make release`` of releases 1.0 and 1.1 at a21acc7 took about four hours on this machine, one sign-off run at a time. The flow and the ECO with their views take 22 minutes, release 1.1's sign-off 88 minutes and its own checks and views check 13, and release 1.0's sign-off 106 minutes and its checks 15. ``make release SIGNOFF_RELEASES=1.1`` signs off release 1.1 alone in about two and a quarter hours. Since release 1.2 was added, ``make release`` signs off release 1.2 alone by default, in 167 minutes at 1b70d2d (30 to build the three layouts and release 1.2's views, 122 for sign-off and 15 for the own checks and views check), and ``SIGNOFF_RELEASES="1.2 1.1 1.0"`` signs off all three. Since release 1.3 was added, ``make release`` signs off release 1.3 alone by default, in 60 minutes at 6b89b5d on this machine (about 9 to build the four layouts and release 1.3's views, 43 for sign-off and 8 for the own checks and views check).
 
 Targets and results
 -------------------
@@ -179,7 +179,7 @@ What neither release covers
 Releases
 --------
 
-Release 1.3 is the metal-only ECO of ``make eco3 eco3-final eco3-gds`` on release 1.2's layout, with the views of ``make eco3-views`` in ``build/eco3/views/`` (*Skardu-ELF integration notes*, section "Release 1.3"). Two spare gates of each receive group take the change, twelve nets are routed and every cell, its place, the fill and the layers from V6 up are release 1.2's. Its figures are in *Receive framing ECO (release 1.3)*. It has passed its recorded sign-off but not yet ``make release``. The spares that remain are every cell of the other 40 groups and twelve cells of each receive group, its flop among them.
+Release 1.3 is the metal-only ECO of ``make eco3 eco3-final eco3-gds`` on release 1.2's layout, with the views of ``make eco3-views`` in ``build/eco3/views/`` (*Skardu-ELF integration notes*, section "Release 1.3"). Two spare gates of each receive group take the change, twelve nets are routed and every cell, its place, the fill and the layers from V6 up are release 1.2's. Its figures are in *Receive framing ECO (release 1.3)*. It was recorded at 7da5c40 and signed off by ``make release`` from a clean checkout of 6b89b5d (30 passed). The spares that remain are every cell of the other 40 groups and twelve cells of each receive group, its flop among them.
 
 Release 1.2 is the spare cell ECO of ``make eco2 eco2-final eco2-gds`` on release 1.1's layout, with the views of ``make eco2-views`` in ``build/eco2/views/`` (*Skardu-ELF integration notes*, section "Release 1.2"). It adds 42 groups of spare cells and moves, resizes or removes no start cell. Its figures are in *Spare cell ECO (release 1.2)*. ``signoff run`` on its layout with ``--record`` and without the release bars printed ``SIGNOFF PASS skardu_elf_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, with sign-off's worst setup slack at +2.1 ps at SS. ``make release`` from a clean checkout of commit 1b70d2d then signed it off with the release bars (30 passed, the record check comparing every figure with that run's).
 

@@ -10,7 +10,7 @@ The current design is release 1.3. Release 1.1 added two configuration registers
 
 ## Targets and results
 
-Release 1.3's figures come from ECO E3 ([runs/eco3.rst](runs/eco3.rst)), built by `make release` from a clean checkout of commit 7da5c40 and signed off on that build by a recorded `signoff run` (SIGNOFF PASS skardu_elf_eco3, 29 passed); release 1.3 has not yet passed `make release` with the release bars. Release 1.2's figures come from ECO E2 ([runs/eco2.rst](runs/eco2.rst)) and `make release` from a clean checkout of commit 1b70d2d, which gave the recorded run's figures, release 1.1's from ECO E1 and release 1.0's from run 13, as rebuilt from a clean checkout of a21acc7. The flow's timing is that of commit db350c3. An earlier release's figure is given only where it differs ([*Release status*](runs/status.rst)).
+Release 1.3's figures come from ECO E3 ([runs/eco3.rst](runs/eco3.rst)), built by `make release` from a clean checkout of commit 7da5c40 and signed off on that build by a recorded `signoff run` (SIGNOFF PASS skardu_elf_eco3, 29 passed). `make release` from a clean checkout of commit 6b89b5d rebuilt all four layouts byte for byte and signed release 1.3 off with the release bars (SIGNOFF PASS skardu_elf_eco3, 30 passed), every figure equal to the recorded run's. Release 1.2's figures come from ECO E2 ([runs/eco2.rst](runs/eco2.rst)) and `make release` from a clean checkout of commit 1b70d2d, which gave the recorded run's figures, release 1.1's from ECO E1 and release 1.0's from run 13, as rebuilt from a clean checkout of a21acc7. The flow's timing is that of commit db350c3. An earlier release's figure is given only where it differs ([*Release status*](runs/status.rst)).
 
 | Target | Specification | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | State |
 |---|---|---|---|---|---|---|
@@ -38,7 +38,7 @@ Release 1.3's figures come from ECO E3 ([runs/eco3.rst](runs/eco3.rst)), built b
 
 ## What is open
 
-Release 1.3 has passed its recorded sign-off and its own checks, but `make release` with the release bars has not yet run on it, and CI from a clean clone of 894e023 passed 19 of 19 steps in 19 minutes. No row is open in `signoff/pending`. The flow's own slack gate, which read -2.4 ps on 40 adapter B inputs of release 1.1, now agrees with sign-off, since the final stage times the clock mux's two core_clk inputs one by one.
+Releases 1.0 to 1.3 are signed off. Release 1.3 passed `make release` from a clean checkout of 6b89b5d with its own checks and views check (exit status 0 after 60 minutes), and CI from a clean clone of 894e023 passed 19 of 19 steps in 19 minutes. No row is open in `signoff/pending`. The flow's own slack gate, which read -2.4 ps on 40 adapter B inputs of release 1.1, now agrees with sign-off, since the final stage times the clock mux's two core_clk inputs one by one.
 
 The known weaknesses are these:
 
@@ -60,7 +60,7 @@ Each is described in [*Release status*](runs/status.rst), [runs/eco2.rst](runs/e
 | 1.0 | a21acc7 (first released from 2b626df) | first release, run 13's layout | `make release` from a clean checkout of a21acc7, `SIGNOFF PASS skardu_elf: 29 passed` (first by `make release` from a clean checkout of 2b626df) |
 | 1.1 | a21acc7 (first released from 6522549) | `RELEASES_A` and `RELEASES_B` as a functional ECO on release 1.0's routed layout (ECO E1) | `make release` from a clean checkout of a21acc7, `SIGNOFF PASS skardu_elf_eco1: 30 passed` (first by `make release SIGNOFF_RELEASES=1.1` from a clean checkout of 6522549) |
 | 1.2 | 1b70d2d | 42 groups of spare cells on release 1.1's routed layout (ECO E2) | `make release` from a clean checkout of 1b70d2d, `SIGNOFF PASS skardu_elf_eco2: 30 passed` |
-| 1.3 (recorded, not yet released) | 7da5c40 | receive framing fix in the metal layers on release 1.2's routed layout (ECO E3) | recorded `signoff run` on the build of `make release` at 7da5c40, `SIGNOFF PASS skardu_elf_eco3: 29 passed`; `make release` with the bars not yet run |
+| 1.3 | 6b89b5d | receive framing fix in the metal layers on release 1.2's routed layout (ECO E3) | `make release` from a clean checkout of 6b89b5d, `SIGNOFF PASS skardu_elf_eco3: 30 passed` (recorded by `signoff run --record` on the build of `make release` at 7da5c40, 29 passed) |
 
 Each run is described under its commit in [*Sign-off records*](runs/signoff.rst).
 
