@@ -138,3 +138,4 @@ include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include eco/release_wrap.mk
+include eco/stale_ack.mk

@@ -59,6 +59,10 @@ Commands
      - release 1.3's hand-off views and lane windows, and the setup at SS and hold at FF through each front's changed decision beside release 1.2's
    * - ``make eco3-checks``, ``make eco3-check-handoff``, ``make eco3-equiv``, ``make eco3-flow-gate``, ``make eco3-bench``
      - the own checks on release 1.3's layout with the spare check of the used spares (``eco/framing_spares.tcl``), its views check, its netlist against release 1.3's patched RTL, its slack and router violations against ``signoff/pending``, and its testbench
+   * - ``make eco3-wrap``, ``make eco3-wrap-bad``
+     - the release counters' wrap from 65,535 to 0 on release 1.3's sources, and the same run on counters that stop at 65,535, which must fail
+   * - ``make eco3-stale-ack``
+     - the run ``stale_ack`` on release 1.3's sources, which drives a stale link acknowledgment after a reset on both die ports. It fails on release 1.3 and is a listed miss (*Receive framing ECO (release 1.3)*, section "The stale acknowledgment")
    * - ``make eco2-plan``
      - plans the groups again from release 1.1's layout and rewrites ``eco/spare_groups.tcl``, which is committed; run it only when the plan's settings change
    * - ``make check-spares``

@@ -108,4 +108,4 @@ A bench run in the last column is a run of the top-level testbench of that name.
      - A restart word is still unacknowledged when a core reset closes the port (or a receive reset does), and the die's acknowledgment of it arrives after the receive FIFO reopens. It ends the packer's link wait, as *Skardu-ELF interface*, section "Link restart", allows. The next restart word then cuts a flit, and its acknowledgment finds the link up. The packer drops the cut flit with its link credit, and the flits still in the FIFO or on the lanes when the restart word left return theirs, all after the restart word has set the die's count to 6. The die ends with 7 or more link credits for a 6-flit buffer, so with adapter ready held low a flit is dropped with ``rx_overflow`` and its frame never completes. From release 1.3 the case sets no status bit, where release 1.2 set ``rx_framing``.
      - serious
      - None in the metal-only change, which leaves the packer as it is. In RTL, the packer counts restart words sent since the core reset less acknowledgments taken, keeps the link down until the count is zero and drops an acknowledgment taken with none outstanding. Until then the interface names this case and its extra link credits.
-     - Open in release 1.3, and stated in *Skardu-ELF interface*, section "Link restart". No bench run sends an acknowledgment of a restart word after a reset yet. A run that covers it resets the core on one die port and the receive domain on the other while the die holds its acknowledgment, sends the acknowledgment once the FIFO has reopened, starts a flit that the next restart word cuts, and checks the die's link credits after the second acknowledgment with adapter ready held low.
+     - Open in release 1.3, and stated in *Skardu-ELF interface*, section "Link restart". The bench run ``stale_ack`` (``make eco3-stale-ack``, on release 1.3's sources) covers it: the core is reset on die port A and the receive domain on die port B while the die holds its acknowledgment, the acknowledgment follows once the FIFO has reopened, the next restart word cuts a flit, and adapter ready is then held low. It fails on release 1.3 as this row expects, with the die at 8 link credits, ``rx_overflow`` set and a frame that never completes on each port.

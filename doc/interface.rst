@@ -161,7 +161,7 @@ On a restart word the die drops any frame it was receiving, stops sending flits,
 
 The die may send its acknowledgment on the word after the cut, which can fall among the cut flit's four payload words. From release 1.3 such an acknowledgment ends the cut flit and sets no status bit (section "Receive lanes"). Releases 1.0 to 1.2 also set ``STATUS.rx_framing`` for it, and software cannot tell that from a framing error of the die. With those releases a die keeps the bit clear by sending idle words until four words have followed the cut flit's header word, and then its acknowledgment; that order is also correct from release 1.3.
 
-An acknowledgment of a restart word sent before a reset can end the wait after that reset, before the die has seen the restart word that the reset causes. That later restart word then finds the link up. It sets the die's link credits to 6 while flits that the die sent before it are still in the receive buffer, and those flits, and a flit that it cuts, return their link credits afterwards. The die can then hold more link credits than the buffer has room for, and a flit sent with one of them can be dropped with ``STATUS.rx_overflow`` while the buffer is full. Every release behaves so, and only a change of the packer, which would count restart words against acknowledgments, removes it.
+An acknowledgment of a restart word sent before a reset can end the wait after that reset, before the die has seen the restart word that the reset causes. That later restart word then finds the link up. It sets the die's link credits to 6 while flits that the die sent before it are still in the receive buffer, and those flits, and a flit that it cuts, return their link credits afterwards. The die can then hold more link credits than the buffer has room for, and a flit sent with one of them can be dropped with ``STATUS.rx_overflow`` while the buffer is full. Every release behaves so, and only a change of the packer, which would count restart words against acknowledgments, removes it. The bench run ``stale_ack`` (``make eco3-stale-ack``) drives the case on both die ports and fails on release 1.3, with the die at 8 link credits and a frame lost.
 
 Adapter ports
 -------------

@@ -91,7 +91,7 @@ The bit positions of every field named here are given in *Skardu-ELF interface*,
 Link credits
 ~~~~~~~~~~~~
 
-Each die port has its own link-level flow control, because the port has no ready lane and an adapter can hold its ready low for any length of time. The die holds ``LINK_CREDITS`` = 6 link credits, one for each flit that the slice's receive buffer can hold. It spends one on each flit header word and gets one back when a flit leaves the buffer, whether into the crossbar, to the configuration registers or dropped. ``die_tx`` returns link credits without delaying a drain: during a frame's payload words as a high frame lane, which the die can tell from data because it counts the payload words, and between frames as link-credit words. A die that sends beyond its link credits has words dropped and sets ``STATUS.rx_overflow``. The buffer can never overflow for a die that keeps to its credits, at any receive clock offset, because idle words are never stored.
+Each die port has its own link-level flow control, because the port has no ready lane and an adapter can hold its ready low for any length of time. The die holds ``LINK_CREDITS`` = 6 link credits, one for each flit that the slice's receive buffer can hold. It spends one on each flit header word and gets one back when a flit leaves the buffer, whether into the crossbar, to the configuration registers or dropped. ``die_tx`` returns link credits without delaying a drain: during a frame's payload words as a high frame lane, which the die can tell from data because it counts the payload words, and between frames as link-credit words. A die that sends beyond its link credits has words dropped and sets ``STATUS.rx_overflow``. The buffer can never overflow for a die that keeps to its credits, at any receive clock offset, because idle words are never stored. The one exception is an acknowledgment of a restart word sent before a reset that arrives after it, which can leave the die with more credits than the buffer has room for (*Skardu-ELF interface*, section "Link restart").
 
 End-to-end credits
 ~~~~~~~~~~~~~~~~~~

@@ -86,7 +86,7 @@ Not run here
 ------------
 
 - The wrap of ``RELEASES_A`` and ``RELEASES_B`` from 65,535 to 0 is not in the sign-off testbench, whose runs must fit its time budget. ``make eco3-wrap`` runs it on its own (section "The counters' wrap").
-- An acknowledgment from before a reset of the slice can end the wait after that reset and leave the die with extra link credits (*Skardu-ELF design review*, row T1). No bench run covers it, and only a change of the packer's RTL would remove it.
+- An acknowledgment from before a reset of the slice can end the wait after that reset and leave the die with extra link credits (*Skardu-ELF design review*, row T1). The run ``stale_ack`` shows it and fails (section "The stale acknowledgment"), and only a change of the packer's RTL would remove it.
 - The metal-only stage was not tried with any other spare, and the other 40 groups are untouched.
 
 The counters' wrap
@@ -99,3 +99,14 @@ The counters' wrap
 
 ``make eco3-wrap-bad`` runs it on a copy whose counters stop at 65,535, and the run failed as it must (``RELEASES_A reads 65535 on die port A, expected 0``). The counters are read only while the traffic is stopped, so a read or a clearing write in the cycle of the wrap is not simulated. Both targets judge the bench runner's summary line (``1 passed, 0 failed``), since they pass its output through ``tee``. Until commit 6b89b5d the runner exited 0 when a run failed, so the exit status of ``make bench`` and ``make eco3-bench`` was no verdict; since then ``make bench`` and ``make bench-four-state`` fail when a run fails or none passed. ``make bench`` on the wrap copy whose counters stop at 65,535 exited 2, and on release 1.3's wrap sources 0. The four-state target has the same last line but was not run on a bad input. The sign-off bench judges each run itself.
 
+The stale acknowledgment
+------------------------
+
+``eco/stale_ack_tb.patch`` adds a run ``stale_ack`` to release 1.3's testbench, written from the interface and row T1 of the design review without reading the RTL, and ``make eco3-stale-ack`` runs it alone. On die port A the core is reset while die A holds its acknowledgment of a restart word, and die A sends the acknowledgment 60 cycles later, once the FIFO has reopened. It ends the link wait, so the next restart word finds the link up. Die A starts two flits at the end of the 1,040-cycle gap, the restart word cuts the second after one word, and die A sets its count to 6 and then gets two credits back. On die port B the same happens after a receive reset, with a 256-flit frame on die B's transmit lanes delaying the restart word. Adapter ready is then held low while each die sends five frames to remote dies. The start of the two flits is swept one receive edge at a time until the restart word cuts one (try 8 on die A, try 4 on die B)::
+
+   [10309] core reset, try 8: die A holds 8 link credits after its second acknowledgment, the restart word cut a flit after 1 of its 5 words
+   [10711] adapter A ready held low: die A sent 17 of 25 flits and holds 0 link credits
+   [10726] adapter A ready held low, read by die B: STATUS 01 (rx_overflow A 1, B 0; rx_framing A 0, B 0; stray_config 0)
+   BENCH ERROR @10843: frame of remote die 12 from die A never completes: adapter A passed 2 of its 4 data flits and a marker of 4
+
+Die B gave the same pattern (8 credits, ``STATUS`` 02, the frame of remote die 13 lost). The run failed with 14 errors in 16,287 cycles, 0.35 s of simulation after a 3-minute build, as row T1 expects. It stays a listed miss, outside the sign-off bench and CI, until the packer is changed. The run checks the specification's promise that a die that keeps to its credits never overflows the buffer, to which the interface's section "Link restart" names this exception. It was run on release 1.3's sources only. After the overflow each die still held 7 credits, one above the buffer's room. Which of the lost flits returned a credit was not looked into.

@@ -164,7 +164,7 @@ Each weakness below has its record in the run records.
 - ``release_count`` does not simulate a counter's wrap from 65,535 to 0. A run of its own, ``make eco3-wrap`` on release 1.3's sources, simulates it for both counters in 13.6 s, outside the sign-off bench, and reads the counters only with the traffic stopped (*Receive framing ECO (release 1.3)*, section "The counters' wrap"). ``release_count`` reads the counters about 30 cycles after a core reset ends rather than in its first cycle, which the link restart does not allow. It bounds a clear in mid-traffic with a figure derived from the barrier latency rather than one that the interface states.
 - Mutant 109 is caught by ``link_faults`` only because the interface now states that framing and overflow events pass one per core cycle in order. With die B's receive clock at 740.65 ps or slower the check misses it, and the same mutation on die port A is not checked (*Surviving mutants of the testbench*, section "Framing pulses (mutant 109)"). Mutants 3 and 27 are argued equivalent.
 - Closed from release 1.3: in releases 1.0 to 1.2 a die that acknowledges a link restart within four words of a flit header that the restart cut sets ``STATUS.rx_framing``, although it breaks no rule of the link. Release 1.3 removes this in the metal layers (*Receive framing ECO (release 1.3)*), and its ``link_faults`` covers cuts after 1 to 4 words on both die ports with the receive clocks at both ends of ±200 ppm. The same run fails on release 1.2's RTL. In exchange, an acknowledgment that no restart asked for and that falls inside a flit sets no status bit from release 1.3. A reserved word sent while the link waits sets ``rx_framing`` in every release.
-- An acknowledgment of a restart word from before a reset of the slice can end the wait after that reset, and the die can then hold more link credits than the receive buffer has room for (*Skardu-ELF design review*, row T1). It holds for every release, no bench run covers it, and only a change of the packer's RTL removes it.
+- An acknowledgment of a restart word from before a reset of the slice can end the wait after that reset, and the die can then hold more link credits than the receive buffer has room for (*Skardu-ELF design review*, row T1). It holds for every release, and only a change of the packer's RTL removes it. The bench run ``stale_ack`` (``make eco3-stale-ack``, outside the sign-off bench and CI) drives it on both die ports and fails on release 1.3, as a listed miss (*Receive framing ECO (release 1.3)*, section "The stale acknowledgment").
 - The timing models of the views are safe but pessimistic against the flat block, the shift model leaves out exceptions that name ``-to`` or ``-through`` pins, the SPEF at FF is the SS one (one set of extraction rules), and only scan shift is constrained for test (*Skardu-ELF integration notes*, section "Known weaknesses").
 - The static drop, the macros' power and the timing through the macros rest on the macro's typical-only Liberty and are estimates.
 - The flow aims the receive lanes at about -15 ps of its own reading, which lands them between about -27 and +24 ps in the lane check (*Runs*, section "Runs 11 and 12: the receive lanes' match").

@@ -44,7 +44,7 @@ The known weaknesses are these:
 
 - The margins are small: +2.1 ps of setup on an adapter input, +1.0 ps of hold on the transmit lanes and 368.3 ps of core_clk insertion against 380 ps. The register that the adapter budgets count from is one of many near the mean arrival, and its choice moved release 1.2's setup slack by 0.9 ps.
 - Release 1.3 used four spare cells; no other spare has been tried.
-- A link acknowledgment from before a reset of the slice can end the wait after it and leave the die with extra link credits (every release; only a packer RTL change removes it).
+- A link acknowledgment from before a reset of the slice can end the wait after it and leave the die with extra link credits (every release; only a packer RTL change removes it). `make eco3-stale-ack` drives the case and fails on release 1.3, with the die at 8 link credits and a frame lost; it is a listed miss, outside CI and the sign-off bench.
 - The ECOs' goals come from the specification's estimates, not from the trials of the edit stages.
 - `release_count` does not read the counters in the first cycles after a core reset; the wrap runs only in `make eco3-wrap`, outside the sign-off bench, with the traffic stopped.
 - Mutant 109 is caught only on die port B, and only while its receive clock is faster than 740.65 ps. Mutants 3 and 27 are argued equivalent.
@@ -77,6 +77,7 @@ You need the installed tools of the team's flow, Verilator, OpenROAD and KLayout
 | `make eco1-views`, `make eco1-checks`, `make eco1-check-handoff`, `make eco1-equiv`, `make eco1-bench` | the same checks and views for release 1.1 |
 | `make eco2 eco2-final eco2-gds`, `make eco2-views`, `make eco2-checks`, `make eco2-check-handoff`, `make eco2-equiv` | release 1.2 on release 1.1's layout, in `build/eco2/`, with its views and checks (`make check-spares` among them) |
 | `make eco3-src eco3-synth eco3 eco3-final eco3-gds`, `make eco3-views`, `make eco3-paths`, `make eco3-checks`, `make eco3-check-handoff`, `make eco3-equiv`, `make eco3-bench` | release 1.3 on release 1.2's layout, metal only, in `build/eco3/`, with the changed paths' timing, its views and checks |
+| `make eco3-wrap`, `make eco3-stale-ack` | release 1.3's counters' wrap, and the stale acknowledgment run, which fails as a listed miss |
 | `make ci` | the test command, which `.ci/run` calls; it builds all four layouts and runs release 1.3's design, bench, mutant and coverage checks, and the design and bench checks of releases 1.0 and 1.1 (release 1.2's sources are release 1.1's) |
 | `make signoff` | all four layouts, then `signoff run`, the own checks and the views check of release 1.3 (`SIGNOFF_RELEASES="1.3 1.2 1.1 1.0"` adds the older ones) |
 | `make release` | `make signoff` from a clean checkout with sign-off's release bars |
