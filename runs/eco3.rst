@@ -97,7 +97,7 @@ The counters' wrap
    [656718] after frame 65535: die port A reads RELEASES_A 65535, RELEASES_B 65535; model 65535 and 65535, lanes 65535 and 65535
    [656789] after frame 65536: die port A reads RELEASES_A 0, RELEASES_B 0; model 0 and 0, lanes 0 and 0
 
-``make eco3-wrap-bad`` runs it on a copy whose counters stop at 65,535, and the run failed as it must (``RELEASES_A reads 65535 on die port A, expected 0``). The counters are read only while the traffic is stopped, so a read or a clearing write in the cycle of the wrap is not simulated. Both targets judge the bench runner's summary line (``1 passed, 0 failed``), since they pass its output through ``tee``. Until commit 6b89b5d the runner exited 0 when a run failed, so the exit status of ``make bench`` and ``make eco3-bench`` was no verdict; since then ``make bench`` and ``make bench-four-state`` fail when a run fails or none passed. ``make bench`` on the wrap copy whose counters stop at 65,535 exited 2, and on release 1.3's wrap sources 0. The four-state target has the same last line but was not run on a bad input. The sign-off bench judges each run itself.
+``make eco3-wrap-bad`` runs it on a copy whose counters stop at 65,535, and the run failed as it must (``RELEASES_A reads 65535 on die port A, expected 0``). The counters are read only while the traffic is stopped, so a read or a clearing write in the cycle of the wrap is not simulated. Both targets judge the bench runner's summary line (``1 passed, 0 failed``), since they pass its output through ``tee``. Until commit 6b89b5d the runner exited 0 when a run failed, so the exit status of ``make bench`` and ``make eco3-bench`` was no verdict; since then ``make bench`` and ``make bench-four-state`` fail when a run fails or none passed. ``make bench`` on the wrap copy whose counters stop at 65,535 exited 2, and on release 1.3's wrap sources 0. ``make bench-four-state`` on the run ``stale_ack``, which fails (section "The stale acknowledgment"), exited 2 too. The sign-off bench judges each run itself.
 
 The stale acknowledgment
 ------------------------
@@ -109,4 +109,4 @@ The stale acknowledgment
    [10726] adapter A ready held low, read by die B: STATUS 01 (rx_overflow A 1, B 0; rx_framing A 0, B 0; stray_config 0)
    BENCH ERROR @10843: frame of remote die 12 from die A never completes: adapter A passed 2 of its 4 data flits and a marker of 4
 
-Die B gave the same pattern (8 credits, ``STATUS`` 02, the frame of remote die 13 lost). The run failed with 14 errors in 16,287 cycles, 0.35 s of simulation after a 3-minute build, as row T1 expects. It stays a listed miss, outside the sign-off bench and CI, until the packer is changed. The run checks the specification's promise that a die that keeps to its credits never overflows the buffer, to which the interface's section "Link restart" names this exception. It was run on release 1.3's sources only. After the overflow each die still held 7 credits, one above the buffer's room. Which of the lost flits returned a credit was not looked into.
+Die B gave the same pattern (8 credits, ``STATUS`` 02, the frame of remote die 13 lost). The run failed with 14 errors in 16,287 cycles, 0.35 s of simulation after a 3-minute build, as row T1 expects. It stays a listed miss, outside the sign-off bench and CI, until the packer is changed. The run checks the specification's promise that a die that keeps to its credits never overflows the buffer, to which the interface's section "Link restart" names this exception. It was run on release 1.3's sources only, and failed the same way in the four-state simulator (``make bench-four-state`` on its bench configuration). After the overflow each die still held 7 credits, one above the buffer's room. Which of the lost flits returned a credit was not looked into.

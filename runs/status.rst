@@ -190,6 +190,6 @@ Release 1.0 was first released from commit 2b626df, whose layout is run 13's. ``
 Continuous integration
 ----------------------
 
-Since release 1.3, CI runs release 1.3's design, bench, mutant and coverage checks, and only the design and bench checks of releases 1.0 and 1.1, whose RTL no longer changes and whose modules release 1.3's mutants and coverage cover. It builds release 1.3 on the release 1.2 layout that it has just built, gates its slack and router violations, checks the used spares, proves it against release 1.3's patched RTL and runs the counters' wrap. A run from a clean clone of commit 930c9ed with an empty HOME, alone on the machine, took 17 minutes, the function checks (1,048 s) being the longest step. Two of its 18 steps failed (the spare check of release 1.2 and release 1.3's proof, *Receive framing ECO (release 1.3)*, section "What failed on the way"), and both passed on that build after commit 7da5c40. A run from a clean clone of commit 894e023 with an empty HOME, alone on the machine, passed all 19 steps, the wrap among them (150 s), in 19 minutes. A run from a clean clone of commit 4c75657, whose bench runner fails on a failed run, passed all 19 steps in 21 minutes with an empty HOME, with testbench simulations on four cores beside it.
+Since release 1.3, CI runs release 1.3's design, bench, mutant and coverage checks, and only the design and bench checks of releases 1.0 and 1.1, whose RTL no longer changes and whose modules release 1.3's mutants and coverage cover. It builds release 1.3 on the release 1.2 layout that it has just built, gates its slack and router violations, checks the used spares, proves it against release 1.3's patched RTL and runs the counters' wrap. A run from a clean clone of commit 930c9ed with an empty HOME, alone on the machine, took 17 minutes, the function checks (1,048 s) being the longest step. Two of its 18 steps failed (the spare check of release 1.2 and release 1.3's proof, *Receive framing ECO (release 1.3)*, section "What failed on the way"), and both passed on that build after commit 7da5c40. A run from a clean clone of commit 894e023 with an empty HOME, alone on the machine, passed all 19 steps, the wrap among them (150 s), in 19 minutes. A run from a clean clone of commit 4c75657, whose bench runner fails on a failed run, passed all 19 steps in 21 minutes with an empty HOME, with testbench simulations on four cores beside it. A run from a clean clone of commit f84965b, which adds ``make eco3-stale-ack`` outside CI, passed all 19 steps in 21 minutes with an empty HOME, alone on the machine.
 
 CI (``make ci``, called by ``.ci/run``) runs the testbench, coverage and mutants through ``signoff``, the flow at full size through detailed routing and the final netlist, the floorplan and scan check, early sign-off on the placed block, the flow's slack and router violations against ``signoff/pending``, and equivalence. It then builds the ECO on the layout it has just routed, gates its slack and router violations, proves its netlist against the patched RTL and runs the ECO configuration's design, bench and coverage checks. Last, it builds release 1.2 on that ECO's layout, gates its slack and router violations, runs the spare check and proves its netlist against release 1.1's patched RTL. Release 1.2's sources are release 1.1's, so the design, bench and coverage checks are not repeated for it. Mutants run for release 1.0's configuration, whose RTL the patches leave unchanged but for the counters, and for the ECO configurations in ``make signoff`` only. A run from a clean clone of commit a21acc7, before the release 1.2 steps were added, with an empty HOME and a release sign-off run beside it, passed all ten steps in 31 minutes, the function checks (testbench, coverage and mutants) being the longest step. A run from a clean clone of commit 1b70d2d, with the release 1.2 steps, an empty HOME and ``make release`` of the same commit building and signing off beside it, passed all 14 steps in 48 minutes. The function checks took 48 minutes of it, against 31 in the earlier run, because the release's build and sign-off shared the machine. The flow, ECO E1 and ECO E2 rebuilt the same final DEFs as the release run, and the release 1.2 steps took 3 minutes.

@@ -38,7 +38,7 @@ Release 1.3's figures come from ECO E3 ([runs/eco3.rst](runs/eco3.rst)), built b
 
 ## What is open
 
-Releases 1.0 to 1.3 are signed off. Release 1.3 passed `make release` from a clean checkout of 6b89b5d with its own checks and views check (exit status 0 after 60 minutes), and CI from a clean clone of 4c75657 passed 19 of 19 steps in 21 minutes. No row is open in `signoff/pending`. The flow's own slack gate, which read -2.4 ps on 40 adapter B inputs of release 1.1, now agrees with sign-off, since the final stage times the clock mux's two core_clk inputs one by one.
+Releases 1.0 to 1.3 are signed off. Release 1.3 passed `make release` from a clean checkout of 6b89b5d with its own checks and views check (exit status 0 after 60 minutes), and CI from a clean clone of f84965b passed 19 of 19 steps in 21 minutes, alone on the machine. No row is open in `signoff/pending`. The flow's own slack gate, which read -2.4 ps on 40 adapter B inputs of release 1.1, now agrees with sign-off, since the final stage times the clock mux's two core_clk inputs one by one.
 
 The known weaknesses are these:
 
