@@ -81,45 +81,19 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-# Every release from a clean build to GDS and the hand-off views, then for each release that
-# SIGNOFF_RELEASES names (the newest by default) the whole sign-off, the project's own checks and the
-# views check, one sign-off run at a time. Releases 1.0 to 1.2 are built either way, as release
-# 1.3's start.
+# Clean build to GDS and the hand-off views, then the whole sign-off, the project's own checks and
+# the views check
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-SIGNOFF_RELEASES ?= 1.3
 signoff:
 	$(MAKE) final gds
-	$(MAKE) eco1-final eco1-gds
-	$(MAKE) eco2-final eco2-gds
-	$(MAKE) eco3-synth eco3-final eco3-gds
-	$(MAKE) -j 4 eco3-views eco3-lanes eco3-paths
-	@if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.2 "; then $(MAKE) -j 4 eco2-views eco2-lanes; fi
-	@if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.1 "; then $(MAKE) -j 4 eco1-views eco1-lanes; fi
-	@if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.0 "; then $(MAKE) -j 4 views lanes; fi
+	$(MAKE) -j 4 views lanes
 	@failed=""; \
-	if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.3 "; then \
-	  signoff run signoff/$(TOP)_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco3"; \
-	  $(MAKE) eco3-checks || failed="$$failed eco3-checks"; \
-	  $(MAKE) eco3-check-handoff || failed="$$failed eco3-check-handoff"; \
-	fi; \
-	if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.2 "; then \
-	  signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco2"; \
-	  $(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
-	  $(MAKE) eco2-check-handoff || failed="$$failed eco2-check-handoff"; \
-	fi; \
-	if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.1 "; then \
-	  signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco1"; \
-	  $(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
-	  $(MAKE) eco1-check-handoff || failed="$$failed eco1-check-handoff"; \
-	fi; \
-	if echo " $(SIGNOFF_RELEASES) " | grep -q " 1.0 "; then \
-	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	  $(MAKE) checks || failed="$$failed checks"; \
-	  $(MAKE) check-handoff || failed="$$failed check-handoff"; \
-	fi; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) check-handoff || failed="$$failed check-handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: releases $(SIGNOFF_RELEASES) passed"
+	echo "signoff: passed"
 
 # The same from a clean checkout with the release bars, under which any open item fails
 # The release bars compare the figures with runs/signoff.csv, which make signoff SIGNOFF_FLAGS=--record writes.
@@ -134,8 +108,3 @@ include tools/sim.mk
 include scripts/checks.mk
 include tools/equiv.mk
 include model/model.mk
-include eco/eco.mk
-include eco/eco2.mk
-include eco/eco3.mk
-include eco/release_wrap.mk
-include eco/stale_ack.mk

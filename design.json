@@ -38,11 +38,11 @@
               "tb/adapter_model.sv", "tb/skardu_tests.sv", "tb/skardu_elf_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 4,
+    "seconds": 5,
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_rx", "+test=ready_random",
                  "+test=ready_hold", "+test=clock_offset", "+test=credits", "+test=collisions",
                  "+test=link_faults", "+test=sources",
-                 "+test=late_ack"]
+                 "+test=late_ack", "+test=release_count"]
   },
   "spec": "doc/spec.rst",
   "model": "model/skardu_model_pkg.sv",

@@ -18,6 +18,8 @@ package skardu_model_pkg;
   localparam int ADDR_SHARE        = 'h004;
   localparam int ADDR_CREDIT_INIT  = 'h005;
   localparam int ADDR_CONTROL      = 'h006;
+  localparam int ADDR_RELEASES_A   = 'h007;
+  localparam int ADDR_RELEASES_B   = 'h008;
   localparam int ADDR_MASK_A       = 'h010;
   localparam int ADDR_MASK_B       = 'h018;
   localparam int ADDR_ROUTE        = 'h100;
@@ -139,6 +141,7 @@ package skardu_model_pkg;
   class expected_answer;
     int      address;
     logic [31:0] value;
+    longint  cycle;
   endclass
 
   class skardu_model;
@@ -159,6 +162,7 @@ package skardu_model_pkg;
     logic [1:0]  route[MAX_DIES];
     logic [4:0]  status;
     logic [4:0]  status_unsure;
+    logic [15:0] release_count[2];
 
     // Packer credits, per die port, destination and parity
     int          credit[2][MAX_DIES][2];
@@ -182,6 +186,10 @@ package skardu_model_pkg;
     fifo #(expected_frame)  frame_expect[2];
     fifo #(expected_answer) answer_expect[2];
 
+    // Answers handed to the test unchecked, for accesses whose value the model cannot know
+    bit          collect_answers[2];
+    fifo #(expected_answer) answer_log[2];
+
     // Counters for the summary
     int          delivered_adapter[2];
     int          delivered_frames[2];
@@ -198,6 +206,7 @@ package skardu_model_pkg;
         packer_queue[port]  = new;
         frame_expect[port]  = new;
         answer_expect[port] = new;
+        answer_log[port]    = new;
       end
       reset_core();
     endfunction
@@ -233,6 +242,7 @@ package skardu_model_pkg;
       mask[1]         = '0;
       status          = '0;
       status_unsure   = '0;
+      release_count   = '{16'd0, 16'd0};
       for (int d = 0; d < MAX_DIES; d++) begin
         if (d < 2)
           route[d] = d[1:0];
@@ -461,6 +471,7 @@ package skardu_model_pkg;
         end
         next_parity[port] = 1 - p;
         releases[port]++;
+        release_count[port]++;
         for (int s = 0; s < MASK_DIES && s < num_dies; s++) begin
           header_t header;
           int out;
@@ -497,6 +508,8 @@ package skardu_model_pkg;
         value = {7'b0, share[1], 7'b0, share[0]};
       else if (address == ADDR_CREDIT_INIT)
         value = {7'b0, credit_init[1], 7'b0, credit_init[0]};
+      else if (address == ADDR_RELEASES_A || address == ADDR_RELEASES_B)
+        value = {16'b0, release_count[address - ADDR_RELEASES_A]};
       else if (address >= ADDR_MASK_A && address < ADDR_MASK_A + 3)
         value = mask[0][(address - ADDR_MASK_A) * 32 +: 32];
       else if (address >= ADDR_MASK_B && address < ADDR_MASK_B + 3)
@@ -532,6 +545,8 @@ package skardu_model_pkg;
             packer_advance(port);
           end
       end
+      else if (address == ADDR_RELEASES_A || address == ADDR_RELEASES_B)
+        release_count[address - ADDR_RELEASES_A] = '0;
       else if (address >= ADDR_MASK_A && address < ADDR_MASK_A + 3)
         write_mask(0, address - ADDR_MASK_A, value);
       else if (address >= ADDR_MASK_B && address < ADDR_MASK_B + 3)
@@ -556,6 +571,8 @@ package skardu_model_pkg;
       address = header_field(header);
       if (header[HDR_WRITE])
         write_register(address, flit[63:32]);
+      if (collect_answers[port])
+        return;
       answer = new;
       answer.address = address;
       answer.value   = read_register(address);
@@ -687,6 +704,15 @@ package skardu_model_pkg;
 
     function void answer_word(int port, int address, logic [31:0] value);
       expected_answer answer;
+      if (collect_answers[port]) begin
+        answer = new;
+        answer.address = address;
+        answer.value   = value;
+        answer.cycle   = cycle;
+        answer_log[port].push_back(answer);
+        answers[port]++;
+        return;
+      end
       if (answer_expect[port].size() == 0) begin
         error($sformatf("die port %s: unexpected configuration answer address %03h value %08h",
                         port ? "B" : "A", address, value));

@@ -523,6 +523,7 @@ module skardu_elf
     .overflow_event     (overflow_event),
     .framing_event      (framing_event),
     .stray_config_event (stray_config_event),
+    .release_event      (release_valid),
     .local_die          (local_die),
     .frame_length       (frame_length),
     .share              (share),

@@ -53,6 +53,7 @@ module die_port_model
         link.cut_flits++;
         $display("[%0d] die port %s: %s cut after %0d of its 5 words", cycle, link.name,
                  describe(current[HEADER_BITS-1:0]), word_index);
+        link.last_cut_words = word_index;
 
         // A padding die fills the cut flit's five words with idle words before it acknowledges
         // a restart, so that the acknowledgment falls after the slice's payload count
@@ -73,13 +74,11 @@ module die_port_model
       else if (link.ack_pending && !link.halted && !link.hold_ack) begin
         word_frame = 1'b1;
         word_data  = {RX_WORD_LINK_ACK, 60'b0};
-        link.ack_pending = 0;
-        link.link_up     = 1;
-        link.loose       = 0;
+        link.ack_sent();
       end
       else if (link.queue.size() > 0 && !link.halted &&
                (link.blind_once ||
-                (link.link_up && (link.credits > 0 || link.ignore_credits))))
+                (link.link_up && (link.credits > 0 || link.ignore_credits || link.stream_blind))))
         drive_header();
       else begin
         // Idle words carry junk, which the slice must never store
@@ -87,6 +86,7 @@ module die_port_model
         word_data  = {$urandom, $urandom};
       end
       link.mid_flit = word_index > 0;
+      link.word     = word_index;
     end
   end
 
@@ -115,7 +115,10 @@ module die_port_model
     raw_word = link.raw.pop_front();
     word_frame = raw_word[64];
     word_data  = raw_word[63:0];
+    if (raw_word[64] && raw_word[63:60] == RX_WORD_LINK_ACK && link.ack_pending)
+      link.ack_sent();
     if (raw_word[64] && raw_word[63:60] == RX_WORD_FLIT) begin
+      note_gap_flit();
       link.credits--;
       link.headers_sent++;
       link.outstanding.push_back(null);
@@ -132,13 +135,24 @@ module die_port_model
     word_frame = 1'b1;
     word_data  = {RX_WORD_FLIT, 28'b0, current[HEADER_BITS-1:0]};
     word_index = 1;
+    note_gap_flit();
     link.credits--;
-    if (link.credits < 0 && !link.allow_negative && !blind && !link.ignore_credits)
+    if (link.first_header_rx_cycle < 0) begin
+      link.first_header_rx_cycle = link.rx_cycles;
+      link.first_header          = current[HEADER_BITS-1:0];
+    end
+    if (link.credits < 0 && !link.allow_negative && !blind && !link.ignore_credits &&
+        !link.stream_blind)
       model.error($sformatf("die port %s model sent with no link credit", link.name));
     link.headers_sent++;
     if (link.rate_open)
       link.header_log.push_back(link.rx_cycles);
   endtask
+
+  function automatic void note_gap_flit();
+    if (link.restart_after_core && !core_in_reset)
+      link.gap_flits = 1;
+  endfunction
 
   // Put the word on the lanes only inside the eye, from 220 ps before to 220 ps after the
   // rising edge, and junk outside it, so that a capture on the wrong edge takes junk
@@ -205,8 +219,10 @@ module die_port_model
     if (core_in_reset && cycle - core_reset_start > 3)
       model.error($sformatf("die port %s: word %h sent during a core reset", link.name, data));
 
-    // After a core reset the first word must be the restart word, after the idle gap
-    if (link.restart_after_core && data[63:60] != TX_WORD_RESTART && !core_in_reset)
+    // After a core reset the first word must be the restart word, after the idle gap. Single-word
+    // kinds may go before it when the die sent flits in the gap.
+    if (link.restart_after_core && data[63:60] != TX_WORD_RESTART && !core_in_reset &&
+        !(link.gap_flits && data[63:60] != TX_WORD_FRAME))
       model.error($sformatf("die port %s: word %h sent after a core reset, before the restart word",
                             link.name, data));
 

@@ -80,7 +80,13 @@ package skardu_tb_pkg;
     bit       drop_until_restart;
     int       dropped_flits;
     bit       raw_blind;
+    bit       stream_blind;
     bit       mid_flit;
+    int       word;
+    int       last_cut_words;
+    longint   ack_rx_cycle;
+    longint   first_header_rx_cycle;
+    header_t  first_header;
     packer_entry outstanding[$];
     int       cut_flits;
     int       configs_queued;
@@ -98,6 +104,7 @@ package skardu_tb_pkg;
     expected_frame frame;
     bit       expect_restart;
     bit       restart_after_core;
+    bit       gap_flits;
     int       frames_seen;
     int       last_frame_length;
     longint   first_payload_cycle;
@@ -128,6 +135,16 @@ package skardu_tb_pkg;
       ack_pending    = 1;
       outstanding.delete();
       drop_until_restart = 0;
+      stream_blind       = 0;
+    endfunction
+
+    // Acknowledgment sent: the next header word is the first that the slice must take
+    function void ack_sent();
+      ack_pending  = 0;
+      link_up      = 1;
+      loose        = 0;
+      ack_rx_cycle = rx_cycles;
+      first_header_rx_cycle = -1;
     endfunction
 
     // Core reset: the frame in progress is cut, and a restart follows the idle gap
@@ -136,6 +153,7 @@ package skardu_tb_pkg;
         frame_cut = 1;
       expect_restart     = 1;
       restart_after_core = 1;
+      gap_flits          = 0;
     endfunction
 
     // A reset may lose the flits whose link credits are still out

@@ -26,6 +26,12 @@ module skardu_tests
   // Figures
   int    barrier_cycles;
 
+  // Receive clocks at 1.35 GHz, 200 ppm fast and slow
+  localparam real RX_FAST_NS = 0.7405926;
+  localparam real RX_SLOW_NS = 0.7408889;
+
+  real   locked_period_ns;
+
   initial begin
     core_rst_n = 1'b1;
     rxa_rst_n  = 1'b1;
@@ -40,6 +46,14 @@ module skardu_tests
     if (test_name == "clock_offset") begin
       rx_period_ns[0] = 0.74055;
       rx_period_ns[1] = 0.74085;
+    end
+
+    // Receive clocks at the core clock's period, so that each step of a sweep moves a die's
+    // write by exactly one core cycle
+    if (test_name == "release_count") begin
+      locked_period_ns = 0.7407;
+      void'($value$plusargs("period_ns=%f", locked_period_ns));
+      rx_period_ns = '{locked_period_ns, locked_period_ns};
     end
 
     void'($value$plusargs("rxa_period_ns=%f", rx_period_ns[0]));
@@ -61,6 +75,7 @@ module skardu_tests
       "link_faults":  test_link_faults();
       "sources":      test_sources();
       "late_ack":     test_late_ack();
+      "release_count": test_release_count();
       default:        model.error($sformatf("no test named %s", test_name));
     endcase
     finish_test();
@@ -851,8 +866,8 @@ module skardu_tests
     read_register(0, ADDR_ROUTE + model.num_dies);
     write_register(1, ADDR_MASK_B + 1, 32'hFFFF_FFFF);
     write_register(1, ADDR_MASK_B + 2, 32'hFFFF_FFFF);
-    write_register(1, 'h007, 32'h1234_5678);
-    read_register(1, 'h007);
+    write_register(1, 'h009, 32'h1234_5678);
+    read_register(1, 'h009);
     read_register(1, ADDR_MASK_B + 1);
     read_register(1, ADDR_MASK_B + 2);
     write_register(1, ADDR_MASK_B + 1, 32'h0);
@@ -1074,7 +1089,7 @@ module skardu_tests
   endfunction
 
   // Run 9: link faults, overflow, framing, receive resets inside a flit, and restarts that meet
-  // the words of a die
+  // the words of a die, the last at both ends of the receive clocks' tolerance
 
   task automatic test_link_faults();
     power_on();
@@ -1120,6 +1135,22 @@ module skardu_tests
     receive_reset_cuts_flit(1, 1, 17);
     words_while_waiting(0, 18);
     core_reset_cuts_flits(20);
+
+    // Both ends of the receive clocks' tolerance on each die port: die A fast and die B slow,
+    // then the other way round
+    watchdog_cycles += 20000;
+    for (int turn = 0; turn < 2; turn++) begin
+      receive_periods(turn == 0 ? RX_FAST_NS : RX_SLOW_NS, turn == 0 ? RX_SLOW_NS : RX_FAST_NS);
+      stray_acks(0, 22);
+      stray_acks(1, 23);
+      receive_reset_cut_words(0, 24);
+      receive_reset_cut_words(1, 25);
+      core_reset_cut_words(26);
+      words_while_waiting(0, 18);
+      words_while_waiting(1, 19);
+      reserved_in_cut_flit(0, 28);
+      reserved_in_cut_flit(1, 29);
+    end
   endtask
 
   // Reserved words on every receive edge from the release of the shortest receive reset to the
@@ -1307,33 +1338,24 @@ module skardu_tests
   endtask
 
   // Judge a restart that met a stream once every queued flit is out. A cut flit must come out once,
-  // which the model sees, and rx_framing is set only by an acknowledgment inside its count.
+  // which the model sees. From release 1.3 an acknowledgment inside the cut flit's count sets no
+  // status bit, so rx_framing stays clear whether the die pads the cut flit or not.
   task automatic restart_outcome(int port, bit cut, string what);
-    bit    framing;
     string cut_text;
-    string framing_text;
-    framing      = cut && !dies[port].pad_cut;
-    cut_text     = cut ? "one cut by it" : "none cut";
-    framing_text = framing ? "set" : "clear";
-    phase($sformatf("%s: die %s had %0d flits dropped before the restart word and %s, rx_framing %s expected",
-                    what, dies[port].name, dies[port].dropped_flits, cut_text, framing_text));
+    cut_text = cut ? "one cut by it" : "none cut";
+    phase($sformatf("%s: die %s had %0d flits dropped before the restart word and %s, rx_framing clear expected",
+                    what, dies[port].name, dies[port].dropped_flits, cut_text));
     check(dies[port].credits == LINK_CREDITS,
           $sformatf("%s: die port %s holds %0d link credits, expected %0d", what, dies[port].name,
                     dies[port].credits, LINK_CREDITS));
-    if (framing)
-      model.expect_status(STATUS_RX_FRAMING + port);
   endtask
 
-  // Read STATUS and clear the framing bits it should show
+  // Read STATUS, then clear both framing bits, so that a bit set in error fails this read alone
   task automatic read_status(int reader);
-    logic [4:0] framing;
-    framing = model.status & (5'b11 << STATUS_RX_FRAMING);
     read_register(reader, ADDR_STATUS);
     config_wait(reader);
-    if (framing != 0) begin
-      write_register(reader, ADDR_STATUS, {27'b0, framing});
-      config_wait(reader);
-    end
+    write_register(reader, ADDR_STATUS, 32'h3 << STATUS_RX_FRAMING);
+    config_wait(reader);
   endtask
 
   // A receive reset that the die does not see. The die goes on sending with its six link credits
@@ -1481,6 +1503,243 @@ module skardu_tests
     check(cut[0] && cut[1], "no core reset's restart met a flit of each die in 3 tries");
   endtask
 
+  task automatic receive_periods(real period_a, real period_b);
+    wait_quiet(3000, "before the change of receive clocks");
+    rx_period_ns = '{period_a, period_b};
+    cycles(20);
+    phase($sformatf("receive clocks: rxa_clk %.7f ns, rxb_clk %.7f ns", period_a, period_b));
+  endtask
+
+  // The first flit after a die's acknowledgment must start on the word right after it. Its
+  // delivery is judged by the model, since a flit sent after the acknowledgment is never optional.
+  task automatic first_word_taken(int port, string what);
+    check(dies[port].first_header_rx_cycle == dies[port].ack_rx_cycle + 1,
+          $sformatf("%s: die port %s sent its first header %0d receive cycles after its acknowledgment, expected 1",
+                    what, dies[port].name,
+                    dies[port].first_header_rx_cycle - dies[port].ack_rx_cycle));
+    phase($sformatf("%s: die %s sent %s on the word after its acknowledgment, delivered",
+                    what, dies[port].name, describe(dies[port].first_header)));
+  endtask
+
+  // Next offset that moves the cut from the position seen to the first one still missing. Sign 1
+  // is for a stream that starts an edge later, which moves the cut one word earlier, and -1 for a
+  // reset asserted a word later, which moves it one word later.
+  function automatic int next_offset(int offset, int seen, logic [4:0] covered, int sign);
+    int wanted;
+    wanted = 1;
+    while (wanted < 4 && covered[wanted])
+      wanted++;
+    return offset + ((sign * (seen - wanted)) % 5 + 5) % 5;
+  endfunction
+
+  // Acknowledgments with no restart pending: one after each count of payload words of a flit, 0 to
+  // 3, whose partial flit must be dropped and return its link credit, and one between flits, which
+  // must have no effect. A flit follows each on the next word and must be delivered. STATUS stays
+  // clear from release 1.3.
+  task automatic stray_acks(int port, int dest);
+    header_t header;
+    phase($sformatf("die %s acknowledgments with no restart pending after 0 to 3 payload words and between flits: no status",
+                    dies[port].name));
+    for (int words = 0; words < 5; words++) begin
+      if (words < 4) begin
+        header = make_header(FLIT_CREDIT, dest, model.local_die[port], 0, words);
+        dies[port].raw.push_back({1'b1, RX_WORD_FLIT, 28'b0, header});
+        for (int w = 0; w < words; w++)
+          dies[port].raw.push_back({1'b0, 32'hACC0_0000 + w, 32'h0});
+      end
+      dies[port].raw.push_back({1'b1, RX_WORD_LINK_ACK, 60'b0});
+      dies[port].send(credit_flit(dest, model.local_die[port], 1, words, 8'hE0 + port));
+      while (dies[port].raw.size() > 0 || dies[port].queue.size() > 0)
+        rx_edge(port);
+      wait_quiet(3000, words < 4 ? $sformatf("acknowledgment after %0d payload words of die %s",
+                                             words, dies[port].name) :
+                                   $sformatf("acknowledgment between flits of die %s",
+                                             dies[port].name));
+      cycles(20);
+      check(dies[port].credits == LINK_CREDITS,
+            $sformatf("die port %s holds %0d link credits after an acknowledgment with no restart pending (%0d payload words), expected %0d",
+                      dies[port].name, dies[port].credits, words, LINK_CREDITS));
+    end
+    read_status(1 - port);
+  endtask
+
+  // A receive reset in mid-stream that the die does not see. The die goes on sending with no regard
+  // to its link credits until the restart word cuts a flit, and acknowledges at once. The reset is
+  // asserted at a chosen word of a flit, which moves the cut by as many words, until the cut has
+  // fallen after each of 1 to 4 words (acknowledgment in payload slot 0 to 3).
+  task automatic receive_reset_cut_words(int port, int dest);
+    logic [4:0] covered;
+    int         start_word;
+    string      positions;
+
+    covered    = '0;
+    start_word = 0;
+    positions  = "";
+    for (int attempt = 0; attempt < 12 && covered[4:1] != 4'b1111; attempt++) begin
+      longint start;
+      int     cuts;
+      int     seen;
+
+      phase($sformatf("die %s streams through a receive reset asserted at word %0d of a flit, acknowledging at once",
+                      dies[port].name, start_word));
+      for (int k = 0; k < 3; k++)
+        dies[port].send(credit_flit(dest, model.local_die[port], 0, k, 8'hE2 + port));
+      while (dies[port].queue.size() > 1 || dies[port].word != start_word)
+        rx_edge(port);
+
+      // Assert the reset with the die still sending
+      cuts  = dies[port].cut_flits;
+      start = cycle;
+      #0.1;
+      if (port == 0)
+        rxa_rst_n = 1'b0;
+      else
+        rxb_rst_n = 1'b0;
+      dies[port].mark_outstanding_optional();
+      dies[port].loose          = 1;
+      dies[port].expect_restart = 1;
+      dies[port].stream_blind   = 1;
+      queue_stream(port, dest, 2 * LINK_CREDITS);
+      repeat (6) rx_edge(port);
+      #0.1;
+      if (port == 0)
+        rxa_rst_n = 1'b1;
+      else
+        rxb_rst_n = 1'b1;
+
+      wait_restart_word(port, start);
+      wait_link_up(port, 3000);
+      wait_quiet(3000, $sformatf("stream of die %s", dies[port].name));
+      seen = dies[port].cut_flits > cuts ? dies[port].last_cut_words : 0;
+      covered[seen] = 1;
+      positions = {positions, $sformatf(" %0d", seen)};
+      restart_outcome(port, seen > 0, $sformatf("receive reset, cut after %0d of 5 words", seen));
+      first_word_taken(port, "receive reset");
+      read_status(1 - port);
+      start_word = (start_word + next_offset(0, seen, covered, -1)) % 5;
+    end
+    phase($sformatf("die %s receive resets: cuts after%s words", dies[port].name, positions));
+    check(covered[4:1] == 4'b1111,
+          $sformatf("die port %s: receive resets cut flits after%s words, not after each of 1 to 4",
+                    dies[port].name, positions));
+  endtask
+
+  // A core reset while both dies send flits and the adapters carry transit. The dies do not see it:
+  // each streams into the idle gap late enough that the restart word at its end cuts a flit, and
+  // acknowledges at once. Each die's start moves until its cuts have fallen after each of 1 to 4 words.
+  task automatic core_reset_cut_words(int dest);
+    flit_t      die_access[2];
+    flit_t      adapter_access[2];
+    int         offset[2];
+    logic [4:0] covered[2];
+    string      positions[2];
+
+    offset    = '{0, 0};
+    covered   = '{5'b0, 5'b0};
+    positions = '{"", ""};
+    for (int attempt = 0; attempt < 8 && !(covered[0][4:1] == 4'b1111 && covered[1][4:1] == 4'b1111);
+         attempt++) begin
+      int cuts[2];
+      int completed[2];
+
+      phase($sformatf("core reset in traffic, dies stream into its restart %0d and %0d edges after cycle %0d of the gap",
+                      offset[0], offset[1], RESTART_IDLE_CYCLES - 12));
+      for (int port = 0; port < 2; port++) begin
+        completed[port] = dies[port].flits_completed;
+        for (int k = 0; k < 4; k++)
+          dies[port].send(credit_flit(dest + port, model.local_die[port], 0, k, 8'hE4 + port));
+        die_access[port]     = credit_flit(dest + 2 + port, model.local_die[port], 0, 9, 8'hE6);
+        adapter_access[port] = data_flit(15 - port, 14 + port, 0, 3, 8'hE8);
+      end
+      transit(50, 1000000);
+      while (!(dies[0].flits_completed > completed[0] && dies[1].flits_completed > completed[1] &&
+               dies[0].mid_flit && dies[1].mid_flit))
+        cycles(1);
+      transit(0, 0);
+      core_reset(6, die_access, adapter_access);
+      for (int port = 0; port < 2; port++) begin
+        cuts[port] = dies[port].cut_flits;
+        queue_stream(port, dest + port, 2 * LINK_CREDITS);
+      end
+      while (cycle < core_reset_end + RESTART_IDLE_CYCLES - 12)
+        cycles(1);
+      fork
+        begin
+          repeat (offset[0]) rx_edge(0);
+          dies[0].stream_blind = 1;
+          dies[0].link_up      = 1;
+        end
+        begin
+          repeat (offset[1]) rx_edge(1);
+          dies[1].stream_blind = 1;
+          dies[1].link_up      = 1;
+        end
+      join
+      wait_restart_word(0, core_reset_end);
+      wait_restart_word(1, core_reset_end);
+      wait_link_up(0, 3000);
+      wait_link_up(1, 3000);
+      wait_quiet(3000, "streams after the core reset");
+      for (int port = 0; port < 2; port++) begin
+        int seen;
+        seen = dies[port].cut_flits > cuts[port] ? dies[port].last_cut_words : 0;
+        covered[port][seen] = 1;
+        positions[port] = {positions[port], $sformatf(" %0d", seen)};
+        restart_outcome(port, seen > 0, $sformatf("core reset, cut after %0d of 5 words", seen));
+        first_word_taken(port, "core reset");
+        offset[port] = next_offset(offset[port], seen, covered[port], 1);
+      end
+      read_status(1);
+    end
+    for (int port = 0; port < 2; port++) begin
+      phase($sformatf("die %s core resets: cuts after%s words", dies[port].name, positions[port]));
+      check(covered[port][4:1] == 4'b1111,
+            $sformatf("die port %s: core resets cut flits after%s words, not after each of 1 to 4",
+                      dies[port].name, positions[port]));
+    end
+  endtask
+
+  // A die that holds its acknowledgment sends a header, one payload word and a reserved word, then
+  // the acknowledgment. The reserved word sets rx_framing, the acknowledgment still ends the wait,
+  // the partial flit returns no link credit, and the flit on the next word is delivered.
+  task automatic reserved_in_cut_flit(int port, int dest);
+    int      framing_bit;
+    longint  start;
+    header_t header;
+    framing_bit = STATUS_RX_FRAMING + port;
+
+    phase($sformatf("die %s sends a reserved word inside a flit while the link waits, then its acknowledgment: rx_framing",
+                    dies[port].name));
+    dies[port].hold_ack = 1;
+    start = cycle;
+    rx_reset(port, 6, 0);
+    wait_restart_word(port, start);
+    dies[port].raw_blind = 1;
+    header = make_header(FLIT_CREDIT, dest, model.local_die[port], 0, 5);
+    dies[port].raw.push_back({1'b1, RX_WORD_FLIT, 28'b0, header});
+    dies[port].raw.push_back({1'b0, 64'hD1D1_0000_0000_0000});
+    dies[port].raw.push_back({1'b1, 4'h7, 60'h0});
+    dies[port].raw.push_back({1'b1, RX_WORD_LINK_ACK, 60'b0});
+    dies[port].send(credit_flit(dest, model.local_die[port], 1, 6, 8'hEA + port));
+
+    // Give back the link credit that the die model spent on the raw header, so that one returned
+    // for the partial flit takes the die above six
+    while (dies[port].ack_pending)
+      rx_edge(port);
+    dies[port].credits++;
+    dies[port].outstanding.delete();
+    dies[port].hold_ack  = 0;
+    dies[port].raw_blind = 0;
+    wait_quiet(3000, $sformatf("flit after the acknowledgment of die %s", dies[port].name));
+    first_word_taken(port, "reserved word in the wait");
+    cycles(40);
+    check(dies[port].credits == LINK_CREDITS,
+          $sformatf("die port %s holds %0d link credits after the acknowledgment, expected %0d",
+                    dies[port].name, dies[port].credits, LINK_CREDITS));
+    model.expect_status(framing_bit);
+    read_status(1 - port);
+  endtask
+
   // Run 11: die B acknowledges the restart word of its receive reset only after a core reset that
   // came in between, then configures its mask and receives a frame inside the idle window. The
   // first word after the window must still be the restart word, and the frame header the next.
@@ -1542,6 +1801,393 @@ module skardu_tests
     check(dies[1].last_frame_header_cycle == dies[1].last_restart_cycle + 1,
           $sformatf("die port B: frame header %0d cycles after the restart word, expected 1",
                     dies[1].last_frame_header_cycle - dies[1].last_restart_cycle));
+  endtask
+
+  // Run 12: the frame release counters RELEASES_A and RELEASES_B
+
+  // A frame released before a write shows its header less than this many cycles after the write:
+  // at most 11 cycles from the release when nothing competes, as the barrier latency bounds it,
+  // one single-word kind ahead of it, and 2 cycles of margin
+  localparam int RELEASE_TO_HEADER_MAX = 14;
+
+  task automatic test_release_count();
+    power_on();
+    wait_links_up();
+    setup(32, 32, 8, 8, 32'h0F, 32'h0F);
+    sources[0]      = '{0, 1, 2, 3};
+    sources[1]      = '{0, 1, 2, 3};
+
+    count_frames();
+    clear_in_traffic();
+    clear_sweep();
+    counts_across_reset();
+  endtask
+
+  // Both counters read from both die ports
+  task automatic read_counts(int expected_a, int expected_b, string what);
+    for (int port = 0; port < 2; port++) begin
+      read_register(port, ADDR_RELEASES_A);
+      read_register(port, ADDR_RELEASES_B);
+      config_wait(port);
+    end
+    check(model.release_count[0] == expected_a && model.release_count[1] == expected_b,
+          $sformatf("%s: the model counts %0d and %0d releases, the lanes showed %0d and %0d frames",
+                    what, model.release_count[0], model.release_count[1], expected_a, expected_b));
+    phase($sformatf("%s: RELEASES_A %0d, RELEASES_B %0d", what, expected_a, expected_b));
+  endtask
+
+  // Next collected answer of a die port
+  task automatic collected_answer(int port, int address, output logic [31:0] value,
+                                  output longint answer_cycle);
+    expected_answer answer;
+    longint start;
+    start = cycle;
+    while (model.answer_log[port].size() == 0) begin
+      if (cycle - start > 3000) begin
+        model.error($sformatf("die port %s: no answer for register %03h", dies[port].name,
+                              address));
+        abort_test();
+      end
+      cycles(1);
+    end
+    answer = model.answer_log[port].pop_front();
+    value        = answer.value;
+    answer_cycle = answer.cycle;
+    check(answer.address == address,
+          $sformatf("die port %s: answer for register %03h, expected %03h", dies[port].name,
+                    answer.address, address));
+    check(value[31:16] == 0,
+          $sformatf("die port %s: register %03h reads %08h, bits 31:16 set", dies[port].name,
+                    address, value));
+  endtask
+
+  // Five frames for die A and three for die B, counted once drained
+  task automatic count_frames();
+    int seen[2];
+
+    phase("frames of both dies counted: 3 emulated cycles for both, 2 more for die A alone");
+    seen = '{dies[0].frames_seen, dies[1].frames_seen};
+    read_counts(0, 0, "before traffic");
+    for (int c = 0; c < 3; c++)
+      plan_cycle(c);
+    wait_frames(6000, "cycles 0 to 2");
+    read_counts(dies[0].frames_seen - seen[0], dies[1].frames_seen - seen[1], "after cycles 0 to 2");
+
+    sources[1].delete();
+    for (int c = 3; c < 5; c++)
+      plan_cycle(c);
+    wait_frames(6000, "cycles 3 and 4");
+    read_counts(dies[0].frames_seen - seen[0], dies[1].frames_seen - seen[1], "after cycles 3 and 4");
+    check(dies[0].frames_seen - seen[0] == 5 && dies[1].frames_seen - seen[1] == 3,
+          $sformatf("dies A and B received %0d and %0d frames, expected 5 and 3",
+                    dies[0].frames_seen - seen[0], dies[1].frames_seen - seen[1]));
+  endtask
+
+  // Die B clears RELEASES_A while die A receives six frames from die A and remote dies 2 and 3.
+  // The lanes bound the frames counted after the clear: a frame whose header came no later than one
+  // cycle after the write flit was queued was released before the write, and one whose header came
+  // RELEASE_TO_HEADER_MAX cycles or more after the answer was released after it.
+  task automatic clear_in_traffic();
+    longint      headers[$];
+    bit          watching;
+    int          seen;
+    longint      queued_cycle;
+    longint      answer_cycle;
+    longint      read_cycle;
+    logic [31:0] answer;
+    logic [31:0] count;
+    int          surely_before;
+    int          surely_after;
+    int          either_side;
+
+    phase("die B clears RELEASES_A while die A receives six frames");
+    write_register(1, ADDR_MASK_A, 32'h0D);
+    write_register(1, ADDR_RELEASES_A, 32'h0);
+    config_wait(1);
+    sources[0] = '{0, 2, 3};
+    seen = dies[0].frames_seen;
+
+    // Log die A's frame headers
+    watching = 1;
+    fork
+      begin
+        int logged;
+        logged = dies[0].frames_seen;
+        while (watching) begin
+          @(posedge core_clk);
+          if (dies[0].frames_seen != logged) begin
+            headers.push_back(dies[0].last_frame_header_cycle);
+            logged = dies[0].frames_seen;
+          end
+        end
+      end
+    join_none
+
+    for (int c = 5; c < 11; c++)
+      plan_cycle(c);
+    while (dies[0].frames_seen < seen + 2)
+      cycles(1);
+    cycles($urandom_range(120, 0));
+
+    // Clear from die B, whose port carries no traffic now
+    model.collect_answers[1] = 1;
+    queued_cycle = cycle;
+    write_register(1, ADDR_RELEASES_A, 32'hA5A5_0000 | cycle[15:0]);
+    collected_answer(1, ADDR_RELEASES_A, answer, answer_cycle);
+    phase($sformatf("clear queued at %0d, answered at %0d with %0d", queued_cycle, answer_cycle,
+                    answer));
+
+    wait_frames(8000, "frames around the clear");
+    read_register(1, ADDR_RELEASES_A);
+    collected_answer(1, ADDR_RELEASES_A, count, read_cycle);
+    model.collect_answers[1] = 0;
+    watching = 0;
+    cycles(2);
+
+    surely_before = 0;
+    surely_after  = 0;
+    foreach (headers[i])
+      if (headers[i] <= queued_cycle + 1)
+        surely_before++;
+      else if (headers[i] >= answer_cycle + RELEASE_TO_HEADER_MAX)
+        surely_after++;
+    either_side = headers.size() - surely_before - surely_after;
+    $display("die A: %0d frames, %0d surely before the clear, %0d surely after, %0d either side; RELEASES_A reads %0d",
+             headers.size(), surely_before, surely_after, either_side, count);
+    check(headers.size() == 6, $sformatf("die A received %0d frames, expected 6", headers.size()));
+    check(answer == 0 || (answer == 1 && either_side > 0),
+          $sformatf("the clearing write answered %08h with %0d frames near it", answer, either_side));
+    check(count >= surely_after && count <= surely_after + either_side && count >= answer,
+          $sformatf("RELEASES_A reads %0d after the clear, expected %0d to %0d", count, surely_after,
+                    surely_after + either_side));
+
+    // Take the count the slice holds, then check both counters again
+    model.release_count[0] = count[15:0];
+    read_counts(count, model.release_count[1], "after the clear in traffic");
+  endtask
+
+  // Die A clears RELEASES_A at offsets that move one cycle a trial, from after the release of a
+  // one-flit frame to before it. Each trial must give one of the legal outcomes:
+  //   answer 0, count 0: the clear came after the release
+  //   answer 1, count 1: the clear met the release in its cycle
+  //   answer 0, count 1: the clear came before the release
+  // The adapter takes the marker at the edge after it is queued, and the release comes at most 9
+  // cycles later, 2 before a header that the barrier latency bounds at 11. A write flit takes 5
+  // receive cycles on the lanes and acts one cycle after them at the earliest, so a clear queued 5
+  // cycles after the marker acts after the release, and the sweep starts on the first outcome.
+  task automatic clear_sweep();
+    int outcomes[3];
+    int clear_first_run;
+    int trials;
+    string pattern;
+
+    phase("one-flit frames for die A from remote die 2, die A's clear swept around each release");
+    write_register(1, ADDR_FRAME_LENGTH, {7'b0, 9'd32, 7'b0, 9'd1});
+    write_register(1, ADDR_MASK_A, 32'h1 << 2);
+    config_wait(1);
+    wait_quiet(3000, "sweep set-up");
+
+    outcomes        = '{0, 0, 0};
+    clear_first_run = 0;
+    trials          = 0;
+    pattern         = "";
+    for (int offset = 5; offset > -60 && clear_first_run < 3; offset--) begin
+      logic [31:0] answer;
+      logic [31:0] count;
+      longint      answer_cycle;
+      flit_t       marker;
+      flit_t       clear;
+      int          outcome;
+
+      marker = marker_flit(model.local_die[0], 2, model.next_parity[0], 0, 8'hC4);
+      clear  = config_flit(ADDR_RELEASES_A, 1, 32'hFFFF_FFFF);
+      model.collect_answers[0] = 1;
+
+      // Queue both at core edges, offset cycles apart
+      @(posedge core_clk);
+      if (offset >= 0) begin
+        adapters[0].send(marker);
+        cycles(offset);
+        dies[0].send(clear);
+      end
+      else begin
+        dies[0].send(clear);
+        cycles(-offset);
+        adapters[0].send(marker);
+      end
+
+      collected_answer(0, ADDR_RELEASES_A, answer, answer_cycle);
+      wait_quiet(3000, $sformatf("sweep offset %0d", offset));
+      read_register(0, ADDR_RELEASES_A);
+      collected_answer(0, ADDR_RELEASES_A, count, answer_cycle);
+      model.collect_answers[0] = 0;
+      model.release_count[0]   = count[15:0];
+      trials++;
+
+      if (answer == 0 && count == 0)
+        outcome = 0;
+      else if (answer == 1 && count == 1)
+        outcome = 1;
+      else if (answer == 0 && count == 1)
+        outcome = 2;
+      else begin
+        model.error($sformatf("clear at offset %0d: answer %0d and count %0d, not a legal outcome",
+                              offset, answer, count));
+        outcome = -1;
+      end
+      if (outcome >= 0)
+        outcomes[outcome]++;
+      clear_first_run = outcome == 2 ? clear_first_run + 1 : 0;
+      pattern = {pattern, $sformatf(" %0d/%0d", answer, count)};
+    end
+
+    $display("sweep of %0d offsets from 5 down, answer/count:%s", trials, pattern);
+    $display("sweep: %0d clears after the release, %0d in its cycle, %0d before it",
+             outcomes[0], outcomes[1], outcomes[2]);
+    check(outcomes[0] > 0 && outcomes[2] > 0,
+          "the sweep did not reach both sides of the release");
+    check(outcomes[1] > 0,
+          "no clear met a release in its cycle: answer and count never both read 1");
+  endtask
+
+  // One frame for a local die from its only source, a remote die
+  task automatic remote_frame(int port, int source);
+    adapters[remote.adapter_of(source)].send(
+      marker_flit(model.local_die[port], source, model.next_parity[port], 0, 8'hC8 + port));
+    wait_quiet(3000, $sformatf("frame for die %s", dies[port].name));
+  endtask
+
+  // Counters read just after a core reset, with frames counted before it. Both dies hold their
+  // acknowledgments of a restart from receive resets across the core reset, so that the slice takes
+  // their flits before the restart that ends the idle gap. Each die sends a read blind in the first
+  // receive cycle after the reset, which the slice may drop, then acknowledges once the receive FIFO
+  // is sure to have reopened, 24 receive cycles after the reset, and reads again at once.
+  task automatic counts_across_reset();
+    int answered[2];
+
+    phase("two more frames for each die before a core reset");
+    write_register(1, ADDR_FRAME_LENGTH, {7'b0, 9'd1, 7'b0, 9'd1});
+    write_register(1, ADDR_MASK_B, 32'h1 << 3);
+    config_wait(1);
+    wait_quiet(3000, "mask change");
+    for (int k = 0; k < 2; k++) begin
+      remote_frame(0, 2);
+      remote_frame(1, 3);
+    end
+    read_counts(model.release_count[0], model.release_count[1], "before the core reset");
+    check(model.release_count[0] >= 2 && model.release_count[1] >= 2,
+          "the counters are not both above 1 before the core reset");
+
+    phase("both dies hold their acknowledgments of the restart after a receive reset");
+    for (int port = 0; port < 2; port++) begin
+      longint start;
+      dies[port].hold_ack = 1;
+      rx_reset(port, 6, 0);
+      start = cycle;
+      while (!dies[port].ack_pending) begin
+        if (cycle - start > 3000) begin
+          model.error($sformatf("die port %s saw no restart word after its receive reset",
+                                dies[port].name));
+          abort_test();
+        end
+        cycles(1);
+      end
+    end
+
+    // Assert the core reset for 6 cycles with nothing in flight
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    core_in_reset    = 1;
+    core_reset_start = cycle;
+    model.core_reset_begin();
+    for (int port = 0; port < 2; port++) begin
+      dies[port].core_reset_begin();
+      dies[port].loose = 1;
+    end
+    phase("core reset asserted for 6 cycles");
+    cycles(5);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    core_in_reset  = 0;
+    core_reset_end = cycle;
+    model.reset_core();
+    remote.reset(4);
+    phase("core reset released, a blind read on each die port");
+
+    // Send a blind read of each die's own counter in the first receive cycle
+    for (int port = 0; port < 2; port++) begin
+      model.collect_answers[port] = 1;
+      dies[port].raw_blind = 1;
+      dies[port].raw.push_back({1'b1, RX_WORD_FLIT, 28'b0,
+                                make_header(FLIT_CONFIG, 0, 0, 0, ADDR_RELEASES_A + port)});
+      repeat (4)
+        dies[port].raw.push_back({1'b0, 64'b0});
+    end
+
+    // Acknowledge and read both counters
+    fork
+      begin
+        repeat (24)
+          rx_edge(0);
+        dies[0].hold_ack = 0;
+        read_register(0, ADDR_RELEASES_A);
+        read_register(0, ADDR_RELEASES_B);
+      end
+      begin
+        repeat (24)
+          rx_edge(1);
+        dies[1].hold_ack = 0;
+        read_register(1, ADDR_RELEASES_B);
+        read_register(1, ADDR_RELEASES_A);
+      end
+    join
+    phase("both dies acknowledged and read the counters");
+
+    // Wait for the restart that ends the idle gap and for the answers behind it
+    for (int port = 0; port < 2; port++) begin
+      longint start;
+      start = cycle;
+      while (dies[port].expect_restart || !dies[port].link_up) begin
+        if (cycle - start > 3000) begin
+          model.error($sformatf("die port %s: link not up after the core reset", dies[port].name));
+          abort_test();
+        end
+        cycles(1);
+      end
+      dies[port].raw_blind = 0;
+    end
+    cycles(100);
+
+    for (int port = 0; port < 2; port++) begin
+      answered[port] = model.answer_log[port].size();
+      while (model.answer_log[port].size() > 0) begin
+        expected_answer answer;
+        answer = model.answer_log[port].pop_front();
+        check((answer.address == ADDR_RELEASES_A || answer.address == ADDR_RELEASES_B) &&
+              answer.value === 32'h0,
+              $sformatf("die port %s: register %03h reads %08h after the core reset, expected 0",
+                        dies[port].name, answer.address, answer.value));
+      end
+      model.collect_answers[port] = 0;
+      dies[port].configs_queued = model.answers[port];
+      check(answered[port] == 2 || answered[port] == 3,
+            $sformatf("die port %s: %0d answers after the core reset, expected the 2 reads after the acknowledgment and perhaps the blind one",
+                      dies[port].name, answered[port]));
+      $display("die port %s: %0d answers after the core reset, all 0; the blind read was %s",
+               dies[port].name, answered[port], answered[port] == 3 ? "taken" : "dropped");
+    end
+
+    phase("one frame for each die after the core reset");
+    write_register(1, ADDR_FRAME_LENGTH, {7'b0, 9'd1, 7'b0, 9'd1});
+    write_register(1, ADDR_MASK_A, 32'h1 << 2);
+    write_register(1, ADDR_MASK_B, 32'h1 << 3);
+    config_wait(1);
+    read_counts(0, 0, "after the core reset");
+    remote_frame(0, 2);
+    remote_frame(1, 3);
+    read_counts(1, 1, "one frame after the core reset");
   endtask
 
 endmodule
