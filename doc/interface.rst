@@ -122,7 +122,8 @@ data          ``open[d][p]`` and ``credit[d][p]`` > 0       ``credit[d][p]`` - 1
 marker        ``open[d][p]``                               ``credit[d][p]`` = 0,
                                                            ``open[d][p]`` = 0
 credit        always                                       none
-config        always (to the registers)                    answer word on the transmit lanes
+config        no earlier answer of this die waits (to      answer word on the transmit lanes
+              the registers)
 ============  ===========================================  ================================
 
 A credit flit for this die with source *s*, parity *p* and amount *a* sets ``credit[s][p]`` = *a* and ``open[s][p]`` = 1. After a core reset and after a write of ``CONTROL.load_credit``, every destination has ``credit[d][0]`` = ``CREDIT_INIT``, ``open[d][0]`` = 1, ``credit[d][1]`` = 0 and ``open[d][1]`` = 0. Only parity 0 starts with credit, so that the slot of parity 1 is first granted by the release of cycle 0.
@@ -150,7 +151,7 @@ configuration answer            frame high; ``[63:60]`` = 4, ``[56:48]`` address
 restart                         frame high; ``[63:60]`` = 5
 ==============================  ======================================================================
 
-The die tells payload from header words by counting: after a frame header word it takes 4 *L* words as payload. Outside a frame every word with the frame lane high is one of the single-word kinds above. A frame's payload words are sent on consecutive cycles, with no gap. Credit, link-credit, configuration-answer and restart words go between frames. When several are waiting, they are sent in the order restart, configuration answer, credit, link credit, one word per cycle, and a waiting frame takes its turn after at most one of them.
+The die tells payload from header words by counting: after a frame header word it takes 4 *L* words as payload. Outside a frame every word with the frame lane high is one of the single-word kinds above. A frame's payload words are sent on consecutive cycles, with no gap. Credit, link-credit, configuration-answer and restart words go between frames. Up to 8 credit words wait for the lanes. While 8 wait, the next credit flit for the die waits at its frame assembler's input and holds back the flits behind it, and it reaches the packer when it joins them. When several are waiting, they are sent in the order restart, configuration answer, credit, link credit, one word per cycle, and a waiting frame takes its turn after at most one of them.
 
 Link restart
 ~~~~~~~~~~~~
@@ -175,7 +176,7 @@ Frames
 
 Each local die has two frame slots, one for each parity. A data flit for a local die with offset *i* stores its payload at entry *i* of the slot of its parity. A frame is released when it is complete: every source in the die's mask (``MASK``) has sent its marker of that parity, each source's count of data flits equals its marker's count, no flit of the frame is still in the crossbar, and the previous frame of that die has finished draining. A die whose mask is zero, as after reset, has no frames and releases nothing.
 
-Release sends the frame header word and then the payload of entries 0 to *L* - 1 on the die's transmit lanes, one word per cycle, with *L* the die's ``FRAME_LENGTH``. Entries that no flit wrote in this cycle hold older data. A full 256-flit frame drains in 1,024 cycles. Release also sends one credit flit to every source in the mask, with ``src`` the local die number, ``dest`` the source, parity (*p* + 1) mod 2, and amount ``SHARE``. Frames of one die alternate in parity starting at 0 after a core reset.
+Release sends the frame header word and then the payload of entries 0 to *L* - 1 on the die's transmit lanes, one word per cycle, with *L* the die's ``FRAME_LENGTH``. Entries that no flit wrote in this cycle hold older data. A core reset does not clear the slots. A full 256-flit frame drains in 1,024 cycles. Release also sends one credit flit to every source in the mask, with ``src`` the local die number, ``dest`` the source, parity (*p* + 1) mod 2, and amount ``SHARE``. Frames of one die alternate in parity starting at 0 after a core reset.
 
 A source may be at most one emulated cycle ahead of a die's frames: its credits for a parity are restored only by the release of the frame before it.
 
@@ -187,7 +188,7 @@ Two rules bind the dies, because the packer keeps one queue for all destinations
 Registers
 ---------
 
-A configuration flit from a die port reads or writes one 32-bit register at the address in its ``field``. Payload bits 63:32 of word 0 (flit bits 95:64) are ignored, and bits 31:0 (flit bits 63:32) are the write data. Every configuration flit is answered with a configuration-answer word on the same die's transmit lanes, giving the register's value after the access. Unlisted addresses read as zero and ignore writes.
+A configuration flit from a die port reads or writes one 32-bit register at the address in its ``field``. Payload bits 63:32 of word 0 (flit bits 95:64) are ignored, and bits 31:0 (flit bits 63:32) are the write data. Every configuration flit is answered with a configuration-answer word on the same die's transmit lanes, giving the register's value after the access. Unlisted addresses read as zero and ignore writes. Bits that the table does not list read as zero and ignore writes. A field reads back as written, also a ``FRAME_LENGTH`` value that acts as 256.
 
 ==================  ===================  ======  ===========  ==============================================
 Address             Name                 Access  Reset        Bits
@@ -261,7 +262,9 @@ Configuration write during traffic                A ``ROUTE`` write acts on flit
                                                   their route. ``MASK``, ``FRAME_LENGTH`` and ``SHARE`` are read at
                                                   each release: change them only while the die's frames are idle,
                                                   or the frame in progress may use either value.
-Configuration answer and a frame on one port      The answer waits for the end of the frame.
+Configuration answer and a frame on one port      The answer waits for the end of the frame. The die's next
+                                                  configuration flit waits at the head of its packer's queue until the
+                                                  answer has gone, and holds back the flits behind it.
 Two configuration flits from both dies in one     Die A's acts first, then die B's.
 cycle
 Flit for a die whose credit is zero               It waits at the head of its packer's queue and holds back the flits
@@ -310,7 +313,8 @@ Port                               Rate
 =================================  =========================================
 adapter input, adapter output      1 flit per cycle
 crossbar input and output          1 flit per cycle
-frame assembler write              1 flit per cycle
+frame assembler write              1 flit per cycle while fewer than 8 credit
+                                   words wait
 die receive port                   1 flit per 5 receive clock cycles
 die transmit drain                 1 word per cycle, 1 flit per 4 cycles
 =================================  =========================================

@@ -96,7 +96,7 @@ Each die port has its own link-level flow control, because the port has no ready
 End-to-end credits
 ~~~~~~~~~~~~~~~~~~
 
-Each packer holds a credit count and an open flag for every destination die and each emulated cycle parity. Only data flits spend credit. A data flit waits at the head of the queue until its destination's credit of its parity is open and above zero. A marker waits only for the open flag, and it closes the flag and zeroes the count when it is sent. Credit and configuration flits never wait. A source whose share is spent can therefore always end its cycle.
+Each packer holds a credit count and an open flag for every destination die and each emulated cycle parity. Only data flits spend credit. A data flit waits at the head of the queue until its destination's credit of its parity is open and above zero. A marker waits only for the open flag, and it closes the flag and zeroes the count when it is sent. Credit and configuration flits never wait for credit. A source whose share is spent can therefore always end its cycle.
 
 After a core reset and after a write of ``CONTROL.load_credit``, only parity 0 has credit. Every destination's parity-0 count is loaded with ``CREDIT_INIT`` and opened, and its parity-1 count is zero and closed. The first credit for parity 1 comes from the release of cycle 0. Starting with credit for both parities would let a source send cycle 2 into slot 0 while cycle 0 is still draining from it, and cycle 3 into slot 1 while cycle 1 drains.
 
