@@ -42,7 +42,7 @@
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_rx", "+test=ready_random",
                  "+test=ready_hold", "+test=clock_offset", "+test=credits", "+test=collisions",
                  "+test=link_faults", "+test=sources",
-                 "+test=late_ack", "+test=release_count"]
+                 "+test=release_count", "+test=stale_ack"]
   },
   "spec": "doc/spec.rst",
   "model": "model/skardu_model_pkg.sv",

@@ -211,23 +211,21 @@ Counting the first rising edge after a reset input falls as edge 1, the adapter 
 
 In a four-state simulation from unknown state, ``adp*_out_flit`` stays unknown after a reset while ``adp*_out_valid`` is low (run 13's reset check), so qualify the flit with valid.
 
-The first access after a reset is as follows. On an adapter, transfer the first flit at an edge at which ``adp*_in_ready`` is high. Ready rises one edge after the logic behind it leaves reset, so wait for it rather than counting edges. On a die port, the first flit that counts is the one after your link acknowledgment. The slice drops every word from its restart word until that acknowledgment, and the receive FIFO reopens within 24 cycles of the slower clock after the later of its two resets ends. After a core reset the registers hold their reset values, and ``MASK_A`` and ``MASK_B`` are zero, so no frame is released until you configure the slice through configuration flits from the die ports. Write ``CONTROL.load_credit`` only after a core reset and before the die sends its first data or marker flit.
+The first access after a reset is as follows. On an adapter, transfer the first flit at an edge at which ``adp*_in_ready`` is high. Ready rises one edge after the logic behind it leaves reset, so wait for it rather than counting edges. On a die port, the first flit that counts is the one after your acknowledgment of the restart word with step 1 (*Link restart* below). The slice drops every word until that acknowledgment, and the receive FIFO reopens within 24 cycles of the slower clock after the later of its two resets ends. After a core reset the registers hold their reset values, and ``MASK_A`` and ``MASK_B`` are zero, so no frame is released until you configure the slice through configuration flits from the die ports. Write ``CONTROL.load_credit`` only after a core reset and before the die sends its first data or marker flit.
 
 Link restart
 ------------
 
-A reset loses the flits in a receive buffer together with their link credits, so the die and the slice restart the link. Your die must implement the following:
+A reset loses the flits in a receive buffer together with their link credits, so the die and the slice restart the link in two steps. Your die must implement the following:
 
-1. Count link credits. Start with 6 after a restart. Spend one on every flit header word, and add one for every payload word whose frame lane is high and the count in every link-credit word.
+1. Count link credits. Start with 6 after each restart word. Spend one on every flit header word, and add one for every payload word whose frame lane is high and the count in every link-credit word.
 2. Count each frame's payload words (4 *L* after a frame header word of length *L*), so that you can tell payload from other words.
-3. On a restart word, drop any frame you are receiving, stop sending flits, set your link credits to 6 and send one link acknowledgment word (frame lane high, ``data[63:60]`` = 1). With releases 1.0 to 1.2, if the restart cuts a flit that you are sending, send idle words (frame lane low) until four words have followed its header word, and only then the acknowledgment. From release 1.3 the acknowledgment may follow the cut at once.
-4. Send flits again from the word after the acknowledgment, the cut flit first.
+3. On a restart word (frame lane high, ``data[63:60]`` = 5), stop sending flits and set your link credits to 6. Act on it within 32 cycles of sampling it: no flit word, and no acknowledgment of an earlier restart word, may leave your pins later than that. A restart word never falls inside a frame. Then send one link acknowledgment word (frame lane high, ``data[63:60]`` = 1, ``data[0]`` equal to the restart word's ``data[0]``, the other bits zero), at any later time, also on the word after a cut flit. If a second restart word arrives before you have sent the acknowledgment of the first, acknowledge only the second.
+4. After acknowledging a restart word with ``data[0]`` = 1, send flits again from the next word, first the flit that you were sending when you acted on the restart word. After acknowledging one with ``data[0]`` = 0, send no flit until you have acknowledged one with ``data[0]`` = 1.
 
-After a core reset the slice's transmit lanes stay idle for 1,040 cycles after the reset ends, so that a die cut off in the middle of a frame finishes counting its payload, and then the restart word follows. It goes before any frame, even one that became ready during the gap. A configuration answer, credit or link-credit word can precede it only if your die sent flits during the gap, and your die handles such a word as usual (*Skardu-ELF specification*, section "Link restart"). Layouts before run 13 could send a frame ahead of the restart word in that case. After a receive reset alone the restart word comes between frames once the receive buffer is empty. From the reset until it sees your acknowledgment, the slice drops every received word but the acknowledgment, and returns no link credit for them.
+The slice sends a restart word with step 0, waits for its acknowledgment, then sends one with step 1 and waits for that acknowledgment. It drops every received word from the reset until the acknowledgment of step 1 and returns no link credit for them, so flits that your die sends after a reset of the slice and before it acts on the restart word are lost with the reset. A configuration flit can be lost the same way, and a core reset drops the answers that wait, so do not wait for an answer across a restart. The restart words are the same after a core reset and after a receive reset. To tell them apart, read ``MASK_A`` or ``MASK_B`` once the link is up: a core reset clears them. When your die is reset, assert the port's ``rx*_rst_n`` for at least 3 cycles as well, so that the slice restarts the link. Two restart words are at least 64 cycles apart. After a core reset the slice's transmit lanes stay idle for 1,040 cycles after the reset ends, so that a die cut off in the middle of a frame finishes counting its payload, and the first restart word is then the first word that is not idle. After a receive reset the restart words come between frames once the receive FIFO has reopened and the receive buffer is empty, and the slice starts again with step 0 at every reopening.
 
-The slice counts four payload words after every flit header word, also after one that the restart cut. From release 1.3 an acknowledgment inside that count ends the cut flit and the restart and sets no status bit, so your die may acknowledge on the word after the cut. Releases 1.0 to 1.2 also take it as a framing error and set ``STATUS.rx_framing``, which is why step 3 pads the cut flit; the padding is correct with every release. A reserved word sent while the slice waits for the acknowledgment sets ``STATUS.rx_framing`` in every release.
-
-An acknowledgment that your die sends for a restart word from before a reset of the slice can end the wait after that reset, and the restart word that follows then finds the link up. Your die can then hold more link credits than the slice's buffer has room for (*Skardu-ELF interface*, section "Link restart"). This holds for every release.
+The slice counts four payload words after every flit header word, also after one that the restart cut. An acknowledgment inside that count ends the cut flit and sets no status bit, so your die may acknowledge on the word after the cut. A reserved word sent while the slice waits for an acknowledgment sets ``STATUS.rx_framing``.
 
 To keep one flit per five cycles on a receive port, send your next header word within 16 cycles of sampling a returned link credit. The slice uses the other 14 of the 30 cycles that 6 credits cover.
 

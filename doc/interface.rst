@@ -75,7 +75,8 @@ Word                                Meaning
 frame high, ``data[63:60]`` = 0     flit header word: ``data[31:0]`` is the flit header, and
                                     the next four words with the frame lane low are payload
                                     words 0 to 3
-frame high, ``data[63:60]`` = 1     link acknowledgment, no payload words
+frame high, ``data[63:60]`` = 1     link acknowledgment: ``data[0]`` is the step of the
+                                    restart word that it answers, no payload words
 frame low, outside a flit           idle, never stored
 ==================================  =========================================================
 
@@ -87,28 +88,27 @@ high
 ===========================  ==================================================  ==================================
 flit header                  Stored. The partial flit is dropped and the word    Stored, starts a flit
                              starts a new flit. Sets ``STATUS.rx_framing``.
-link acknowledgment, the     Stored. The partial flit is the one that the        Stored, ends the wait
-link waits for it            restart cut: it is dropped without a link credit,
-                             and the wait ends. Sets no status bit from
-                             release 1.3; releases 1.0 to 1.2 set
-                             ``STATUS.rx_framing``.
-link acknowledgment, no      Stored. The partial flit is dropped and returns     Stored, no effect
-restart pending              its link credit; the acknowledgment has no other
-                             effect. Sets no status bit from release 1.3;
-                             releases 1.0 to 1.2 set ``STATUS.rx_framing``.
+link acknowledgment that     Stored. The partial flit is the one that the        Stored, ends the wait
+the link waits for           restart cut: it is dropped without a link credit,
+                             and the wait ends. Sets no status bit.
+other link acknowledgment    Stored and dropped by the packer, with no effect.   Stored and dropped, no effect
+while the link is down       Sets no status bit.
+link acknowledgment while    Stored. The partial flit is dropped and returns     Stored, no effect
+the link is up               its link credit; the acknowledgment has no other
+                             effect. Sets no status bit.
 reserved                     Not stored. The partial flit is dropped when the    Not stored. Sets
                              next flit header or acknowledgment arrives. Sets    ``STATUS.rx_framing``
                              ``STATUS.rx_framing``.
 ===========================  ==================================================  ==================================
 
-A reserved word among a flit's payload words also ends the count of payload words: the words with the frame lane low that would have filled the flit's remaining payload slots are idle and not stored, in every release.
+A reserved word among a flit's payload words also ends the count of payload words: the words with the frame lane low that would have filled the flit's remaining payload slots are idle and not stored.
 
-The link waits from a reset of the core or of the port's receive domain until the first acknowledgment that the packer takes after it, whichever restart word the die answered. A dropped partial flit returns its link credit unless the link waits. While the link waits, the packer drops every stored word, so only the acknowledgment acts on it, and flits are accepted from the next word on.
+The link is down from a reset of the core or of the port's receive domain until the packer takes the acknowledgment of step 1 of the restart (section "Link restart"). The link waits for an acknowledgment from the moment a restart word is sent until the packer takes one with that word's step. While the link is down, the packer drops every stored word, so only an acknowledgment acts on it, and flits are accepted from the word after the acknowledgment of step 1. A dropped partial flit returns its link credit while the link is up.
 
 Link credits
 ~~~~~~~~~~~~
 
-Each die port has a receive buffer of ``LINK_CREDITS`` = 6 flits. After a link restart (below) the die holds 6 link credits. It spends one on each flit header word it sends and gets one back for each credit pulse or link-credit count on its transmit lanes. A die that sends a flit with no link credit left may have words dropped: every word dropped because the receive FIFO is full sets ``STATUS.rx_overflow`` for that port. Words dropped while the FIFO is closed by a reset, or while the link waits for an acknowledgment after a restart, set no status bit other than ``STATUS.rx_framing`` by the rules above. Link credits are returned as flits leave the buffer: into the crossbar, to the configuration registers, or dropped. Flits dropped while the link waits for an acknowledgment return none, because the restart sets the die's link credits anew.
+Each die port has a receive buffer of ``LINK_CREDITS`` = 6 flits. After a link restart (below) the die holds 6 link credits. It spends one on each flit header word it sends and gets one back for each credit pulse or link-credit count on its transmit lanes. A die that sends a flit with no link credit left may have words dropped: every word dropped because the receive FIFO is full sets ``STATUS.rx_overflow`` for that port. Words dropped while the FIFO is closed by a reset, or while the link waits for an acknowledgment after a restart, set no status bit other than ``STATUS.rx_framing`` by the rules above. Link credits are returned as flits leave the buffer: into the crossbar, to the configuration registers, or dropped. Flits dropped while the link is down, from the reset until the acknowledgment of step 1, return none, because the restart sets the die's link credits anew.
 
 End-to-end credits
 ~~~~~~~~~~~~~~~~~~
@@ -148,7 +148,7 @@ link credit                     frame high; ``[63:60]`` = 3, ``[3:0]`` number of
                                 returned (1 to 15)
 configuration answer            frame high; ``[63:60]`` = 4, ``[56:48]`` address, ``[31:0]`` the
                                 register's value after the access
-restart                         frame high; ``[63:60]`` = 5
+restart                         frame high; ``[63:60]`` = 5, ``[0]`` the step (0 or 1)
 ==============================  ======================================================================
 
 The die tells payload from header words by counting: after a frame header word it takes 4 *L* words as payload. Outside a frame every word with the frame lane high is one of the single-word kinds above. A frame's payload words are sent on consecutive cycles, with no gap. Credit, link-credit, configuration-answer and restart words go between frames. Up to 8 credit words wait for the lanes. While 8 wait, the next credit flit for the die waits at its frame assembler's input and holds back the flits behind it, and it reaches the packer when it joins them. When several are waiting, they are sent in the order restart, configuration answer, credit, link credit, one word per cycle, and a waiting frame takes its turn after at most one of them.
@@ -156,13 +156,20 @@ The die tells payload from header words by counting: after a frame header word i
 Link restart
 ~~~~~~~~~~~~
 
-A reset loses the words in a receive buffer, and with them their link credits, so both ends restart the link. After a core reset the transmit lanes stay idle for ``RESTART_IDLE_CYCLES`` = 1,040 cycles, longer than any frame's payload, so that a die cut in the middle of a frame ends its count. The slice then sends a restart word, before any frame, even one that became ready during the gap. Single-word kinds may go before it if the die sent flits during the gap, as described in *Skardu-ELF specification*, section "Link restart". After a reset of a receive domain alone the restart word is sent between frames, as soon as the receive buffer behind the port is empty. Link credits not yet returned are discarded when the restart word is sent.
+A reset loses the words in a receive buffer, and with them their link credits, so both ends restart the link. The restart takes two steps, because a die may hold an acknowledgment for any length of time and the slice keeps nothing of its earlier restart words through a reset. Each restart word carries its step in ``data[0]``, and each link acknowledgment returns the step of the restart word that it answers.
 
-On a restart word the die drops any frame it was receiving, stops sending flits, sets its link credits to 6 and sends a link acknowledgment. A flit that the die was sending is cut, and the die sends it again in full after the acknowledgment. From a reset of the core or of the port's receive domain until the acknowledgment, the slice drops every received word but the acknowledgment, and it accepts flits from the next word on. An acknowledgment of a restart sent before a core reset therefore also ends the wait after that reset.
+1. The slice sends a restart word with step 0. After a core reset the transmit lanes stay idle for ``RESTART_IDLE_CYCLES`` = 1,040 cycles, longer than any frame's payload, so that a die cut in the middle of a frame ends its count, and the restart word is then the first word that is not idle. After a reset of a receive domain it is sent between frames once the receive FIFO has reopened and the receive buffer behind it is empty. A reset of a receive domain during the idle gap does not shorten the gap.
+2. The slice waits for an acknowledgment with step 0, received after that restart word was sent.
+3. The slice sends a restart word with step 1, between frames.
+4. The slice waits for an acknowledgment with step 1, received after that restart word was sent. The link is up, and flits are accepted from the next word on.
 
-The die may send its acknowledgment on the word after the cut, which can fall among the cut flit's four payload words. From release 1.3 such an acknowledgment ends the cut flit and sets no status bit (section "Receive lanes"). Releases 1.0 to 1.2 also set ``STATUS.rx_framing`` for it, and software cannot tell that from a framing error of the die. With those releases a die keeps the bit clear by sending idle words until four words have followed the cut flit's header word, and then its acknowledgment; that order is also correct from release 1.3.
+From the reset until it takes the acknowledgment of step 1, the slice drops every received word. An acknowledgment with the other step, or one received before the restart word of its step was sent, is dropped with the rest. Link credits not yet returned are discarded when each restart word is sent. A reset during the restart starts it again with step 0, and so does every reopening of the receive FIFO, so a step-0 word that went out while the FIFO was still closed is followed by another. Two restart words are always at least ``RESTART_SPACING_CYCLES`` = 64 cycles apart, also across a reset of a receive domain alone.
 
-An acknowledgment of a restart word sent before a reset can end the wait after that reset, before the die has seen the restart word that the reset causes. That later restart word then finds the link up. It sets the die's link credits to 6 while flits that the die sent before it are still in the receive buffer, and those flits, and a flit that it cuts, return their link credits afterwards. The die can then hold more link credits than the buffer has room for, and a flit sent with one of them can be dropped with ``STATUS.rx_overflow`` while the buffer is full. Every release behaves so, and only a change of the packer, which would count restart words against acknowledgments, removes it. The bench run ``stale_ack`` (``make eco3-stale-ack``) drives the case on both die ports and fails on release 1.3, with the die at 8 link credits and a frame lost.
+A restart word never falls inside a frame. On a restart word of either step the die stops sending flits, sets its link credits to 6 and sends one link acknowledgment with the word's step. It must act on the restart word within 32 cycles of sampling it: no flit word, and no acknowledgment of an earlier restart word, may leave its pins later than that. The acknowledgment itself may follow at any later time. The flit that the die is sending when it acts is cut. After acknowledging step 1 the die sends flits again, the cut flit first. After acknowledging step 0 it sends no flit until it has acknowledged step 1.
+
+An acknowledgment of a restart word sent before a reset never brings the link up after that reset, and the die holds exactly 6 link credits for an empty buffer when the link comes up. Flits that the die sends after a reset of the slice and before it acts on the restart word that the reset causes are dropped, as are the words that the reset finds in the receive FIFO. Only the flit that the die is sending when it acts is sent again. After a reset of a receive domain alone, a configuration flit that was complete in the packer still acts and is answered, possibly after the restart words. A configuration flit that a reset drops is never answered, and a core reset also drops the answers that wait, so a die must not wait for an answer across a restart.
+
+The die may send its acknowledgment on the word after the cut, which can fall among the cut flit's four payload words. Such an acknowledgment ends the cut flit and sets no status bit (section "Receive lanes"). The other bits of a restart word are zero, and the slice decodes an acknowledgment from the frame lane, ``data[63:60]`` and ``data[0]`` alone.
 
 Adapter ports
 -------------
@@ -215,7 +222,7 @@ Address             Name                 Access  Reset        Bits
 
 ``ROUTE[d]`` resets to 0 for die 0, 1 for die 1, 2 for other even dies and 3 for other odd dies. Mask bits at or above ``NUM_DIES`` read as zero.
 
-``RELEASES_A`` and ``RELEASES_B`` count each frame once, in the cycle in which the barrier releases it to the die, which is at least two core cycles before its frame header word appears on the die's transmit lanes. A count reaches 65,535 and then wraps to 0. Bits 31:16 read as zero. The two registers were added in release 1.1; in release 1.0 addresses 0x007 and 0x008 read as zero.
+``RELEASES_A`` and ``RELEASES_B`` count each frame once, in the cycle in which the barrier releases it to the die, which is at least two core cycles before its frame header word appears on the die's transmit lanes. A count reaches 65,535 and then wraps to 0. Bits 31:16 read as zero.
 
 The ``rx_overflow`` and ``rx_framing`` bits of a die port are set by events that cross from the port's receive clock to the core clock.
 
@@ -269,11 +276,9 @@ Two configuration flits from both dies in one     Die A's acts first, then die B
 cycle
 Flit for a die whose credit is zero               It waits at the head of its packer's queue and holds back the flits
                                                   behind it.
-Restart word and a flit that the die is sending   The die cuts the flit and sends it again after its acknowledgment.
-                                                  The slice drops the cut words and delivers the flit once. From
-                                                  release 1.3 no status bit is set. In releases 1.0 to 1.2 an
-                                                  acknowledgment within four words of the cut flit's header word
-                                                  also sets ``STATUS.rx_framing``.
+Restart word and a flit that the die is sending   The die cuts the flit that it is sending when it acts on the restart
+                                                  word and sends it again after it has acknowledged step 1. The slice drops the cut words and delivers the flit once,
+                                                  and sets no status bit.
 Write to ``RELEASES_A`` or ``RELEASES_B`` in the   The write clears the count first and the release is counted after
 cycle in which that die's frame is released       it, so the register holds 1 and the answer gives 1.
 Write that clears a ``STATUS`` bit while an       An event that reaches the register at the core edge at which the

@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The frame protocol of Skardu-ELF (end-to-end credits, markers, the barrier, the two frame slots of each local die and the die port's link credits) is checked with two Murphi models. The message model checks the protocol as atomic steps of the packers, crossbar, barrier and frame assembler. The pipeline model checks the barrier's own pipeline cycle by cycle. Each runs at the smallest size at which requests collide, and each finishes well within five minutes on two threads.
+The frame protocol of Skardu-ELF (end-to-end credits, markers, the barrier, the two frame slots of each local die and the die port's link credits) is checked with two Murphi models, and the die port's link restart with a third. The message model checks the protocol as atomic steps of the packers, crossbar, barrier and frame assembler. The pipeline model checks the barrier's own pipeline cycle by cycle. The link model checks the two-step restart of *Skardu-ELF interface*, section "Link restart", across resets at any moment. Each runs at the smallest size at which requests collide, and each finishes well within five minutes on two threads.
 
 Running the models
 ------------------
@@ -82,6 +82,23 @@ lanes                                 4
 
 The model checks that a release never happens before every flit of the frame was sent, merged, counted and stored (nothing left in the stage 2 register, the crossbar or the write port queue), that no table update is lost, that a frame whose flits are all counted and stored is released within 2 further cycles once its drain has ended, and that a release follows the frame's last merge within 7 cycles when no drain holds it. Both bounds are tight, as the variants below show.
 
+Link model
+----------
+
+``model/murphi/link.m`` holds one die port: the slice's transmit side with its restart words and link credit returns, the receive buffer, the packer's link state, and the die with its link credits, its flits and its handling of restart words. Words travel in order in each direction. A reset of the core or of the receive domain can happen at any moment. It empties the buffer, the link state and every word in flight toward the slice, and a core reset also discards the link credits not yet returned. The die may hold an acknowledgment for any number of steps.
+
+The interface's timing rules are kept at message level. When the die takes a restart word, it stops its flits, sets its link credits to the full count and gives up any acknowledgment that it still holds, and every acknowledgment still in flight toward the slice is marked as sent before that restart word. The slice sends a restart word only when no earlier restart word is in flight toward the die and no marked acknowledgment is in flight toward the slice. That stands for the 64-cycle spacing of restart words against the die's 32 cycles to act and the 16 cycles from its pins to the packer.
+
+====================================  ======================================
+Size                                  Value
+====================================  ======================================
+link credits                          2 (6 in the design), 3 in ``link_large``
+words in flight in each direction     2, 3 in ``link_large``
+resets after the first                3, 4 in ``link_large``
+====================================  ======================================
+
+The model checks that the receive buffer never overflows while the die keeps to its credits, that the die's link credits plus the buffered flits plus the flits and credit returns in flight never exceed the link credits while the link is up, that every word arrives where it is expected (a flit header inside a cut flit's payload is an error), and that after the last reset the link comes up (a Rumur liveness property). A flit sent after the acknowledgment that brought the link up is delivered once, because it follows that acknowledgment on an ordered channel and is stored unless the buffer overflows.
+
 Results
 -------
 
@@ -101,6 +118,11 @@ pipeline_no_bypass                 1,977       2,165         0         table upd
 pipeline_keep_done                 52,373      165,666       2         release before every flit was sent
 pipeline_short_bound               14,418      19,707        0         complete frame not released in time
 pipeline_nominal_latency           19,139      42,459        1         release later than its latency bound
+link                               357         1,104         0         no error, liveness holds
+link_large                         923         3,271         0         no error, liveness holds
+link_no_supersede                  765         2,097         0         no error, liveness holds
+link_one_step                      98          198           0         link credits exceed the receive buffer
+link_no_spacing                    550         1,589         0         link credits exceed the receive buffer
 =================================  ==========  ============  ========  ==============================================
 
 About half of the message model's time goes to the liveness proof, which Rumur runs on one thread after the search. The whole target takes about three and a half minutes, most of it in the message model. The state counts of the failing runs vary between runs, as noted below.
@@ -124,7 +146,8 @@ What the models leave out
 - More than one local die, and more than one destination for a source. The head-of-line rule below was found by reasoning, not by a model.
 - Offsets within a frame. A slot is owned and written as a whole, so a source writing the same offset twice, or leaving one out, is not seen.
 - Configuration flits, ``MASK``, ``SHARE`` and ``FRAME_LENGTH`` changes, and ``ROUTE`` writes.
-- Resets after the first, link restarts and the restart word.
+- In the message and pipeline models, resets after the first and the link restart, which the link model covers.
+- In the link model, real time (the spacing and the 1,040-cycle gap after a core reset are kept as orderings), frames on the transmit lanes, configuration answers and credit words, credit pulses within a frame's payload, reserved words and the status bits, and the sizes of the design (6 link credits, a 16-word FIFO). The 16 cycles from the die's pins to the packer hold only while the link is down, and the model assumes them for marked acknowledgments without checking it as a property.
 - Round-robin fairness at crossbar and adapter outputs. The message model lets any waiting input go first, and the liveness property needs only some order.
 - Words on the transmit lanes, the drain's length and its sharing of the lanes with credit and link-credit words. A drain is one step (message model) or ends in any later cycle (pipeline model).
 - The full range of ``LINK_CREDITS`` (6) and ``SHARE`` (up to 256), and ghost cycles beyond modulo 4.
@@ -226,6 +249,28 @@ A frame whose flits are all counted and stored is released two cycles later at m
 Each further data flit queued at the write port adds one cycle, up to 7 cycles after the last merge with six data flits. The 11-cycle bound of the Barrier latency section therefore holds only when at most two data flits of the frame reach its frame assembler in the last cycle. Four flits in one cycle (both adapters and both die ports) put the first release word at cycle 13.
 
 Test case: send the last cycle's data flits of one frame through all four crossbar inputs in one cycle and measure the release latency, expecting the figure stated in the specification.
+
+Acknowledgment of a restart word from before a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a single restart word and any acknowledgment ending the wait (``link_one_step``), an acknowledgment of a restart word sent before a reset brings the link up after it::
+
+   slice sends restart A, core reset
+   die takes A and holds its acknowledgment
+   slice sends restart B; die acknowledges A; the link comes up on that acknowledgment
+   die sends a flit with its 2 credits, then takes B, which cuts it: 3 credits for a 2-flit buffer
+
+With the two steps but without the spacing (``link_no_spacing``), two resets in quick succession leave restart words of two resets in flight toward the die at once, and their acknowledgments end both waits after the second reset::
+
+   slice sends A0, core reset, slice sends B0 while A0 is in flight
+   die takes A0 and acknowledges it; that ends the step-0 wait, and B1 goes out
+   second core reset; die takes B0 and C0 goes out; the acknowledgment of B0 ends the step-0 wait
+   die takes B1 and C1 goes out; the acknowledgment of B1 brings the link up
+   die takes C0, which cuts a flit: 3 credits for a 2-flit buffer
+
+A die that acknowledges every restart word in order (``link_no_supersede``) passes with the spacing: an old step-1 acknowledgment can bring the link up before the die takes the new step-1 word, but it was sent after the die took the new step-0 word, so the die sends no flit until it has acknowledged step 1 and set its credits for the empty buffer. The interface keeps the rule that a die acknowledges only its latest restart word, because without the spacing this variant fails as well.
+
+Test case: hold the acknowledgment of a restart word across a core reset and send it just before the restart word that the reset causes, on each die port, with the step-0 and the step-1 word held (bench run ``stale_ack``).
 
 Rules for the interface specification
 -------------------------------------

@@ -31,7 +31,7 @@ Units and data flow
    * - ``edge_out``
      - 2
      - ``core_clk``
-     - Drives the adapter's flit and valid from registers at the pins. Its skid buffer faces the crossbar, and it alternates between crossbar flits and the barrier's credit flits.
+     - Drives the adapter's flit and valid from registers at the pins. Its skid buffer faces the crossbar, and it alternates between crossbar flits and the barrier's credit flits. It discards a configuration flit from the crossbar.
    * - ``route_table``
      - 1
      - ``core_clk``
@@ -63,7 +63,7 @@ Units and data flow
 
 A die sends a flit as five words: a header word with the frame lane high and four payload words. ``die_rx`` captures each word on the die's forwarded clock and writes it into its FIFO. ``flit_packer`` reads the words in ``core_clk``, builds the flit in its flit register and moves it into its two-flit queue. The head of the queue enters crossbar input 0 or 1 when the credit rule allows it. A configuration flit from a die never enters the crossbar. It acts on ``config_regs`` and is answered on the same die's transmit lanes.
 
-Adapter flits enter through ``edge_in`` at crossbar inputs 2 and 3. The crossbar looks up every flit's destination in ``route_table`` and switches it to one output. Outputs 2 and 3 lead through ``edge_out`` to the adapters. Outputs 0 and 1 lead to the frame assemblers, which write each data flit's payload into the slot of its parity and take off credit flits for their die.
+Adapter flits enter through ``edge_in`` at crossbar inputs 2 and 3. The crossbar looks up every flit's destination in ``route_table`` and switches it to one output. Outputs 2 and 3 lead through ``edge_out`` to the adapters. Outputs 0 and 1 lead to the frame assemblers, which write each data flit's payload into the slot of its parity and take off credit flits for their die. A configuration flit that reaches any output is discarded there and sets ``STATUS.stray_config``.
 
 The barrier counts data flits and markers at the crossbar's lookup stage, so that its decision overlaps the rest of the crossbar pipeline. When a frame is complete and the die's previous frame has drained, the barrier releases it. The frame assembler then drains the slot through ``die_tx`` one word per cycle, and the barrier sends a credit flit to every source in the die's mask. Credit flits are routed like any other flit.
 
@@ -91,7 +91,7 @@ The bit positions of every field named here are given in *Skardu-ELF interface*,
 Link credits
 ~~~~~~~~~~~~
 
-Each die port has its own link-level flow control, because the port has no ready lane and an adapter can hold its ready low for any length of time. The die holds ``LINK_CREDITS`` = 6 link credits, one for each flit that the slice's receive buffer can hold. It spends one on each flit header word and gets one back when a flit leaves the buffer, whether into the crossbar, to the configuration registers or dropped. ``die_tx`` returns link credits without delaying a drain: during a frame's payload words as a high frame lane, which the die can tell from data because it counts the payload words, and between frames as link-credit words. A die that sends beyond its link credits has words dropped and sets ``STATUS.rx_overflow``. The buffer can never overflow for a die that keeps to its credits, at any receive clock offset, because idle words are never stored. The one exception is an acknowledgment of a restart word sent before a reset that arrives after it, which can leave the die with more credits than the buffer has room for (*Skardu-ELF interface*, section "Link restart").
+Each die port has its own link-level flow control, because the port has no ready lane and an adapter can hold its ready low for any length of time. The die holds ``LINK_CREDITS`` = 6 link credits, one for each flit that the slice's receive buffer can hold. It spends one on each flit header word and gets one back when a flit leaves the buffer, whether into the crossbar, to the configuration registers or dropped. ``die_tx`` returns link credits without delaying a drain: during a frame's payload words as a high frame lane, which the die can tell from data because it counts the payload words, and between frames as link-credit words. A die that sends beyond its link credits has words dropped and sets ``STATUS.rx_overflow``. The buffer can never overflow for a die that keeps to its credits, at any receive clock offset, because idle words are never stored.
 
 End-to-end credits
 ~~~~~~~~~~~~~~~~~~
@@ -103,7 +103,7 @@ After a core reset and after a write of ``CONTROL.load_credit``, only parity 0 h
 Counting and completion
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The barrier keeps, for each local die, parity and source die, the number of data flits counted and the marker's count with a flag that the marker has arrived. Up to four flits of one source can reach the lookup stage in one cycle. The barrier merges equal sources among the four lanes and updates the entry once, with a bypass so that an update in the next cycle sees this one. A die's frame of cycle *c* is complete when every source in its mask has sent its marker of that parity, each count equals its marker's count, and no flit of cycle *c* for that die is still in the crossbar. Credit flits and configuration flits are never counted.
+The barrier keeps, for each local die, parity and source die, the number of data flits counted and the marker's count with a flag that the marker has arrived. Up to four flits of one source can reach the lookup stage in one cycle. The barrier merges equal sources among the four lanes and updates the entry once, with a bypass so that an update in the next cycle sees this one. A die's frame of cycle *c* is complete when every source in its mask has sent its marker of that parity, each count equals its marker's count, and no flit of cycle *c* for that die is still in the crossbar. A data flit is in the crossbar from its count until the frame assembler takes it from the crossbar output, and its macro write follows at the next edge. Credit flits and configuration flits are never counted.
 
 Release and credit return
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,7 +135,7 @@ Cycle  Release path                                    Credit path
 10     transmit output register (frame header word)    adapter output register
 =====  ==============================================  ==============================
 
-The frame header word is formed from the release decision and travels one stage ahead of payload word 0. Payload word 0 follows it at cycle 11 with no gap. The last flit itself passes the switch at cycle 3 and the output register at cycle 4, and it is written into its slot at cycle 5, before the release.
+The frame header word is formed from the release decision and travels one stage ahead of payload word 0. Payload word 0 follows it at cycle 11 with no gap. The last flit itself passes the switch at cycle 3 and the output register at cycle 4. The frame assembler takes it from the output register at the edge that ends cycle 4, which retires it from the barrier's in-flight count in time for the decision at cycle 6, and it is written into its slot at cycle 5, before the release. A second flit of the frame that reaches the same frame assembler in the last cycle leaves the output register one cycle later and delays the decision by that cycle.
 
 Sustained rates
 ---------------
@@ -265,16 +265,20 @@ The two sides of a receive FIFO are reset by different inputs, and neither may c
 1. A side that enters reset closes at once and freezes its pointer.
 2. The other side, seeing it closed, closes as well and freezes its own pointer.
 3. Each side clears its pointer to zero only once it sees the other side closed.
-4. The write side reopens first, once its reset has ended, its pointer is zero and it sees the read side closed with a zero pointer. The read side reopens once its own reset has ended and it sees the write side open with a zero pointer.
+4. The write side reopens first, once its reset has ended, the core reset (which reaches it through its own synchronizer) has ended, its pointer is zero and it sees the read side closed with a zero pointer. The read side reopens once its own reset has ended and it sees the write side open with a zero pointer.
 
 A closed write side drops every word. A closed read side delivers none. Neither side therefore reads stale words or a pointer that jumped by several Gray bits against a live pointer, at the start of a reset or at its end.
 
 Link restart
 ~~~~~~~~~~~~
 
-A reset loses the words in a receive buffer and with them their link credits, and without a restart the die port would hang. Both ends therefore restart the link, as given in *Skardu-ELF interface*, section "Link restart". The slice sends a restart word, the die drops any frame it was receiving, stops sending flits, sets its link credits to 6 and answers with a link acknowledgment. The packer holds its link down from a reset of the core or of the port's receive domain until the acknowledgment, drops every other word in that time without returning a link credit, and accepts flits from the next word on. Link credits not yet returned when the restart word goes out are discarded. The receive front tracks flit framing in the receive domain and does not see the restart. It counts the four payload words of a flit that the restart cut, so an acknowledgment inside that count also sets ``STATUS.rx_framing``, as *Skardu-ELF interface*, section "Link restart", states.
+A reset loses the words in a receive buffer and with them their link credits, and without a restart the die port would hang. Both ends therefore restart the link, as given in *Skardu-ELF interface*, section "Link restart". A reset also clears all that the slice knew of its earlier restart words, and the die may hold an acknowledgment for any length of time, so an acknowledgment that arrives after a reset can answer a restart word from before it. A single restart word cannot be told apart from such an old one without state that outlives the reset. The restart therefore takes two steps, 0 and 1, each a restart word that names its step and an acknowledgment that returns it, and only the acknowledgment of step 1 brings the link up.
 
-After a reset of a receive domain alone, the restart word is sent between frames as soon as the receive buffer behind the port is empty. After a core reset the die may be part way through a frame and still counting payload words. The transmit lanes therefore stay idle for ``RESTART_IDLE_CYCLES`` = 1,040 cycles after the core reset ends, longer than a 1,024-word payload, and then send the restart word. A die may still acknowledge, once the core reset is over, a restart sent before it, and the slice then takes its flits, so a frame, a configuration answer or a link credit can be ready when the gap ends. A frame waits until the restart word has gone out, because the die would count a restart word inside a frame's payload as payload. While the receive buffer behind the port still holds flits, the restart word waits for it to empty, and a configuration answer, credit or link-credit word may go first. The die handles each as usual, and the restart then sets its link credits to 6.
+``die_tx`` keeps two restart words at least ``RESTART_SPACING_CYCLES`` = 64 cycles apart, and the die acts on a restart word within 32 cycles of its arrival. A word crosses from the transmit register to the die's pins within a cycle, and a word from the die's pins to the packer's decision in at most 16 cycles while the link is down, because the packer then takes every word at once (2 receive cycles into the FIFO, the pointer synchronizer and the read side). So when the first restart word after a reset goes out, the die has acted on every earlier one, and every acknowledgment that it sent before acting on the latest has already reached the packer and been dropped. The die acknowledges only its latest restart word, so after a reset it holds at most one old acknowledgment, and its acknowledgments arrive in the order of the restart words. An old acknowledgment of step 1 is dropped while the slice waits for step 0. An old acknowledgment of step 0 can end that wait early, but the die sends no flit after acknowledging step 0, and the first acknowledgment of step 1 after the slice's step-1 word can only answer that word. The die then holds exactly 6 link credits for an empty buffer. Flits that the die sends after a reset and before the restart word that the reset causes are dropped with the words that the reset finds in the receive FIFO.
+
+The packer keeps the link state. It drops every word from a reset of the core or of the port's receive domain until the acknowledgment of step 1, without returning a link credit, and accepts flits from the next word on. It takes an acknowledgment only for the restart word that ``die_tx`` sent last and only with that word's step. ``die_tx`` sends step 0 after the reset and step 1 once the packer has taken the acknowledgment of step 0. Link credits not yet returned when a restart word goes out are discarded. The receive front tracks flit framing in the receive domain and does not see the restart. It counts the four payload words of a flit that the restart cut, and an acknowledgment inside that count ends the cut flit and sets no status bit.
+
+``die_tx`` starts the restart with step 0 at the end of the idle gap after a core reset and at every reopening of the receive FIFO, and the packer's link goes down whenever the FIFO is closed. After a reset of a receive domain alone, the step-0 word is therefore sent between frames once the FIFO has reopened and the receive buffer behind the port is empty. A step-0 word that goes out while a long receive reset still holds the FIFO closed, at the end of the gap after a core reset, is followed by another once the FIFO reopens, and a receive reset during the gap does not shorten it. After a core reset the die may be part way through a frame and still counting payload words. The transmit lanes therefore stay idle for ``RESTART_IDLE_CYCLES`` = 1,040 cycles after the core reset ends, longer than a 1,024-word payload, and the step-0 word is then the first word that is not idle, ahead of any credit word that waits. A frame waits until it has gone out in any case, because the die would count a restart word inside a frame's payload as payload.
 
 Adapter output register in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,55 +463,10 @@ Static IR drop
 
 The limit is 2% of the supply on each rail, 14 mV at 0.7 V. The macros draw 16 x 3.6 mW = 57.6 mW, standing for the specified 16 x 3.5 mW, which is 82 mA. Over the two arrays of about 93 x 84 um that is 3.7 W/mm2. The sites of one rail are every other site of the 40 um array, 57 um apart on the diagonal, and each serves 3,200 um2. Over an array that is 11.8 mW, 17 mA for each bump, so the path from a pad to the farthest macro supply pin near it must stay below about 0.8 ohm. The widened M8 and M9 straps over the arrays are sized to that figure, and the floorplan-stage drop run checks it with the standard cells' expected load added.
 
-Release counter ECO
--------------------
-
-Release 1.1 adds ``RELEASES_A`` and ``RELEASES_B`` (*Skardu-ELF interface*, section "Registers") to release 1.0 as a functional ECO on its routed layout. Release 1.0's RTL, constraints and flow scripts are unchanged, and ``make final gds views`` still builds its layout. The change stands in ``eco/`` as two patches, one for ``config_regs`` and the top level's wiring and one for the testbench, which ``make eco-src`` applies to a copy under ``build/eco1/src``.
-
-Each counter takes the barrier's release pulse of its die. The pulse starts in the barrier's release register in the east of the block and must reach the counter and the answer registers in one cycle, so the patch only lets it select between the count and the count plus one, and the ECO's synthesis gives that path a budget of 250 ps and every counter and answer register 500 ps (``eco/synth.sdc``). With the full period, synthesis rippled the pulse through the increment as its carry, and the path missed by 260 ps on the routed layout.
-
-Estimate
-~~~~~~~~
-
-The estimate comes from the patched RTL's synthesis before any layout of the ECO. The registers whose next state changes are the two counters and bits 15:0 of each die's answer register. Bits 31:16 of the answer read zero at the new addresses as before, so their logic stays.
-
-============================================  ==========
-Part                                          Cells
-============================================  ==========
-counter registers (2 x 16)                    32
-answer registers whose cones are replaced     32, kept
-gates in the new fan-in cones                 666
-old cone gates that drive nothing else        about 170
-repair buffers and sizing on the new paths    up to 100
-============================================  ==========
-
-The gates of the new cones are the two incrementers with their clear, the address decode and the wider read multiplexer of the answer bits, and the synthesized buffer trees of the cones' shared inputs. They are copied whole, so the decode that the old cones had is duplicated and the part of the old cones that nothing else reads is removed.
-
-How the ECO is placed
-~~~~~~~~~~~~~~~~~~~~~
-
-``make eco1`` runs on release 1.0's final database. ``eco/cones.py`` walks the fan-in cone of every changed and new register in the patched netlist back to registers, ports and macros, and maps those by name onto the layout. ``eco/edit.tcl`` then takes out the fillers, adds the cone gates and the counters as scan flops, connects the answer registers to their new cones and removes the gates that no longer drive anything. Each new cell starts at the mean place of the pins it connects and is legalized with every start cell locked, near the configuration registers and between them and the barrier's release registers. A cone input that repair had buffered is taken from the nearest buffer of its tree, not from the root.
-
-Each counter register is clocked from a core_clk leaf of a nearby configuration or barrier register. The candidates are the configuration and barrier registers clocked by core_clk whose clock net is driven straight from a clock tree buffer, and their distance to the counter register is measured between cell centres, in x plus y. Among the candidates within twice the nearest candidate's distance, the counter takes the leaf of the register whose core_clk arrival at SS, timed on release 1.0's extracted parasitics, is nearest the mean core_clk arrival over all registers. The adapter budgets count from that mean, so the new registers must move it as little as possible. Each counter register also goes into the scan chain in front of the nearest configuration register whose predecessor is also a configuration register, so no chain is cut between synchronizer stages. Only nets whose pins changed or moved are routed again. The flow's ECO stage then repairs timing in up to three rounds on the extracted wires, with every start cell held in size and place (``eco/repair_hook.tcl``), and the flow's final stage fills the rows and writes the layout.
-
-Targets of the ECO
-~~~~~~~~~~~~~~~~~~
-
-The ECO's sign-off configuration holds it to these figures of the frozen check against release 1.0's final layout:
-
-=================  ======  ==========================================================================
-Figure             Most    From
-=================  ======  ==========================================================================
-cells_added        800     698 from the cones and counters, and the repair allowance above
-cells_moved        0       every start cell is held
-cells_resized      0       every start cell is held
-nets_rerouted      2,000   about 1,050 nets whose pins change, and the neighbours that the router moves
-=================  ======  ==========================================================================
-
 Spare cells
 -----------
 
-Release 1.2 adds groups of spare cells to release 1.1's routed layout as an ECO and changes nothing else, so that a fix found after tape-out can be made in the metal layers alone. The sources, the netlist's logic and every start cell's place stay release 1.1's, and ``make final gds views`` and ``make eco1-final eco1-gds eco1-views`` still build releases 1.0 and 1.1.
+The layout holds groups of spare cells, so that a fix found after tape-out can be made in the metal layers alone. The flow places them after routing, into the free sites of the routed layout, and then repairs timing and fills the rows.
 
 Cells of a group
 ~~~~~~~~~~~~~~~~
@@ -536,138 +495,32 @@ Longest wire and number of groups
 
 A fix on a 740 ps path must not spend more than a tenth of the period, 74 ps at SS, on the wires that it adds. The group's ``BUFx4f`` drives about 1.6 kohm at SS, and a signal wire of ASAP7 has about 32 ohm and 0.17 fF per um. A 100 um wire then takes about 25 ps of intrinsic delay, 20 ps of drive into the wire's 17 fF and 21 ps of the wire's own RC, 66 ps in all, so 100 um is the longest wire that a fix may add. A fix runs a wire from its logic to the group and one back, so no logic cell may be farther than 50 um (x plus y) from its nearest group. A spare ``NAND2x1`` drives about 6.5 kohm and reaches only about 40 um in the same time, so a fix whose wires are longer puts the group's buffer in front.
 
-The groups are planned from release 1.1's layout by ``eco/plan_spares.py`` (``make eco2-plan``), which writes ``eco/spare_groups.tcl``. It cuts the core along the floorplan's own lines into tiles: columns at the west strip, the two slots of each macro array and the east logic in two halves, and rows at the adapter strips, the two macro rows of each array and the band between the arrays. The west strip takes the four die port regions as its rows. Each tile gets one group for every 500 um2 of logic cell area, and at least one where it holds 40 um2 or more, so that the distance limit holds. A tile with two or more groups is cut along its longer side into parts of equal logic area. Each group stands at the centre of area of its tile's or part's logic, moved off any macro and its halo.
+The groups are planned from the routed layout by ``flow/plan_spares.py`` (``make spares-plan``), which writes ``flow/spare_groups.tcl``. It cuts the core along the floorplan's own lines into tiles: columns at the west strip, the two slots of each macro array and the east logic in two halves, and rows at the adapter strips, the two macro rows of each array and the band between the arrays. The west strip takes the four die port regions as its rows. Each tile gets one group for every 500 um2 of logic cell area, and at least one where it holds 40 um2 or more, so that the distance limit holds. A tile with two or more groups is cut along its longer side into parts of equal logic area. Each group stands at the centre of area of its tile's or part's logic, moved off any macro and its halo.
 
 =======================  ===========  ======  ============================
 Tiles                    Logic, um2   Groups  Logic per group, um2
 =======================  ===========  ======  ============================
-die port strips          210          4       52
-adapter strips           1,789        8       224
-macro channels           1,864        8       233
-band between the arrays  1,552        4       388
-east logic               9,480        18      527
+die port strips          179          4       45
+adapter strips           1,746        8       218
+macro channels           1,953        8       244
+band between the arrays  1,525        4       381
+east logic               9,393        18      522
 =======================  ===========  ======  ============================
 
 The dense east logic thus has a group for about every 500 um2 of logic, and the sparse strips and channels, where the distance limit rules, have more. Each group stays in its unit's region, so the adapter groups sit among the edge registers under their pins and the channel groups among the slots' write and read registers.
 
-Each die port's strip has two groups, both on the strip's east side, 2.5 um west of the macro columns, away from the capture and transmit registers at the pins. The receive group (``rxa``, ``rxb``) sits at the inner end of its receive region, between the two ports' lanes, clear of the lane capture paths and of the receive clock tree. It serves a fix in the receive front (see *Skardu-ELF integration notes*). The transmit group (``txa``, ``txb``) sits at the centre of its transmit region's logic.
+Each die port's strip has two groups, both on the strip's east side, 2.5 um west of the macro columns, away from the capture and transmit registers at the pins. The receive group (``rxa``, ``rxb``) sits at the inner end of its receive region, between the two ports' lanes, clear of the lane capture paths and of the receive clock tree. It serves a fix in the receive front. The transmit group (``txa``, ``txb``) sits at the centre of its transmit region's logic.
 
-With the groups as planned, the farthest logic cell is 45.1 um from its nearest group. A cell is placed up to 8 um from its group's point, and the floorplan check holds the placed groups to that and to the 50 um limit.
+With the groups as planned, the farthest logic cell is 45.3 um from its nearest group. A cell is placed up to 8 um from its group's point, and the floorplan check holds the placed groups to that and to the 50 um limit.
 
 Tie-offs and names
 ~~~~~~~~~~~~~~~~~~
 
-Every input of a group, the flop's clock, data, scan input and scan enable among them, is tied low by one of the group's two ``TIELOx1`` cells, about 13 inputs on each, and every output is open. No clock tree gains a sink and no scan chain changes, so the chain lengths stay release 1.1's.
+Every input of a group, the flop's clock, data, scan input and scan enable among them, is tied low by one of the group's two ``TIELOx1`` cells, about 13 inputs on each, and every output is open. No clock tree gains a sink and no scan chain changes.
 
-Every cell is named ``spare_<group>_<kind><index>`` (for example ``spare_core_3_1_0_nand1``), its tie cells ``spare_<group>_tie<index>`` and their nets ``spare_<group>_low<index>``, and a later ECO finds them by those names. The spare gates, buffers and tie cells are marked don't-touch in the database, so repair neither sizes, removes nor uses them. The flops are left free, because a don't-touch flop stops the clock tree builder, and no later stage of the flow builds a tree.
+Every cell is named ``spare_<group>_<kind><index>`` (for example ``spare_core_3_1_0_nand1``), its tie cells ``spare_<group>_tie<index>`` and their nets ``spare_<group>_low<index>``, and a later ECO finds them by those names. The spare gates, buffers and tie cells are marked don't-touch in the database, so the flow's later repair neither sizes, removes nor uses them. The flops are left free, because a don't-touch flop stops the clock tree builder, and no later stage of the flow builds a tree.
 
-How the ECO is placed
-~~~~~~~~~~~~~~~~~~~~~
+How the groups are placed
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco2`` runs ``eco/spares.tcl`` on release 1.1's final database. It takes out the fillers, adds each group at its planned point with its ties, joins the cells to the unit region that holds the point (the legalizer keeps other cells out of a region), and legalizes them into free sites with every start cell locked. It stops if a start cell moved, changed size or was removed. Only the new tie nets are routed, and the flow's final stage fills the rows and writes the layout.
-
-Estimate and targets
-~~~~~~~~~~~~~~~~~~~~
-
-The ECO adds 42 groups of 14 cells, 588 cells, and 84 tie nets. It removes, moves and resizes no start cell. The router also reroutes neighbours of the new cells. Release 1.1's ECO rerouted about 0.6 nets for each cell it added beyond the nets that it connected (1,440 rerouted against about 1,020 touched, for 698 cells), and twice that is allowed here, about 700 nets, because the spares go into the gaps between existing cells. The sign-off configuration holds the ECO to these figures of the frozen check against release 1.1's final layout:
-
-=================  ======  ==========================================================================
-Figure             Most    From
-=================  ======  ==========================================================================
-cells_added        588     42 groups of 14 cells
-cells_removed      0       no start cell is removed
-cells_moved        0       every start cell is locked
-cells_resized      0       no start cell is sized
-nets_rerouted      800     84 tie nets and up to 1.2 neighbours for each added cell
-=================  ======  ==========================================================================
-
-Metal-only ECO
---------------
-
-Release 1.3 changes how each receive front decodes a link acknowledgment among a flit's payload words (*Skardu-ELF interface*, section "Receive lanes"). It is made on release 1.2's routed layout in the metal layers alone: every cell, its place and the fill stay release 1.2's, and one spare gate of each receive front's group takes the change. ``make final gds views``, ``make eco1-final eco1-gds eco1-views`` and ``make eco2-final eco2-gds eco2-views`` still build releases 1.0 to 1.2.
-
-The change
-~~~~~~~~~~
-
-The receive front counts four payload words after a flit header word and takes any word with the frame lane high among them as a framing error. Release 1.3 leaves a link acknowledgment out of that error, in one line of ``die_rx`` (``eco/rx_framing_rtl.patch``)::
-
-   framing_error = write_open && ((capture_frame && inside_flit && !link_ack_word) || reserved_word)
-
-Everything else stays. The acknowledgment still ends the partial flit in the receive front, is stored and reaches the packer, which drops the partial flit and ends a pending wait as before.
-
-Whether a restart is pending is known only in the packer, in ``core_clk``. Leaving the bit clear only for an acknowledgment that ends a wait would need that state in the receive domain, a new register on the receive clock tree, outside the scan chains, set by the resets and cleared by the acknowledgment. That is a new clock sink and more than one group's gates. Gating the core side's framing event with the packer's wait state instead races the synchronizer, because the event and the acknowledgment's FIFO entry cross in separate bits and can arrive a core cycle apart. The change therefore drops the error for every acknowledgment among payload words. An acknowledgment that no restart asked for and that falls inside a flit then sets no status bit, where releases 1.0 to 1.2 set ``rx_framing``. It still drops the partial flit, whose link credit returns, and the frame that lacks it never completes.
-
-Gates
-~~~~~
-
-In release 1.2's netlist each front's framing decision is one net, the inverted framing error, which an ``AO221`` drives into the four binary and four Gray bits of the framing count. The capture registers have ``QN`` only, so the kind bits reach the decode inverted. The patch ORs the acknowledgment term into that net with the group's ``AO22x1``, whose A inputs both take the old net, and the group's ``BUFx4f`` drives the result back to the count::
-
-   framing_open_eco = old_decision | (top_bits_zero & data_bit_60)
-
-``top_bits_zero`` is the existing decode of ``capture_data[63:61]`` equal to zero (with the frame lane on front A), and ``data_bit_60`` the existing inverter of ``capture_data[60]``'s ``QN``. With the frame lane low the old decision is already 1, so the term needs no frame bit. The old net's three loads move to the buffer's output. ``eco/find_framing.py`` finds the nets on release 1.2's netlist by their function: the one net that every framing count bit reads and that alone carries the capture and payload count registers into them, and the decode and the inverter behind it. It evaluates the old and the patched decision from the Liberty functions over all 1,024 states of their ten register inputs against both RTL lines, and stops on any difference.
-
-=========  ===============================  ===========================  ================  ===========================
-Front      Old decision (driver)            Top bits zero (driver)       Data bit 60       Spares
-=========  ===============================  ===========================  ================  ===========================
-A          ``_040244_`` (``AO221x1``)       ``_025553_`` (``AND4x1``)    ``net1212``       ``spare_rxa_mux0``, ``buf0``
-B          ``_040661_`` (``AO221x2``)       ``_027833_`` (``AND3x1``)    ``_027941_``      ``spare_rxb_mux0``, ``buf0``
-=========  ===============================  ===========================  ================  ===========================
-
-The spare's output net is ``u_die_rx_a.framing_open_unbuffered`` (front A), and the buffer's output, which takes the three loads, is ``u_die_rx_a.framing_open_eco``, and likewise for front B. ``eco/framing_spares.tcl`` lists the four spares with the net on each pin, and the spare check holds the layout to it. No register, crossing, clock sink or scan cell is added, so the clock trees and the chains are release 1.2's. Each receive group keeps twelve unused cells, among them its flop.
-
-Wires and timing
-~~~~~~~~~~~~~~~~
-
-The receive groups stand at the inner end of the receive regions, 14.8 um from the core's west edge, and the framing logic was placed by the flow in the band between the arrays, 25 to 50 um east of them. Every new wire but the short one inside the group therefore runs 35 to 90 um. The wire back to the count is the longest, and a first layout without the buffer drove front B's 87.8 um of it from the ``AO22x1`` alone, with a slew of 266 ps at SS against the 320 ps limit. The group's ``BUFx4f`` now drives it, as section "Spare cells" asks for any wire over about 40 um. The wires into the spare come from the logic's own gates, at up to 66 um.
-
-The stage reports each routed net's wire before and after (``build/eco3/eco/eco_changes.rpt``):
-
-==========================================  ======================================  ========  =======
-Net                                         Role                                    Before    After
-==========================================  ======================================  ========  =======
-``_040244_``                                front A old decision, to the spare      27.3 um   53.3 um
-``_025553_``                                front A top bits zero, also the spare   2.3 um    51.9 um
-``net1212``                                 front A data bit 60, also the spare     30.2 um   51.9 um
-``u_die_rx_a.framing_open_unbuffered``      front A spare to buffer                 new       1.5 um
-``u_die_rx_a.framing_open_eco``             front A buffer to the count             new       60.2 um
-``spare_rxa_low1``                          group tie net, two fewer pins           3.7 um    2.9 um
-``_040661_``                                front B old decision, to the spare      52.7 um   33.8 um
-``_027833_``                                front B top bits zero, also the spare   2.0 um    35.8 um
-``_027941_``                                front B data bit 60, also the spare     29.6 um   65.8 um
-``u_die_rx_b.framing_open_unbuffered``      front B spare to buffer                 new       1.3 um
-``u_die_rx_b.framing_open_eco``             front B buffer to the count             new       85.9 um
-``spare_rxb_low1``                          group tie net, two fewer pins           3.3 um    2.9 um
-==========================================  ======================================  ========  =======
-
-The longest net, 85.9 um, is within the 100 um, and the fix adds 158 um of wire on front A and 138 um on front B.
-
-The changed paths start at the capture registers and end at the framing count registers, in the receive clock. ``make eco3-paths`` times the worst path through each buffer's output on the ECO's layout, and through the old decision on release 1.2's, one corner a session with the extracted parasitics:
-
-=========  ==========================  ==========================  ===========================
-Front      Setup at SS, release 1.2    Setup at SS, release 1.3    Hold at FF, 1.2 and 1.3
-=========  ==========================  ==========================  ===========================
-A          +298.0 ps                   +76.5 ps                    +69.3 ps, +103.5 ps
-B          +265.8 ps                   +152.7 ps                   +81.8 ps, +123.1 ps
-=========  ==========================  ==========================  ===========================
-
-Front A's path goes from ``capture_frame`` through the decode and the ``AO221`` to the group and back, about 113 um of wire in all, and ends at ``framing_binary[3]``.
-
-Layers
-~~~~~~
-
-The spares' pins and the logic's pins are on M1, and M2 to M4 reach between them in the band between the arrays. The changed nets are routed on M2 to M4, with pin access on M1. Their old wires are taken off, and those of four of them (the two old decisions and the two data bit 60 nets) climb to M5 and M6 on their way east or south, so M1 to M6 and V1 to V5 change. V6 and every layer above are kept, and the sign-off configuration compares them with release 1.2's under ``layers``. Keeping the old wires on M5 and M6 would leave each old decision net's wire on the pins of loads that are now on another net, and cutting them only below M5 would leave stubs that no net uses.
-
-Estimate and how other wires are held
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each front changes the pins of six nets: the old decision, the top-bits decode, the data bit inverter, the spare's output, the buffer's output and the tie net that held the spare's and the buffer's inputs (``spare_rxa_low1``, ``spare_rxb_low1``). Twelve nets in all. ``make eco3`` runs ``eco/framing_eco.tcl`` on release 1.2's final database. It reconnects the spares, removes the wires of the changed nets, and holds every other net by giving it a copy of its wires as special wiring, which the router treats as fixed. It routes the changed nets alone, then takes the copies off, so each held net keeps its own wires. It stops if any cell was added, removed, moved or resized, or if any other net's wires differ from release 1.2's. No repair runs.
-
-=================  ======  ==========================================================================
-Figure             Most    From
-=================  ======  ==========================================================================
-cells_added        0       the spares are release 1.2's cells
-cells_removed      0       no cell is removed
-cells_moved        0       no cell moves
-cells_resized      0       no cell is sized
-nets_rerouted      12      six nets a front
-=================  ======  ==========================================================================
+``make spares`` runs ``flow/spares.tcl`` on the routed database. It adds each group at its planned point with its ties, joins the cells to the unit region that holds the point (the legalizer keeps other cells out of a region), and legalizes them into free sites with every other cell locked. It stops if any other cell moved, changed size or was removed. Only the 84 tie nets and the nets whose pins moved are routed again. The flow's ECO stage then repairs timing on the extracted wires, because the router's detours around the new cells can cost a few picoseconds on the tightest paths, and the final stage fills the rows.

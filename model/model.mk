@@ -29,6 +29,15 @@ endef
 # Specified protocol
 $(eval $(call model_run,message,message,,))
 $(eval $(call model_run,pipeline,pipeline,,))
+$(eval $(call model_run,link,link,,))
+$(eval $(call model_run,link_large,link,DEPTH=3 LINK_CREDITS=3 MAX_RESETS=4,))
+
+# A die that acknowledges every restart word in order keeps to its link credits too. An old
+# step-1 acknowledgment can still bring the link up before the die takes the step-1 word, but
+# with the spacing it was sent after the die took the step-0 word. The die then still owes that
+# word's acknowledgment, so it sends no flit until it has acknowledged the step-1 word, which
+# set its credits for the empty buffer.
+$(eval $(call model_run,link_no_supersede,link,NO_SUPERSEDE=1,))
 
 # Variants that must show their counterexample
 $(eval $(call model_run,message_reset_both,message,GRANT_BOTH_AT_RESET=1 CHECK_CREDIT_CLOSED=0,slot written while it drains))
@@ -40,6 +49,8 @@ $(eval $(call model_run,pipeline_no_bypass,pipeline,BYPASS=0,table update lost))
 $(eval $(call model_run,pipeline_keep_done,pipeline,CLEAR_DONE=0,release before every flit was sent))
 $(eval $(call model_run,pipeline_short_bound,pipeline,WAIT_BOUND=1,complete frame not released in time))
 $(eval $(call model_run,pipeline_nominal_latency,pipeline,LATENCY_BOUND=3,release later than its latency bound))
+$(eval $(call model_run,link_one_step,link,ONE_STEP=1,link credits exceed the receive buffer while the link is up))
+$(eval $(call model_run,link_no_spacing,link,NO_SPACING=1,link credits exceed the receive buffer while the link is up))
 
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
 

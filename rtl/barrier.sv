@@ -22,8 +22,8 @@ module barrier #(
   input  logic [3:0][8:0]           count_field,
 
   // Frame assemblers, one for each local die
-  input  logic [1:0]                write_done_valid,
-  input  logic [1:0]                write_done_parity,
+  input  logic [1:0]                retire_valid,
+  input  logic [1:0]                retire_parity,
   output logic [1:0]                release_valid,
   output logic [1:0]                release_parity,
   output logic [1:0][8:0]           release_length,
@@ -188,12 +188,12 @@ module barrier #(
   logic [SLOTS-1:0][INFLIGHT_BITS-1:0] inflight_q;
   logic [SLOTS-1:0]                    inflight_idle_q;
 
-  // Track data flits counted but not yet written
+  // Track data flits counted but not yet out of the crossbar
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
       logic                     retire;
       logic [INFLIGHT_BITS-1:0] inflight_next;
-      retire = write_done_valid[k / 2] && write_done_parity[k / 2] == 1'(k % 2);
+      retire = retire_valid[k / 2] && retire_parity[k / 2] == 1'(k % 2);
       inflight_next = inflight_q[k] + INFLIGHT_BITS'(inflight_step_q[k]) - INFLIGHT_BITS'(retire);
       if (rst) begin
         inflight_q[k] <= '0;

@@ -22,7 +22,7 @@ module config_regs #(
   // Status events
   input  logic [1:0]                overflow_event,
   input  logic [1:0]                framing_event,
-  input  logic [1:0]                stray_config_event,
+  input  logic [3:0]                stray_config_event,
   input  logic [1:0]                release_event,
 
   // Settings
@@ -127,7 +127,7 @@ module config_regs #(
     logic [4:0] events;
     logic [4:0] cleared;
     write_now = pending_valid_q && pending_write_q;
-    events = {stray_config_event[0] || stray_config_event[1], framing_event, overflow_event};
+    events = {|stray_config_event, framing_event, overflow_event};
     cleared = write_now && pending_address_q == ADDR_STATUS ? pending_data_q[4:0] : 5'd0;
     status_next = (status_q & ~cleared) | events;
 

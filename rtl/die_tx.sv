@@ -29,6 +29,9 @@ module die_tx
   input  logic         link_credit_return,
   input  logic         rx_reopened,
   input  logic         buffer_empty,
+  input  logic         start_wanted,
+  output logic         restart_sent,
+  output logic         restart_sent_step,
 
   // Transmit lanes
   output logic [63:0]  tx_data,
@@ -86,13 +89,32 @@ module die_tx
     end
   end
 
+  // Space restart words apart
+  // The die acts on a restart word within half of this time, so the first restart word after a reset
+  // finds every earlier one acted on and every acknowledgment sent before that already taken.
+  logic [5:0] spacing_count;
+  logic       spacing_done;
+  logic       send_restart;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spacing_count <= '0;
+      spacing_done <= 1'b1;
+    end else if (send_restart) begin
+      spacing_count <= '0;
+      spacing_done <= 1'b0;
+    end else if (!spacing_done) begin
+      spacing_count <= spacing_count + 1'b1;
+      spacing_done <= spacing_count == 6'(RESTART_SPACING_CYCLES - 2);
+    end
+  end
+
   // Choose the next word on the lanes
   logic [3:0]           credits_pending;
   logic                 restart_pending;
   logic                 restart_first;
   logic                 send_header;
   logic                 send_payload;
-  logic                 send_restart;
   logic                 send_answer;
   logic                 send_link_credit;
   logic                 return_on_payload;
@@ -102,7 +124,8 @@ module die_tx
   assign frame_ready = idle_done && !restart_first;
   assign send_header = idle_done && frame_valid && frame_first && !restart_first;
   assign send_payload = frame_valid && !frame_first;
-  assign send_restart = idle_done && restart_pending && buffer_empty && (!frame_valid || (frame_first && restart_first));
+  assign send_restart = idle_done && spacing_done && (restart_pending || start_wanted) && buffer_empty
+                      && (!frame_valid || (frame_first && restart_first));
   assign send_answer = idle_done && !frame_valid && !send_restart && answer_valid;
   assign send_credit = idle_done && !frame_valid && !send_restart && !answer_valid && credit_waiting;
   assign send_link_credit = idle_done && !frame_valid && !send_restart && !answer_valid && !credit_waiting
@@ -118,6 +141,7 @@ module die_tx
       next_frame = send_header || return_on_payload;
     end else if (send_restart) begin
       next_data[63:60] = TX_WORD_RESTART;
+      next_data[0] = restart_sent_step;
       next_frame = 1'b1;
     end else if (send_answer) begin
       next_data[63:60] = TX_WORD_CONFIG_ANSWER;
@@ -146,6 +170,11 @@ module die_tx
     end
   end
 
+  // Send step 0 after the idle window and after the receive side reopens, and step 1 once the
+  // packer has taken the acknowledgment of step 0
+  assign restart_sent = send_restart;
+  assign restart_sent_step = !restart_pending;
+
   // Restart after the idle window and after the receive side reopens
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -157,9 +186,9 @@ module die_tx
     end
   end
 
-  // Hold frames after a core reset until the restart word has gone out
-  // A die may acknowledge a restart sent before the reset once the reset is over, and its flits can
-  // then complete a frame inside the idle window. The die must still see the restart word first.
+  // Hold frames after a core reset until the first restart word has gone out
+  // A die that was cut in a frame counts the words after the idle window as payload, so the restart
+  // word must come before any frame header.
   always_ff @(posedge clk) begin
     if (rst) begin
       restart_first <= 1'b1;

@@ -1,6 +1,8 @@
 // Adapter output edge
 
-module edge_out #(
+module edge_out
+  import skardu_pkg::*;
+#(
   parameter int BANKS = 4
 ) (
   input  logic         clk,
@@ -20,7 +22,10 @@ module edge_out #(
   // Adapter side
   output logic [287:0] out_flit,
   output logic         out_valid,
-  input  logic         out_ready
+  input  logic         out_ready,
+
+  // Configuration flit discarded at this output
+  output logic         stray_config_event
 );
 
   localparam int BANK_BITS = 288 / BANKS;
@@ -45,6 +50,7 @@ module edge_out #(
   logic take_stream;
   logic stream_write;
   logic credit_write;
+  logic xbar_config;
 
   // ---------------------------------------------------------------
   // Buffer writes
@@ -52,8 +58,17 @@ module edge_out #(
   always_comb begin
     xbar_ready = stream_write_q != {!stream_read_q[1], stream_read_q[0]};
     credit_ready = credit_write_q != {!credit_read_q[1], credit_read_q[0]};
-    stream_write = xbar_valid && xbar_ready;
+    xbar_config = header_type(xbar_flit[HEADER_BITS-1:0]) == FLIT_CONFIG;
+    stream_write = xbar_valid && xbar_ready && !xbar_config;
     credit_write = credit_valid && credit_ready;
+  end
+
+  // Discard a configuration flit from the crossbar
+  always_ff @(posedge clk) begin
+    if (rst)
+      stray_config_event <= 1'b0;
+    else
+      stray_config_event <= xbar_valid && xbar_ready && xbar_config;
   end
 
   always_ff @(posedge clk) begin

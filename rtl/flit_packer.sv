@@ -34,6 +34,9 @@ module flit_packer
   input  logic [8:0]   credit_init,
 
   // Link credits and restart
+  input  logic         restart_sent,
+  input  logic         restart_sent_step,
+  output logic         start_wanted,
   output logic         link_credit_return,
   output logic         buffer_empty
 );
@@ -76,6 +79,8 @@ module flit_packer
   endfunction
 
   logic                  link_up;
+  logic                  restart_waiting;
+  logic                  restart_step;
   logic [2:0]            assembly_count;
   logic [287:0]          assembly_flit;
   logic [1:0]            queue_valid;
@@ -86,6 +91,7 @@ module flit_packer
 
   // Classify the incoming word
   logic link_ack_word;
+  logic ack_expected;
   logic flit_start_word;
   logic assembly_partial;
   logic assembly_complete;
@@ -95,6 +101,7 @@ module flit_packer
 
   assign link_ack_word = word_header && word_data[63:60] == RX_WORD_LINK_ACK;
   assign flit_start_word = word_header && word_data[63:60] == RX_WORD_FLIT;
+  assign ack_expected = take_word && link_ack_word && restart_waiting && word_data[0] == restart_step;
   assign assembly_complete = assembly_count == ASSEMBLY_COMPLETE;
   assign assembly_partial = assembly_count != 3'd0 && !assembly_complete;
   assign move_to_queue = assembly_complete && !queue_valid[1];
@@ -151,12 +158,25 @@ module flit_packer
     end
   end
 
-  // Follow the link state
+  // Follow the two restart steps
+  // Nothing outlives a reset, so an acknowledgment taken after one may answer a restart word from
+  // before it. Only the acknowledgment of a step-1 word sent after the step-0 word was answered
+  // brings the link up, and an acknowledgment counts only for the restart word sent last.
   always_ff @(posedge clk) begin
     if (rst || fifo_closed) begin
       link_up <= 1'b0;
-    end else if (take_word && link_ack_word) begin
-      link_up <= 1'b1;
+      restart_waiting <= 1'b0;
+      restart_step <= 1'b0;
+      start_wanted <= 1'b0;
+    end else if (restart_sent) begin
+      link_up <= 1'b0;
+      restart_waiting <= 1'b1;
+      restart_step <= restart_sent_step;
+      start_wanted <= 1'b0;
+    end else if (ack_expected) begin
+      link_up <= restart_step;
+      restart_waiting <= 1'b0;
+      start_wanted <= !restart_step;
     end
   end
 

@@ -25,8 +25,8 @@ module frame_asm
   output logic         stray_config_event,
 
   // Barrier
-  output logic         write_done_valid,
-  output logic         write_done_parity,
+  output logic         retire_valid,
+  output logic         retire_parity,
   input  logic         release_valid,
   input  logic         release_parity,
   input  logic [8:0]   release_length,
@@ -98,8 +98,11 @@ module frame_asm
     end
   end
 
-  assign write_done_valid = write_valid;
-  assign write_done_parity = write_parity;
+  // Retire a data flit from the barrier's in-flight count as it leaves the crossbar
+  // Its macro write still comes two cycles before the first read of a drain that this count
+  // lets the release decision start.
+  assign retire_valid = take_data;
+  assign retire_parity = header_parity(flit[HEADER_BITS-1:0]);
 
   // Drain state
   logic                  issue_active;

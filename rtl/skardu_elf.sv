@@ -164,7 +164,7 @@ module skardu_elf
   logic [1:0][8:0]           answer_address;
   logic [1:0][31:0]          answer_data;
   logic [1:0]                answer_ready;
-  logic [1:0]                stray_config_event;
+  logic [3:0]                stray_config_event;
   logic [1:0][6:0]           local_die;
   logic [1:0][8:0]           frame_length;
   logic [1:0][8:0]           share;
@@ -184,6 +184,11 @@ module skardu_elf
   logic [1:0]        credit_apply;
   logic [1:0]        link_credit_return;
   logic [1:0]        buffer_empty;
+
+  // Link restart steps between each packer and its transmit lanes
+  logic [1:0]        restart_sent;
+  logic [1:0]        restart_sent_step;
+  logic [1:0]        start_wanted;
 
   // Crossbar wiring
   logic [3:0]        xbar_in_valid;
@@ -224,6 +229,9 @@ module skardu_elf
     .credit_header      (credit_header[0]),
     .load_credit        (load_credit[0]),
     .credit_init        (credit_init[0]),
+    .restart_sent       (restart_sent[0]),
+    .restart_sent_step  (restart_sent_step[0]),
+    .start_wanted       (start_wanted[0]),
     .link_credit_return (link_credit_return[0]),
     .buffer_empty       (buffer_empty[0])
   );
@@ -250,6 +258,9 @@ module skardu_elf
     .credit_header      (credit_header[1]),
     .load_credit        (load_credit[1]),
     .credit_init        (credit_init[1]),
+    .restart_sent       (restart_sent[1]),
+    .restart_sent_step  (restart_sent_step[1]),
+    .start_wanted       (start_wanted[1]),
     .link_credit_return (link_credit_return[1]),
     .buffer_empty       (buffer_empty[1])
   );
@@ -323,8 +334,8 @@ module skardu_elf
   );
 
   // Barrier
-  logic [1:0]       write_done_valid;
-  logic [1:0]       write_done_parity;
+  logic [1:0]       retire_valid;
+  logic [1:0]       retire_parity;
   logic [1:0]       release_valid;
   logic [1:0]       release_parity;
   logic [1:0][8:0]  release_length;
@@ -348,8 +359,8 @@ module skardu_elf
     .count_src          (count_src),
     .count_parity       (count_parity),
     .count_field        (count_field),
-    .write_done_valid   (write_done_valid),
-    .write_done_parity  (write_done_parity),
+    .retire_valid       (retire_valid),
+    .retire_parity      (retire_parity),
     .release_valid      (release_valid),
     .release_parity     (release_parity),
     .release_length     (release_length),
@@ -381,9 +392,9 @@ module skardu_elf
     .credit_header         (credit_header[0]),
     .credit_ready          (credit_ready[0]),
     .credit_apply          (credit_apply[0]),
-    .stray_config_event    (stray_config_event[0]),
-    .write_done_valid      (write_done_valid[0]),
-    .write_done_parity     (write_done_parity[0]),
+    .stray_config_event    (stray_config_event[PORT_DIE_A]),
+    .retire_valid          (retire_valid[0]),
+    .retire_parity         (retire_parity[0]),
     .release_valid         (release_valid[0]),
     .release_parity        (release_parity[0]),
     .release_length        (release_length[0]),
@@ -408,9 +419,9 @@ module skardu_elf
     .credit_header         (credit_header[1]),
     .credit_ready          (credit_ready[1]),
     .credit_apply          (credit_apply[1]),
-    .stray_config_event    (stray_config_event[1]),
-    .write_done_valid      (write_done_valid[1]),
-    .write_done_parity     (write_done_parity[1]),
+    .stray_config_event    (stray_config_event[PORT_DIE_B]),
+    .retire_valid          (retire_valid[1]),
+    .retire_parity         (retire_parity[1]),
     .release_valid         (release_valid[1]),
     .release_parity        (release_parity[1]),
     .release_length        (release_length[1]),
@@ -439,6 +450,9 @@ module skardu_elf
     .link_credit_return (link_credit_return[0]),
     .rx_reopened        (rx_reopened[0]),
     .buffer_empty       (buffer_empty[0]),
+    .start_wanted       (start_wanted[0]),
+    .restart_sent       (restart_sent[0]),
+    .restart_sent_step  (restart_sent_step[0]),
     .tx_data            (txa_data),
     .tx_frame           (txa_frame)
   );
@@ -460,6 +474,9 @@ module skardu_elf
     .link_credit_return (link_credit_return[1]),
     .rx_reopened        (rx_reopened[1]),
     .buffer_empty       (buffer_empty[1]),
+    .start_wanted       (start_wanted[1]),
+    .restart_sent       (restart_sent[1]),
+    .restart_sent_step  (restart_sent_step[1]),
     .tx_data            (txb_data),
     .tx_frame           (txb_frame)
   );
@@ -487,7 +504,8 @@ module skardu_elf
     .credit_ready  (credit_out_ready[PORT_ADPT_A]),
     .out_flit      (adpa_out_flit),
     .out_valid     (adpa_out_valid),
-    .out_ready     (adpa_out_ready)
+    .out_ready     (adpa_out_ready),
+    .stray_config_event (stray_config_event[PORT_ADPT_A])
   );
 
   edge_out u_edge_out_b (
@@ -502,7 +520,8 @@ module skardu_elf
     .credit_ready  (credit_out_ready[PORT_ADPT_B]),
     .out_flit      (adpb_out_flit),
     .out_valid     (adpb_out_valid),
-    .out_ready     (adpb_out_ready)
+    .out_ready     (adpb_out_ready),
+    .stray_config_event (stray_config_event[PORT_ADPT_B])
   );
 
   // Configuration registers

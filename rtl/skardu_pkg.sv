@@ -53,6 +53,7 @@ package skardu_pkg;
 
   // Gap kept idle on the transmit lanes after a core reset, longer than any frame's payload
   localparam int RESTART_IDLE_CYCLES = 1040;
+  localparam int RESTART_SPACING_CYCLES = 64;
 
   function automatic logic [1:0] header_type(input logic [HEADER_BITS-1:0] header);
     return header[HDR_TYPE_LSB +: 2];

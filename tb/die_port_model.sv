@@ -71,9 +71,9 @@ module die_port_model
       end
       else if (link.raw.size() > 0 && !link.halted && (link.link_up || link.raw_blind))
         drive_raw();
-      else if (link.ack_pending && !link.halted && !link.hold_ack) begin
+      else if (link.ack_pending && !link.halted && !link.hold_ack && cycle >= link.ack_due) begin
         word_frame = 1'b1;
-        word_data  = {RX_WORD_LINK_ACK, 60'b0};
+        word_data  = {RX_WORD_LINK_ACK, 59'b0, link.ack_step};
         link.ack_sent();
       end
       else if (link.queue.size() > 0 && !link.halted &&
@@ -115,10 +115,11 @@ module die_port_model
     raw_word = link.raw.pop_front();
     word_frame = raw_word[64];
     word_data  = raw_word[63:0];
-    if (raw_word[64] && raw_word[63:60] == RX_WORD_LINK_ACK && link.ack_pending)
+    // A raw acknowledgment counts as the die's own only if it carries the step it owes
+    if (raw_word[64] && raw_word[63:60] == RX_WORD_LINK_ACK && link.ack_pending &&
+        raw_word[0] == link.ack_step)
       link.ack_sent();
     if (raw_word[64] && raw_word[63:60] == RX_WORD_FLIT) begin
-      note_gap_flit();
       link.credits--;
       link.headers_sent++;
       link.outstanding.push_back(null);
@@ -135,7 +136,6 @@ module die_port_model
     word_frame = 1'b1;
     word_data  = {RX_WORD_FLIT, 28'b0, current[HEADER_BITS-1:0]};
     word_index = 1;
-    note_gap_flit();
     link.credits--;
     if (link.first_header_rx_cycle < 0) begin
       link.first_header_rx_cycle = link.rx_cycles;
@@ -148,11 +148,6 @@ module die_port_model
     if (link.rate_open)
       link.header_log.push_back(link.rx_cycles);
   endtask
-
-  function automatic void note_gap_flit();
-    if (link.restart_after_core && !core_in_reset)
-      link.gap_flits = 1;
-  endfunction
 
   // Put the word on the lanes only inside the eye, from 220 ps before to 220 ps after the
   // rising edge, and junk outside it, so that a capture on the wrong edge takes junk
@@ -219,10 +214,8 @@ module die_port_model
     if (core_in_reset && cycle - core_reset_start > 3)
       model.error($sformatf("die port %s: word %h sent during a core reset", link.name, data));
 
-    // After a core reset the first word must be the restart word, after the idle gap. Single-word
-    // kinds may go before it when the die sent flits in the gap.
-    if (link.restart_after_core && data[63:60] != TX_WORD_RESTART && !core_in_reset &&
-        !(link.gap_flits && data[63:60] != TX_WORD_FRAME))
+    // After a core reset the first word that is not idle must be the restart word, after the gap
+    if (link.restart_after_core && data[63:60] != TX_WORD_RESTART && !core_in_reset)
       model.error($sformatf("die port %s: word %h sent after a core reset, before the restart word",
                             link.name, data));
 
@@ -276,17 +269,30 @@ module die_port_model
         model.answer_word(PORT, data[56:48], data[31:0]);
       end
       TX_WORD_RESTART: begin
+        bit step;
+        step = data[0];
+        if (data[59:1] != 0)
+          model.error($sformatf("die port %s: restart word %h has bits set outside its step",
+                                link.name, data));
+        if (link.restart_after_core && step != 0)
+          model.error($sformatf("die port %s: first restart word after a core reset has step 1",
+                                link.name));
+        if (link.last_restart_cycle > 0 && cycle - link.last_restart_cycle < RESTART_SPACING_MIN)
+          model.error($sformatf("die port %s: restart word %0d cycles after the one before, expected %0d or more",
+                                link.name, cycle - link.last_restart_cycle, RESTART_SPACING_MIN));
         if (link.restart_after_core && cycle - core_reset_end < RESTART_IDLE_CYCLES)
           model.error($sformatf("die port %s: restart %0d cycles after the core reset, expected %0d or more",
                                 link.name, cycle - core_reset_end, RESTART_IDLE_CYCLES));
-        if (link.restart_after_core)
-          $display("[%0d] die port %s: restart word %0d cycles after the core reset", cycle,
-                   link.name, cycle - core_reset_end);
+        if (link.restart_after_core) begin
+          link.restart_delay = int'(cycle - core_reset_end);
+          $display("[%0d] die port %s: restart word step %0d, %0d cycles after the core reset",
+                   cycle, link.name, step, cycle - core_reset_end);
+        end
         else
-          $display("[%0d] die port %s: restart word", cycle, link.name);
+          $display("[%0d] die port %s: restart word step %0d", cycle, link.name, step);
         link.restart_after_core = 0;
         link.last_restart_cycle = cycle;
-        link.restart_seen();
+        link.restart_seen(step);
       end
       default:
         model.error($sformatf("die port %s: word of unknown kind %h", link.name, data));

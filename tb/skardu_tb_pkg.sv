@@ -27,6 +27,18 @@ package skardu_tb_pkg;
 
   longint watchdog_cycles = 25000;
 
+  // An acknowledgment of step 0 that the die sends at most this many receive cycles before it
+  // sees the step-0 word can still reach the packer after that word was sent: 16 cycles from the
+  // pins to the packer's decision and one from the transmit register to the die
+  localparam int ACK_CROSSING_RX = 17;
+
+  // Fewest core cycles between two restart words (Skardu-ELF interface, section "Link restart")
+  localparam int RESTART_SPACING_MIN = 64;
+
+  // Fewest core cycles from an acknowledgment on the receive lanes to a restart word that answers
+  // it: the capture edge, the FIFO's synchronizer and the transmit register
+  localparam int ACK_TURN_CYCLES = 3;
+
   // Flit with a random payload and a serial number in its last payload word
   function automatic flit_t make_flit(header_t header, int tag);
     flit_t flit;
@@ -68,7 +80,10 @@ package skardu_tb_pkg;
     int       credits;
     bit       link_up;
     bit       ack_pending;
+    bit       ack_step;
     bit       hold_ack;
+    longint   ack_due;
+    int       ack_hold_cycles;
     bit       halted;
     bit       blind_once;
     bit       loose;
@@ -85,6 +100,8 @@ package skardu_tb_pkg;
     int       word;
     int       last_cut_words;
     longint   ack_rx_cycle;
+    int       credits_at_link_up;
+    int       acks_superseded;
     longint   first_header_rx_cycle;
     header_t  first_header;
     packer_entry outstanding[$];
@@ -103,8 +120,14 @@ package skardu_tb_pkg;
     bit       frame_cut;
     expected_frame frame;
     bit       expect_restart;
+    bit       step0_seen;
+    longint   restart0_rx_cycle;
+    longint   ack0_rx_cycle;
+    longint   ack0_core_cycle;
+    bit       ack0_since_restart0;
+    longint   last_restart0_cycle;
+    int       restart_delay = RESTART_IDLE_CYCLES;
     bit       restart_after_core;
-    bit       gap_flits;
     int       frames_seen;
     int       last_frame_length;
     longint   first_payload_cycle;
@@ -125,26 +148,62 @@ package skardu_tb_pkg;
         configs_queued++;
     endfunction
 
-    // Restart word from the slice
-    function void restart_seen();
-      if (!expect_restart)
-        model.error($sformatf("die port %s: restart word with no reset before it", name));
+    // Restart word from the slice. A later word replaces an acknowledgment still held.
+    function void restart_seen(bit step);
+      if (step == 0) begin
+        if (!expect_restart)
+          model.error($sformatf("die port %s: restart word step 0 with no reset before it", name));
+        step0_seen          = 1;
+        restart0_rx_cycle   = rx_cycles;
+        last_restart0_cycle = cycle;
+        ack0_since_restart0 = 0;
+      end
+      else begin
+        // The slice may send step 1 only after an acknowledgment of step 0 that arrived after its
+        // step-0 word. One sent long before that word answered an earlier restart.
+        if (expect_restart)
+          model.error($sformatf("die port %s: restart word step 1 before the step-0 word after a reset",
+                                name));
+        else if (!step0_seen)
+          model.error($sformatf("die port %s: restart word step 1 with no step-0 word before it",
+                                name));
+        else if (!ack0_since_restart0 && restart0_rx_cycle - ack0_rx_cycle > ACK_CROSSING_RX)
+          model.error($sformatf("die port %s: restart word step 1, but the die's last acknowledgment of step 0 went out %0d receive cycles before the step-0 word",
+                                name, restart0_rx_cycle - ack0_rx_cycle));
+        else if (cycle - ack0_core_cycle < ACK_TURN_CYCLES)
+          model.error($sformatf("die port %s: restart word step 1 %0d core cycles after the acknowledgment of step 0, too soon to have received it",
+                                name, cycle - ack0_core_cycle));
+        step0_seen = 0;
+      end
+      if (ack_pending)
+        acks_superseded++;
       expect_restart = 0;
       credits        = LINK_CREDITS;
       link_up        = 0;
       ack_pending    = 1;
+      ack_step       = step;
+      ack_due        = cycle + ack_hold_cycles;
       outstanding.delete();
       drop_until_restart = 0;
       stream_blind       = 0;
     endfunction
 
-    // Acknowledgment sent: the next header word is the first that the slice must take
+    // Acknowledgment sent. After step 1 the next header word is the first that the slice must
+    // take; after step 0 the die sends no flit until it has acknowledged a step-1 word.
     function void ack_sent();
-      ack_pending  = 0;
+      ack_pending = 0;
+      if (ack_step == 0) begin
+        ack0_rx_cycle   = rx_cycles;
+        ack0_core_cycle = cycle;
+        if (step0_seen)
+          ack0_since_restart0 = 1;
+        return;
+      end
       link_up      = 1;
       loose        = 0;
       ack_rx_cycle = rx_cycles;
       first_header_rx_cycle = -1;
+      credits_at_link_up    = credits;
     endfunction
 
     // Core reset: the frame in progress is cut, and a restart follows the idle gap
@@ -153,7 +212,6 @@ package skardu_tb_pkg;
         frame_cut = 1;
       expect_restart     = 1;
       restart_after_core = 1;
-      gap_flits          = 0;
     endfunction
 
     // A reset may lose the flits whose link credits are still out
@@ -239,6 +297,10 @@ package skardu_tb_pkg;
     int       transit_left[2];
     int       transit_percent[2];
     int       avoid_die = -1;
+
+    // Headers taken at each adapter output, kept while a test asks for them
+    bit       keep_headers;
+    header_t  out_headers[2][$];
 
     function new();
       reset(4);
@@ -355,6 +417,8 @@ package skardu_tb_pkg;
       int x;
       header = flit[HEADER_BITS-1:0];
       r = header_dest(header);
+      if (keep_headers)
+        out_headers[a].push_back(header);
       if (header_type(header) == FLIT_CREDIT) begin
         x = model.port_of_die(header_src(header));
         if (x >= 0) begin

@@ -26,6 +26,11 @@ module skardu_tests
   // Figures
   int    barrier_cycles;
 
+  // Barrier latency cases, by what the adapter input registers take at edge 0
+  localparam int LAST_MARKER   = 0;
+  localparam int LAST_DATA     = 1;
+  localparam int LAST_TWO_DATA = 2;
+
   // Receive clocks at 1.35 GHz, 200 ppm fast and slow
   localparam real RX_FAST_NS = 0.7405926;
   localparam real RX_SLOW_NS = 0.7408889;
@@ -74,8 +79,10 @@ module skardu_tests
       "collisions":   test_collisions();
       "link_faults":  test_link_faults();
       "sources":      test_sources();
-      "late_ack":     test_late_ack();
       "release_count": test_release_count();
+      "stale_ack":    test_stale_ack();
+      "release_wrap": test_release_wrap();
+      "stray_config": test_stray_config();
       default:        model.error($sformatf("no test named %s", test_name));
     endcase
     finish_test();
@@ -434,7 +441,7 @@ module skardu_tests
     real    rate_in[2];
     real    rate_out[2];
     real    rate_rx[2];
-    int     latency[2][2];
+    int     latency[2][3][2];
     int     drain;
 
     power_on();
@@ -479,14 +486,15 @@ module skardu_tests
         rate_rx[p] = 0.0;
     end
 
-    phase("barrier latency, one remote source, nothing else competing");
-    measure_barrier(0, 2, latency[0]);
-    measure_barrier(1, 3, latency[1]);
+    phase("barrier latency, two remote sources, nothing else competing");
     barrier_cycles = 0;
     for (int p = 0; p < 2; p++)
-      for (int k = 0; k < 2; k++)
-        if (latency[p][k] > barrier_cycles)
-          barrier_cycles = latency[p][k];
+      for (int last = LAST_MARKER; last <= LAST_TWO_DATA; last++) begin
+        measure_barrier(p, last, latency[p][last]);
+        for (int k = 0; k < 2; k++)
+          if (latency[p][last][k] > barrier_cycles)
+            barrier_cycles = latency[p][last][k];
+      end
 
     drain = dies[0].drain_cycles_max > dies[1].drain_cycles_max ? dies[0].drain_cycles_max :
                                                                    dies[1].drain_cycles_max;
@@ -509,53 +517,112 @@ module skardu_tests
                dies[p].full_frames);
       check(dies[p].full_frames > 0, $sformatf("die port %s drained no full frame", dies[p].name));
     end
-    $display("barrier latency: die A frame %0d, credit %0d; die B frame %0d, credit %0d cycles",
-             latency[0][0], latency[0][1], latency[1][0], latency[1][1]);
+    for (int p = 0; p < 2; p++)
+      $display("barrier latency of die %s, frame header and first credit flit: marker last %0d and %0d, one data flit last %0d and %0d, two data flits last %0d and %0d cycles",
+               dies[p].name, latency[p][LAST_MARKER][0], latency[p][LAST_MARKER][1],
+               latency[p][LAST_DATA][0], latency[p][LAST_DATA][1], latency[p][LAST_TWO_DATA][0],
+               latency[p][LAST_TWO_DATA][1]);
     $display("FIGURE drain_cycles %0d", drain);
     $display("FIGURE barrier_cycles %0d", barrier_cycles);
     check(drain > 0 && drain <= 1024, $sformatf("drain of a full slot took %0d cycles", drain));
     check(barrier_cycles <= 11, $sformatf("barrier latency %0d cycles, above 11", barrier_cycles));
   endtask
 
-  // One source alone completes a frame: edges from its marker to the frame header and credit
-  task automatic measure_barrier(int port, int source, output int latency[2]);
-    int     p;
+  // Frame of length 4 for a local die from two remote sources, one behind each adapter. Both send
+  // all but their last flits and the bench waits until quiet. Edge 0 then takes the last flit: a
+  // marker or a data flit of the source behind adapter A, or a data flit of each source, one in each
+  // adapter input register. The release decision comes at cycle 6 and the frame header at cycle 10
+  // (Skardu-ELF specification, section "Pipeline and barrier latency"). Two data flits of the frame
+  // in one cycle share the frame assembler's write port, and the bound is then 11 (Skardu-ELF
+  // interface, section "Barrier latency").
+  task automatic measure_barrier(int port, int last, output int latency[2]);
     int     x;
-    int     a;
-    flit_t  marker;
-    longint header_before;
+    int     p;
+    int     me;
+    int     source[2];
+    int     limit;
+    int     frames_before;
+    flit_t  final_flit[2];
+    bit     final_valid[2];
+    longint edge0;
+    longint first_credit;
     longint start;
+    string  what;
 
     latency = '{99, 99};
-    x = port;
-    a = remote.adapter_of(source);
-    write_register(port, ADDR_FRAME_LENGTH, {7'b0, 9'd4, 7'b0, 9'd4});
-    write_register(port, port ? ADDR_MASK_B : ADDR_MASK_A, 32'h1 << source);
-    config_wait(port);
+    x  = port;
+    me = model.local_die[x];
+    source = '{2 + 2 * x, 3 + 2 * x};
+    what = last == LAST_MARKER ? "marker last" : last == LAST_DATA ? "one data flit last" :
+                                                                     "two data flits last";
+    limit = last == LAST_TWO_DATA ? 11 : 10;
+    check(remote.adapter_of(source[0]) == 0 && remote.adapter_of(source[1]) == 1,
+          $sformatf("remote dies %0d and %0d are not routed to adapters A and B", source[0],
+                    source[1]));
+
+    // Sources and frame length
+    write_register(x, ADDR_FRAME_LENGTH, {7'b0, 9'd4, 7'b0, 9'd4});
+    write_register(x, x ? ADDR_MASK_B : ADDR_MASK_A, (32'h1 << source[0]) | (32'h1 << source[1]));
+    config_wait(x);
     wait_quiet(3000, "mask change");
     p = model.next_parity[x];
-    check(remote.open[source][x][p], $sformatf("remote source %0d holds no credit for die port %s",
-                                              source, dies[x].name));
-    for (int k = 0; k < 4; k++)
-      remote.plan[source][x].push_back(data_flit(model.local_die[x], source, p, k, 8'h40));
-    marker = marker_flit(model.local_die[x], source, p, 4, 8'h48);
-    remote.plan[source][x].push_back(marker);
-    adapters[a].watch_in_flit    = marker;
-    adapters[a].watch_in         = 1;
-    adapters[a].watch_out_header = make_header(FLIT_CREDIT, source, model.local_die[x], 1 - p,
-                                               model.share[x]);
-    adapters[a].watch_out        = 1;
-    header_before = dies[x].frames_seen;
+
+    // All but the last flits: offsets 0 and 1 from the first source, 2 and 3 from the second
+    final_valid = '{1, last == LAST_TWO_DATA};
+    for (int i = 0; i < 2; i++) begin
+      flit_t marker;
+      marker = marker_flit(me, source[i], p, 2, 8'h48 + i);
+      adapters[i].send(data_flit(me, source[i], p, 2 * i, 8'h40 + i));
+      if (i == 0 && last == LAST_MARKER) begin
+        adapters[i].send(data_flit(me, source[i], p, 2 * i + 1, 8'h40 + i));
+        final_flit[i] = marker;
+      end
+      else begin
+        adapters[i].send(marker);
+        final_flit[i] = data_flit(me, source[i], p, 2 * i + 1, 8'h44 + i);
+        if (!final_valid[i])
+          adapters[i].send(final_flit[i]);
+      end
+    end
+    wait_quiet(3000, $sformatf("die %s frame, %s: all but the last flits", dies[x].name, what));
+
+    // Edge 0
+    frames_before = dies[x].frames_seen;
+    for (int a = 0; a < 2; a++) begin
+      adapters[a].watch_in         = final_valid[a];
+      adapters[a].watch_in_flit    = final_flit[a];
+      adapters[a].watch_out_header = make_header(FLIT_CREDIT, source[a], me, 1 - p, model.share[x]);
+      adapters[a].watch_out        = 1;
+    end
+    @(posedge core_clk);
+    #0.1;
+    for (int a = 0; a < 2; a++)
+      if (final_valid[a])
+        adapters[a].send(final_flit[a]);
     start = cycle;
-    while ((adapters[a].watch_in || adapters[a].watch_out || dies[x].frames_seen == header_before)
-           && cycle - start < 2000)
+    while ((adapters[0].watch_in || adapters[1].watch_in || adapters[0].watch_out ||
+            adapters[1].watch_out || dies[x].frames_seen == frames_before) && cycle - start < 300)
       cycles(1);
-    if (adapters[a].watch_in || adapters[a].watch_out || dies[x].frames_seen == header_before) begin
-      model.error($sformatf("die port %s: barrier latency not measured", dies[x].name));
+    if (adapters[0].watch_in || adapters[1].watch_in || adapters[0].watch_out ||
+        adapters[1].watch_out || dies[x].frames_seen == frames_before) begin
+      model.error($sformatf("die port %s, %s: barrier latency not measured", dies[x].name, what));
+      wait_quiet(3000, $sformatf("barrier latency of die port %s", dies[x].name));
       return;
     end
-    latency[0] = int'(dies[x].last_frame_header_cycle - adapters[a].watch_in_edge);
-    latency[1] = int'(adapters[a].watch_out_edge - adapters[a].watch_in_edge);
+    edge0 = adapters[0].watch_in_edge;
+    check(!final_valid[1] || adapters[1].watch_in_edge == edge0,
+          $sformatf("die port %s, %s: the adapter input registers took the last flits at edges %0d and %0d, not at one edge",
+                    dies[x].name, what, edge0, adapters[1].watch_in_edge));
+    first_credit = adapters[0].watch_out_edge < adapters[1].watch_out_edge ?
+                   adapters[0].watch_out_edge : adapters[1].watch_out_edge;
+    latency[0] = int'(dies[x].last_frame_header_cycle - edge0);
+    latency[1] = int'(first_credit - edge0);
+    phase($sformatf("barrier latency of die %s, %s: frame header at edge %0d, first credit flit at edge %0d (adapter A %0d, B %0d), at most %0d allowed",
+                    dies[x].name, what, latency[0], latency[1], adapters[0].watch_out_edge - edge0,
+                    adapters[1].watch_out_edge - edge0, limit));
+    check(latency[0] <= limit && latency[1] <= limit,
+          $sformatf("die port %s, %s: frame header at edge %0d and first credit flit at edge %0d, above %0d",
+                    dies[x].name, what, latency[0], latency[1], limit));
     wait_quiet(3000, $sformatf("barrier latency of die port %s", dies[x].name));
   endtask
 
@@ -792,6 +859,7 @@ module skardu_tests
   task automatic test_collisions();
     power_on();
     wait_links_up();
+    stray_configs();
     setup(256, 1, 64, 64, 32'h0, 32'h4);
     write_register(1, ADDR_MASK_A, 32'h1 << 9);
     config_wait(1);
@@ -901,6 +969,65 @@ module skardu_tests
     read_register(1, ADDR_STATUS);
     read_register(1, ADDR_SHARE);
     config_wait(1);
+  endtask
+
+  // Run 14: configuration flits from the adapters to dies routed to the adapter outputs. The same
+  // cases open the collisions run.
+
+  task automatic test_stray_config();
+    power_on();
+    wait_links_up();
+    stray_configs();
+  endtask
+
+  // With the registers at their reset values, ROUTE[2] and ROUTE[3] lead to adapters A and B. A
+  // configuration flit that reaches a crossbar output is discarded and sets STATUS.stray_config
+  // (Skardu-ELF interface, section "Routing"), so neither adapter output may show it.
+  task automatic stray_configs();
+    adapters[0].ready_mode = 0;
+    adapters[1].ready_mode = 0;
+    check(model.route[2] == 2'd2 && model.route[3] == 2'd3,
+          $sformatf("ROUTE[2] and ROUTE[3] are %0d and %0d, not at their reset values",
+                    model.route[2], model.route[3]));
+    for (int a = 0; a < 2; a++)
+      for (int dest = 2; dest < 4; dest++) begin
+        flit_t flit;
+        int    accepted;
+        int    delivered[2];
+        logic [31:0] value;
+        longint answer_cycle;
+
+        phase($sformatf("adapter %s input takes a configuration flit, dest %0d src 7, read of register 004",
+                        adapters[a].name, dest));
+        flit = make_flit(make_header(FLIT_CONFIG, dest, 7, 0, ADDR_SHARE, 0), 8'hC2);
+        accepted  = adapters[a].accepted;
+        delivered = '{adapters[0].delivered, adapters[1].delivered};
+        adapters[a].send(flit);
+        cycles(100);
+        check(adapters[a].accepted == accepted + 1,
+              $sformatf("adapter %s input did not take the configuration flit", adapters[a].name));
+
+        // Die A reads STATUS, which the model expects at 0x10
+        model.collect_answers[0] = 1;
+        read_register(0, ADDR_STATUS);
+        collected_answer(0, ADDR_STATUS, value, answer_cycle);
+        model.collect_answers[0] = 0;
+        phase($sformatf("dest %0d from adapter %s: STATUS %02h, adapter outputs passed %0d and %0d flits",
+                        dest, adapters[a].name, value[4:0], adapters[0].delivered - delivered[0],
+                        adapters[1].delivered - delivered[1]));
+        check(value == 32'h10,
+              $sformatf("configuration flit for die %0d from adapter %s: STATUS reads %08h, expected 00000010",
+                        dest, adapters[a].name, value));
+        check(adapters[0].delivered == delivered[0] && adapters[1].delivered == delivered[1],
+              $sformatf("configuration flit for die %0d from adapter %s left on an adapter output (%0d on A, %0d on B)",
+                        dest, adapters[a].name, adapters[0].delivered - delivered[0],
+                        adapters[1].delivered - delivered[1]));
+
+        // Clear the bit by its W1C write and read it back clear
+        write_register(0, ADDR_STATUS, 32'h1 << STATUS_STRAY);
+        read_register(0, ADDR_STATUS);
+        config_wait(0);
+      end
   endtask
 
   // Run 10: every die number as a source of both local dies, on every crossbar input
@@ -1134,6 +1261,8 @@ module skardu_tests
     receive_reset_cuts_flit(0, 0, 16);
     receive_reset_cuts_flit(1, 1, 17);
     words_while_waiting(0, 18);
+    acks_out_of_turn(0, 30, 2);
+    acks_out_of_turn(1, 31, 3);
     core_reset_cuts_flits(20);
 
     // Both ends of the receive clocks' tolerance on each die port: die A fast and die B slow,
@@ -1446,6 +1575,101 @@ module skardu_tests
     config_wait(1 - port);
   endtask
 
+  // Raw acknowledgment of a step, then a complete credit flit for a remote die, which the slice must
+  // drop while its link waits
+  task automatic ack_then_flit(int port, bit step, int dest, int amount);
+    dies[port].raw.push_back({1'b1, RX_WORD_LINK_ACK, 59'b0, step});
+    dies[port].raw.push_back({1'b1, RX_WORD_FLIT, 28'b0,
+                              make_header(FLIT_CREDIT, dest, model.local_die[port], 0, amount)});
+    for (int w = 0; w < 4; w++)
+      dies[port].raw.push_back({1'b0, 32'hA0C0_0000 + w, 32'h0});
+    while (dies[port].raw.size() > 0)
+      rx_edge(port);
+  endtask
+
+  // Acknowledgments that must not end a wait, each followed by a flit that must be dropped with no
+  // link credit: step 1 while the link waits for step 0, step 1 before the step-1 word was sent, and
+  // step 0 while the link waits for step 1. A 256-flit frame on the die's transmit lanes holds the
+  // step-1 word back, because restart words go between frames.
+  task automatic acks_out_of_turn(int port, int dest, int source);
+    longint start;
+    longint restart0;
+    logic [31:0] lengths;
+
+    lengths = port ? {7'b0, 9'd256, 7'b0, 9'd64} : {7'b0, 9'd64, 7'b0, 9'd256};
+    write_register(port, ADDR_FRAME_LENGTH, lengths);
+    write_register(port, port ? ADDR_MASK_B : ADDR_MASK_A, 32'h1 << source);
+    config_wait(port);
+    wait_quiet(3000, $sformatf("die %s frame set-up", dies[port].name));
+
+    phase($sformatf("die %s holds its acknowledgment of step 0 and sends one of step 1, then a flit: dropped",
+                    dies[port].name));
+    dies[port].hold_ack = 1;
+    start = cycle;
+    rx_reset(port, 6, 0);
+    wait_restart_word(port, start);
+    restart0 = dies[port].last_restart_cycle;
+    dies[port].raw_blind = 1;
+    ack_then_flit(port, 1, dest, 1);
+    cycles(40);
+    check(dies[port].last_restart_cycle == restart0 && dies[port].ack_step == 0,
+          $sformatf("die port %s: a restart word followed the acknowledgment of the wrong step",
+                    dies[port].name));
+
+    phase($sformatf("remote die %0d completes a 256-flit frame for die %s, which holds back the step-1 word",
+                    source, dies[port].name));
+    adapters[remote.adapter_of(source)].send(marker_flit(model.local_die[port], source,
+                                                         model.next_parity[port], 0, 8'h9A));
+    start = cycle;
+    while (!(dies[port].in_frame && dies[port].frame_words_left > 900) && cycle - start < 3000)
+      cycles(1);
+    check(dies[port].in_frame, $sformatf("die port %s: no frame on its transmit lanes",
+                                         dies[port].name));
+    dies[port].hold_ack = 0;
+    while (dies[port].ack_pending)
+      rx_edge(port);
+    dies[port].hold_ack = 1;
+
+    phase($sformatf("die %s acknowledged step 0 inside the frame and sends step 1 before the step-1 word, then a flit: dropped",
+                    dies[port].name));
+    ack_then_flit(port, 1, dest, 2);
+    check(dies[port].last_restart_cycle == restart0,
+          $sformatf("die port %s: the step-1 word came before the early acknowledgment, which cannot then be judged",
+                    dies[port].name));
+    wait_restart_word(port, restart0);
+    phase($sformatf("step-1 word %0d cycles after the step-0 word, %0d words of the frame left",
+                    dies[port].last_restart_cycle - restart0,
+                    dies[port].in_frame ? dies[port].frame_words_left : 0));
+    check(dies[port].ack_pending && dies[port].ack_step == 1,
+          $sformatf("die port %s: no step-1 word after the frame", dies[port].name));
+
+    phase($sformatf("die %s holds its acknowledgment of step 1 and sends one of step 0, then a flit: dropped",
+                    dies[port].name));
+    ack_then_flit(port, 0, dest, 3);
+    cycles(40);
+    check(dies[port].ack_pending && !dies[port].link_up,
+          $sformatf("die port %s acknowledged before its words were judged", dies[port].name));
+
+    // The die's credits count from the step-1 word, so a link credit returned for the dropped flit
+    // takes it above six
+    dies[port].credits = LINK_CREDITS;
+    dies[port].outstanding.delete();
+    dies[port].send(credit_flit(dest, model.local_die[port], 1, 4, 8'h9C + port));
+    dies[port].hold_ack = 0;
+    wait_link_up(port, 3000);
+    dies[port].raw_blind = 0;
+    wait_quiet(3000, $sformatf("flit of die %s after its acknowledgment", dies[port].name));
+    first_word_taken(port, "acknowledgments out of turn");
+    cycles(40);
+    check(dies[port].credits == LINK_CREDITS,
+          $sformatf("die port %s holds %0d link credits after the acknowledgment, expected %0d",
+                    dies[port].name, dies[port].credits, LINK_CREDITS));
+    read_status(1 - port);
+    write_register(port, ADDR_FRAME_LENGTH, {7'b0, 9'd64, 7'b0, 9'd64});
+    write_register(port, port ? ADDR_MASK_B : ADDR_MASK_A, 32'h0);
+    config_wait(port);
+  endtask
+
   // A core reset that the dies do not see. Each die spends its link credits into the idle gap late
   // enough that the restart word at its end cuts a flit. Die A pads the cut flit and die B
   // acknowledges at once. A die whose try cut no flit starts one receive edge later in the next.
@@ -1532,9 +1756,9 @@ module skardu_tests
     return offset + ((sign * (seen - wanted)) % 5 + 5) % 5;
   endfunction
 
-  // Acknowledgments with no restart pending: one after each count of payload words of a flit, 0 to
-  // 3, whose partial flit must be dropped and return its link credit, and one between flits, which
-  // must have no effect. A flit follows each on the next word and must be delivered. STATUS stays
+  // Acknowledgments with no restart pending, of either step: one after each count of payload words
+  // of a flit, 0 to 3, whose partial flit must be dropped and return its link credit, and one between
+  // flits, which must have no effect. A flit follows each on the next word and must be delivered. STATUS stays
   // clear from release 1.3.
   task automatic stray_acks(int port, int dest);
     header_t header;
@@ -1547,7 +1771,7 @@ module skardu_tests
         for (int w = 0; w < words; w++)
           dies[port].raw.push_back({1'b0, 32'hACC0_0000 + w, 32'h0});
       end
-      dies[port].raw.push_back({1'b1, RX_WORD_LINK_ACK, 60'b0});
+      dies[port].raw.push_back({1'b1, RX_WORD_LINK_ACK, 59'b0, words[0]});
       dies[port].send(credit_flit(dest, model.local_die[port], 1, words, 8'hE0 + port));
       while (dies[port].raw.size() > 0 || dies[port].queue.size() > 0)
         rx_edge(port);
@@ -1740,67 +1964,431 @@ module skardu_tests
     read_status(1 - port);
   endtask
 
-  // Run 11: die B acknowledges the restart word of its receive reset only after a core reset that
-  // came in between, then configures its mask and receives a frame inside the idle window. The
-  // first word after the window must still be the restart word, and the frame header the next.
+  // Run 11: acknowledgments of restart words sent before a reset. Such an acknowledgment must never
+  // end the wait after that reset (Skardu-ELF interface, section "Link restart"). The die must hold
+  // exactly 6 link credits when its link comes up, no word of a die that keeps to its credits may be
+  // dropped, and every flit sent after the link came up must arrive exactly once.
 
-  task automatic test_late_ack();
-    flit_t  die_access[2];
-    flit_t  adapter_access[2];
-    longint start;
-    int     frames_before;
+  // Core cycles from the restart word of a receive reset to the core reset, and from the end of the
+  // core reset to the acknowledgment that the die held
+  localparam int STALE_RESET_DELAY = 22;
+  localparam int STALE_ACK_DELAY   = 375;
 
+  // Core cycles after a reset by which the receive FIFO has reopened, 24 receive cycles and margin
+  localparam int REOPEN_CYCLES = 60;
+
+  // Tries for a restart word to cut a flit, the die's flits one receive edge later in each
+  localparam int CUT_TRIES = 12;
+
+  // Frames a die sends while its adapter holds ready low
+  localparam int HELD_FRAMES = 5;
+
+  bit watch_credits[2];
+  int shown_credits[2];
+
+  // Credit trace
+  always @(posedge core_clk)
+    for (int p = 0; p < 2; p++)
+      if (watch_credits[p] && dies[p] != null && dies[p].credits != shown_credits[p]) begin
+        $display("[%0d] die %s holds %0d link credits", cycle, dies[p].name, dies[p].credits);
+        shown_credits[p] = dies[p].credits;
+      end
+
+  task automatic test_stale_ack();
+    watchdog_cycles = 60000;
     power_on();
     wait_links_up();
 
-    phase("die B holds its acknowledgment of the restart after a receive reset");
-    dies[1].hold_ack = 1;
-    rx_reset(1, 6, 0);
-    start = cycle;
-    while (!dies[1].ack_pending) begin
-      if (cycle - start > 3000) begin
-        model.error("die port B saw no restart word after its receive reset");
-        abort_test();
-      end
-      cycles(1);
+    stale_ack_core_reset(1, 7);
+    held_ready_frames(1);
+    stale_ack_step0(1, 9);
+    stale_ack_core_reset(0, 6);
+    held_ready_frames(0);
+    stale_ack_receive_reset(1, 11, 2);
+    held_ready_frames(1);
+
+    for (int p = 0; p < 2; p++) begin
+      phase($sformatf("die %s holds %0d link credits at the end", dies[p].name, dies[p].credits));
+      check(dies[p].link_up && dies[p].credits == LINK_CREDITS,
+            $sformatf("die %s holds %0d link credits at the end, expected %0d", dies[p].name,
+                      dies[p].credits, LINK_CREDITS));
+    end
+  endtask
+
+  // Core reset with no flit offered after it
+  task automatic plain_core_reset(int length);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    core_in_reset    = 1;
+    core_reset_start = cycle;
+    model.core_reset_begin();
+    for (int p = 0; p < 2; p++) begin
+      dies[p].queue.delete();
+      dies[p].core_reset_begin();
+      dies[p].link_up = 0;
+      dies[p].loose   = 1;
+      adapters[p].queue.delete();
+      adapters[p].queue_optional.delete();
+    end
+    remote.reset(4);
+    phase($sformatf("core reset asserted for %0d cycles", length));
+    cycles(length - 1);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    core_in_reset  = 0;
+    core_reset_end = cycle;
+    model.reset_core();
+    remote.reset(4);
+    for (int p = 0; p < 2; p++)
+      dies[p].configs_queued = model.answers[p];
+    phase("core reset released");
+  endtask
+
+  // STATUS through a die port, printed
+  task automatic show_status(int reader, string what, output logic [31:0] value);
+    longint answer_cycle;
+    model.collect_answers[reader] = 1;
+    read_register(reader, ADDR_STATUS);
+    collected_answer(reader, ADDR_STATUS, value, answer_cycle);
+    model.collect_answers[reader] = 0;
+    phase($sformatf("%s: STATUS %02h (rx_overflow A %0b, B %0b; rx_framing A %0b, B %0b; stray_config %0b)",
+                    what, value[4:0], value[0], value[1], value[2], value[3], value[4]));
+  endtask
+
+  // Clear the bits that a read found set, so that the next read judges only what follows
+  task automatic clear_status(int reader, logic [31:0] value);
+    if (value[4:0] != 0) begin
+      write_register(reader, ADDR_STATUS, value);
+      config_wait(reader);
+    end
+  endtask
+
+  // Flits that the die sends as if its link were up. The slice must drop them, so they are kept from
+  // the model, up to a restart word, which cuts the flit in progress.
+  task automatic blind_flits(int port, int dest, int count, int tag);
+    shown_credits[port] = -1;
+    watch_credits[port] = 1;
+    dies[port].drop_until_restart = 1;
+    dies[port].link_up = 1;
+    for (int k = 0; k < count; k++)
+      dies[port].send(credit_flit(dest, model.local_die[port], 0, k, tag));
+  endtask
+
+  // Both restart steps after a reset, then the die's link credits and STATUS once every flit is
+  // delivered
+  task automatic judge_restart(int port, longint since, int cuts, string what, output bit cut);
+    logic [31:0] value;
+
+    wait_restart_word(port, since);
+    wait_link_up(port, 3000);
+    phase($sformatf("%s: step-0 word at edge %0d, the die's last acknowledgment of step 0 at %0d, step-1 word at %0d",
+                    what, dies[port].last_restart0_cycle, dies[port].ack0_core_cycle,
+                    dies[port].last_restart_cycle));
+    phase($sformatf("%s: die %s link up with %0d link credits, %0d flits dropped before the step-0 word",
+                    what, dies[port].name, dies[port].credits_at_link_up, dies[port].dropped_flits));
+    check(dies[port].credits_at_link_up == LINK_CREDITS,
+          $sformatf("%s: die %s holds %0d link credits when its link comes up, expected %0d", what,
+                    dies[port].name, dies[port].credits_at_link_up, LINK_CREDITS));
+    cut = dies[port].cut_flits > cuts;
+    wait_quiet(3000, $sformatf("%s: flits of die %s", what, dies[port].name));
+    cycles(40);
+    watch_credits[port] = 0;
+    phase($sformatf("%s: die %s holds %0d link credits once its flits are delivered, %s", what,
+                    dies[port].name, dies[port].credits,
+                    cut ? $sformatf("the step-0 word cut a flit after %0d of its 5 words",
+                                    dies[port].last_cut_words) : "no flit cut"));
+    check(dies[port].credits == LINK_CREDITS,
+          $sformatf("%s: die %s holds %0d link credits once its flits are delivered, expected %0d",
+                    what, dies[port].name, dies[port].credits, LINK_CREDITS));
+    show_status(1 - port, $sformatf("%s, read by die %s", what, dies[1 - port].name), value);
+    check(value[4:0] == 0, $sformatf("%s: STATUS reads %02h, expected 00", what, value[4:0]));
+    clear_status(1 - port, value);
+  endtask
+
+  // Receive reset of 3 cycles, whose step-0 word the die does not acknowledge, then a core reset of
+  // 4 cycles 22 cycles after that word. 375 cycles after the core reset the die sends the
+  // acknowledgment it held and three flits, which are lost with the reset. Near the end of the idle
+  // gap it starts a run of flits, one receive edge later in each try, until the step-0 word cuts one.
+  // From then on the die keeps to the protocol and acknowledges each word at once.
+  task automatic stale_ack_core_reset(int port, int dest);
+    string  what;
+    bit     cut;
+    int     cuts;
+    longint start;
+    longint restart_edge;
+
+    cut = 0;
+    for (int offset = 0; offset < CUT_TRIES && !cut; offset++) begin
+      what = $sformatf("die %s core reset, try %0d", dies[port].name, offset + 1);
+      dies[port].hold_ack = 1;
+      start = cycle;
+      rx_reset(port, 3, 0);
+      wait_restart_word(port, start);
+      restart_edge = dies[port].last_restart_cycle;
+      phase($sformatf("%s: step-0 word at edge %0d after a receive reset, die %s holds its acknowledgment",
+                      what, restart_edge, dies[port].name));
+
+      while (cycle < restart_edge + STALE_RESET_DELAY - 1)
+        cycles(1);
+      plain_core_reset(4);
+      while (cycle < core_reset_end + STALE_ACK_DELAY)
+        cycles(1);
+      dies[port].hold_ack = 0;
+      while (dies[port].ack_pending)
+        rx_edge(port);
+      phase($sformatf("%s: die %s sent its acknowledgment of edge %0d's word %0d cycles after the core reset, then three flits",
+                      what, dies[port].name, restart_edge, cycle - core_reset_end));
+      dies[port].dropped_flits = 0;
+      blind_flits(port, dest, 3, 8'hD0 + port);
+
+      // Run of flits into the step-0 word
+      while (cycle < core_reset_end + RESTART_IDLE_CYCLES - 8)
+        cycles(1);
+      repeat (offset) rx_edge(port);
+      phase($sformatf("%s: die %s starts a run of flits %0d cycles after the core reset began", what,
+                      dies[port].name, cycle - core_reset_start));
+      cuts = dies[port].cut_flits;
+      blind_flits(port, dest, 4, 8'hD2 + port);
+      judge_restart(port, core_reset_end, cuts, what, cut);
+      check(dies[port].dropped_flits >= 3,
+            $sformatf("%s: die %s completed %0d flits before the step-0 word, expected the three after its acknowledgment and more",
+                      what, dies[port].name, dies[port].dropped_flits));
+    end
+    check(cut, $sformatf("no step-0 word after a core reset cut a flit of die %s in %0d tries",
+                         dies[port].name, CUT_TRIES));
+  endtask
+
+  // The same reset pair, with the held acknowledgment sent on the word before the die sees the step-0
+  // word. It then reaches the slice after that word was sent and can end the first wait. The die holds
+  // its acknowledgment of the step-0 word for 200 cycles, so a step-1 word that comes in that time
+  // shows that the held one ended the wait, and the die then acknowledges only the step-1 word. Each
+  // try sends the held acknowledgment one cycle earlier, from the step-0 word's distance from the core
+  // reset at power-on, until it ends the first wait.
+  task automatic stale_ack_step0(int port, int dest);
+    string  what;
+    string  outcome;
+    bit     ended;
+    bit     sent;
+    int     superseded;
+    int     cuts;
+    longint start;
+    longint restart_edge;
+    bit     cut;
+
+    ended = 0;
+    for (int early = 1; early < 8 && !ended; early++) begin
+      what = $sformatf("die %s step-0 variant, held acknowledgment %0d cycles before the step-0 word",
+                       dies[port].name, early);
+      dies[port].hold_ack = 1;
+      start = cycle;
+      rx_reset(port, 3, 0);
+      wait_restart_word(port, start);
+      restart_edge = dies[port].last_restart_cycle;
+      phase($sformatf("%s: step-0 word at edge %0d, die %s holds its acknowledgment", what,
+                      restart_edge, dies[port].name));
+      while (cycle < restart_edge + STALE_RESET_DELAY - 1)
+        cycles(1);
+      plain_core_reset(4);
+      while (cycle < core_reset_end + dies[port].restart_delay - early - 1)
+        cycles(1);
+
+      // Send the held acknowledgment, unless the step-0 word replaced it first
+      dies[port].ack_hold_cycles = 200;
+      dies[port].hold_ack = 0;
+      while (dies[port].ack_pending && dies[port].expect_restart)
+        rx_edge(port);
+      sent = dies[port].ack0_core_cycle > core_reset_end;
+      superseded = dies[port].acks_superseded;
+      wait_restart_word(port, core_reset_end);
+      if (sent)
+        phase($sformatf("%s: die %s sent its held acknowledgment at cycle %0d and saw the step-0 word at %0d",
+                        what, dies[port].name, dies[port].ack0_core_cycle,
+                        dies[port].last_restart0_cycle));
+      else
+        phase($sformatf("%s: the step-0 word reached die %s before its held acknowledgment went out",
+                        what, dies[port].name));
+      dies[port].dropped_flits = 0;
+      for (int k = 0; k < 2; k++)
+        dies[port].send(credit_flit(dest, model.local_die[port], 1, k, 8'hD6 + port));
+      cuts = dies[port].cut_flits;
+      wait_link_up(port, 3000);
+      dies[port].ack_hold_cycles = 0;
+      ended = sent && dies[port].acks_superseded > superseded;
+      if (ended)
+        outcome = "the step-1 word came while the die held its acknowledgment of the step-0 word, so the held one ended the first wait";
+      else
+        outcome = "the die's acknowledgment of the step-0 word ended the first wait";
+      phase($sformatf("%s: %s", what, outcome));
+      judge_restart(port, core_reset_end, cuts, what, cut);
+    end
+    check(ended, $sformatf("die %s: no held acknowledgment of step 0 ended the first wait after a core reset",
+                           dies[port].name));
+  endtask
+
+  // Die B holds its acknowledgment of a receive reset's step-0 word through a second receive reset,
+  // and sends it once the FIFO has reopened. The second reset's step-0 word waits for the end of a
+  // 256-flit frame on die B's transmit lanes. Near the end of the frame die B starts two flits, one
+  // receive edge later in each try, until the step-0 word cuts one.
+  task automatic stale_ack_receive_reset(int port, int dest, int source);
+    string  what;
+    bit     cut;
+    int     cuts;
+    longint start;
+
+    write_register(port, ADDR_FRAME_LENGTH, port ? {7'b0, 9'd256, 7'b0, 9'd4} :
+                                                   {7'b0, 9'd4, 7'b0, 9'd256});
+    write_register(port, port ? ADDR_MASK_B : ADDR_MASK_A, 32'h1 << source);
+    config_wait(port);
+
+    cut = 0;
+    for (int offset = 0; offset < CUT_TRIES && !cut; offset++) begin
+      what = $sformatf("die %s receive reset, try %0d", dies[port].name, offset + 1);
+      phase($sformatf("%s: die %s holds its acknowledgment of the step-0 word after a receive reset",
+                      what, dies[port].name));
+      dies[port].hold_ack = 1;
+      start = cycle;
+      rx_reset(port, 6, 0);
+      wait_restart_word(port, start);
+
+      // Frame that holds back the next step-0 word
+      phase($sformatf("%s: remote die %0d completes a frame of 256 flits for die %s", what, source,
+                      dies[port].name));
+      adapters[remote.adapter_of(source)].send(marker_flit(model.local_die[port], source,
+                                                           model.next_parity[port], 0, 8'hD8));
+      start = cycle;
+      while (!dies[port].in_frame && cycle - start < 3000)
+        cycles(1);
+      check(dies[port].in_frame, $sformatf("%s: no frame on the lanes of die %s", what,
+                                           dies[port].name));
+
+      // Stale acknowledgment
+      start = cycle;
+      rx_reset(port, 6, 0);
+      cycles(REOPEN_CYCLES);
+      dies[port].hold_ack = 0;
+      while (dies[port].ack_pending)
+        rx_edge(port);
+      phase($sformatf("%s: die %s sent its acknowledgment of the step-0 word from before its receive reset, %0d cycles after the reset, %0d words of the frame left",
+                      what, dies[port].name, cycle - start, dies[port].frame_words_left));
+      check(dies[port].last_restart_cycle < start,
+            $sformatf("%s: the step-0 word of the second receive reset reached die %s before its acknowledgment",
+                      what, dies[port].name));
+
+      // Flits into the step-0 word after the frame
+      while (dies[port].in_frame && dies[port].frame_words_left > 8)
+        cycles(1);
+      repeat (offset) rx_edge(port);
+      phase($sformatf("%s: die %s starts two flits %0d words before the end of the frame", what,
+                      dies[port].name, dies[port].in_frame ? dies[port].frame_words_left : 0));
+      cuts = dies[port].cut_flits;
+      dies[port].dropped_flits = 0;
+      blind_flits(port, dest, 2, 8'hDA + port);
+      judge_restart(port, start, cuts, what, cut);
+    end
+    check(cut, $sformatf("no step-0 word after a receive reset cut a flit of die %s in %0d tries",
+                         dies[port].name, CUT_TRIES));
+  endtask
+
+  // The die's adapter holds ready low while the die sends frames for remote dies behind it, four
+  // data flits and a marker each. Held back by its link credits, the die fills its receive buffer
+  // and waits. No word may be dropped, and every frame must complete once ready is high.
+  task automatic held_ready_frames(int port);
+    int          me;
+    int          dests[$];
+    int          sent;
+    int          idle;
+    logic [31:0] value;
+    longint      start;
+
+    me = model.local_die[port];
+    wait_quiet(3000, $sformatf("before adapter %s holds ready low", adapters[port].name));
+    phase($sformatf("die %s holds %0d link credits for a receive buffer of %0d flits; adapter %s holds ready low",
+                    dies[port].name, dies[port].credits, LINK_CREDITS, adapters[port].name));
+    adapters[port].ready_mode = 2;
+    remote.out_headers[port].delete();
+    remote.keep_headers = 1;
+    cycles(4);
+
+    sent = dies[port].headers_sent;
+    for (int f = 0; f < HELD_FRAMES; f++) begin
+      int dest;
+      dest = 6 + port + 2 * f;
+      dests.push_back(dest);
+      for (int k = 0; k < 4; k++)
+        dies[port].send(data_flit(dest, me, 0, k, 8'hDC + port));
+      dies[port].send(marker_flit(dest, me, 0, 4, 8'hDE + port));
     end
 
-    die_access[0]     = data_flit(6, 0, 0, 1, 8'hA4);
-    die_access[1]     = data_flit(7, 1, 0, 2, 8'hA5);
-    adapter_access[0] = data_flit(15, 14, 0, 3, 8'hA6);
-    adapter_access[1] = data_flit(14, 15, 0, 4, 8'hA7);
-    core_reset(4, die_access, adapter_access);
-
-    // Acknowledge once the receive FIFO has reopened, early in the idle window
-    cycles(60);
-    phase("die B acknowledges the restart sent before the core reset");
-    dies[1].hold_ack = 0;
-    write_register(1, ADDR_MASK_B, 32'h1 << 2);
-    cycles(200);
-
-    phase("remote source 2 completes a frame for die B inside the idle window");
-    frames_before = dies[1].frames_seen;
-    adapters[0].send(data_flit(model.local_die[1], 2, 0, 0, 8'hA8));
-    adapters[0].send(marker_flit(model.local_die[1], 2, 0, 1, 8'hA9));
-    wait_link_up(0, 3000);
-
-    // Wait for the frame header on die port B
+    // Wait for the die to stop, held back by its link credits
+    idle  = 0;
     start = cycle;
-    while (dies[1].frames_seen == frames_before) begin
-      if (cycle - start > 3000) begin
-        model.error("die port B sent no frame header after the idle window");
-        abort_test();
-      end
+    while (dies[port].queue.size() > 0 && idle < 300 && cycle - start < 3000) begin
+      int headers;
+      headers = dies[port].headers_sent;
       cycles(1);
+      idle = dies[port].headers_sent == headers && !dies[port].mid_flit ? idle + 1 : 0;
     end
+    phase($sformatf("adapter %s ready held low: die %s sent %0d of %0d flits and holds %0d link credits",
+                    adapters[port].name, dies[port].name, dies[port].headers_sent - sent,
+                    5 * HELD_FRAMES, dies[port].credits));
+    check(dies[port].queue.size() > 0,
+          $sformatf("die %s was never held back by its link credits", dies[port].name));
+    show_status(1 - port, $sformatf("adapter %s ready held low, read by die %s", adapters[port].name,
+                                    dies[1 - port].name), value);
+    check(!value[STATUS_RX_OVERFLOW + port],
+          $sformatf("STATUS reads %02h: rx_overflow %s is set, so words of die %s were dropped while it kept to its link credits",
+                    value[4:0], dies[port].name, dies[port].name));
+    clear_status(1 - port, value);
 
-    // Check that the header comes straight after the restart word. The configuration answer of the
-    // mask write also waits at the end of the window, but a waiting frame may go after at most one
-    // single-word kind (Skardu-ELF interface, section "Transmit lanes"), and that one is the restart.
-    phase("the frame header follows the restart word on die port B");
-    check(dies[1].last_frame_header_cycle == dies[1].last_restart_cycle + 1,
-          $sformatf("die port B: frame header %0d cycles after the restart word, expected 1",
-                    dies[1].last_frame_header_cycle - dies[1].last_restart_cycle));
+    adapters[port].ready_mode = 0;
+    phase($sformatf("adapter %s ready high again", adapters[port].name));
+    start = cycle;
+    while ((dies[port].queue.size() > 0 || dies[port].mid_flit) && cycle - start < 3000)
+      cycles(1);
+    wait_quiet(3000, $sformatf("frames of die %s", dies[port].name));
+    remote.keep_headers = 0;
+
+    // Count each frame as the remote die's barrier would
+    foreach (dests[f]) begin
+      int data;
+      int marked;
+      data   = 0;
+      marked = -1;
+      foreach (remote.out_headers[port][i]) begin
+        header_t header;
+        header = remote.out_headers[port][i];
+        if (header_dest(header) != dests[f] || header_src(header) != me || header_parity(header) != 0)
+          continue;
+        if (header_type(header) == FLIT_DATA)
+          data++;
+        else if (header_type(header) == FLIT_MARKER)
+          marked = header_field(header);
+      end
+      if (marked == 4 && data == 4)
+        phase($sformatf("frame of remote die %0d from die %s complete at adapter %s: 4 data flits and the marker",
+                        dests[f], dies[port].name, adapters[port].name));
+      else
+        model.error($sformatf("frame of remote die %0d from die %s never completes: adapter %s passed %0d of its 4 data flits and %s",
+                              dests[f], dies[port].name, adapters[port].name, data,
+                              marked < 0 ? "no marker" : $sformatf("a marker of %0d", marked)));
+    end
+    cycles(40);
+    phase($sformatf("die %s holds %0d link credits after its frames", dies[port].name,
+                    dies[port].credits));
+    check(dies[port].credits == LINK_CREDITS,
+          $sformatf("die %s holds %0d link credits after its frames, expected %0d", dies[port].name,
+                    dies[port].credits, LINK_CREDITS));
+
+    // Restart the link to set the die's link credits anew. Otherwise every later credit would
+    // repeat the error already reported for them.
+    if (dies[port].credits != LINK_CREDITS) begin
+      phase($sformatf("receive reset of die %s to set its link credits anew", dies[port].name));
+      rx_reset(port, 6, 0);
+      wait_link_up(port, 3000);
+      wait_quiet(3000, $sformatf("restart of die %s", dies[port].name));
+    end
   endtask
 
   // Run 12: the frame release counters RELEASES_A and RELEASES_B
@@ -2058,10 +2646,11 @@ module skardu_tests
   endtask
 
   // Counters read just after a core reset, with frames counted before it. Both dies hold their
-  // acknowledgments of a restart from receive resets across the core reset, so that the slice takes
-  // their flits before the restart that ends the idle gap. Each die sends a read blind in the first
-  // receive cycle after the reset, which the slice may drop, then acknowledges once the receive FIFO
-  // is sure to have reopened, 24 receive cycles after the reset, and reads again at once.
+  // acknowledgments of a restart from receive resets across the core reset. Each die sends a read
+  // blind in the first receive cycle after the reset, then acknowledges once the receive FIFO is sure
+  // to have reopened, 24 receive cycles after the reset. That acknowledgment answers a restart word
+  // from before the reset and must not end the wait, so the slice drops the blind read, and the die
+  // sends its two reads once the link is up after both restart steps.
   task automatic counts_across_reset();
     int answered[2];
 
@@ -2172,11 +2761,11 @@ module skardu_tests
       end
       model.collect_answers[port] = 0;
       dies[port].configs_queued = model.answers[port];
-      check(answered[port] == 2 || answered[port] == 3,
-            $sformatf("die port %s: %0d answers after the core reset, expected the 2 reads after the acknowledgment and perhaps the blind one",
+      check(answered[port] == 2,
+            $sformatf("die port %s: %0d answers after the core reset, expected the 2 reads sent once the link was up",
                       dies[port].name, answered[port]));
-      $display("die port %s: %0d answers after the core reset, all 0; the blind read was %s",
-               dies[port].name, answered[port], answered[port] == 3 ? "taken" : "dropped");
+      $display("die port %s: %0d answers after the core reset, all 0", dies[port].name,
+               answered[port]);
     end
 
     phase("one frame for each die after the core reset");
@@ -2188,6 +2777,114 @@ module skardu_tests
     remote_frame(0, 2);
     remote_frame(1, 3);
     read_counts(1, 1, "one frame after the core reset");
+  endtask
+
+  // Run 13: RELEASES_A and RELEASES_B past 65,535 and back to 0
+
+  // Each die is the only source of its own one-flit frames, so that its marker alone completes a
+  // frame and the release's credit reopens the next parity at once
+  localparam int WRAP_BULK_FRAMES = 65532;
+
+  // Cycles allowed for each frame, with some margin over the 10 that a frame takes
+  localparam int WRAP_FRAME_CYCLES = 12;
+
+  task automatic test_release_wrap();
+    logic [31:0] value[2];
+    logic [31:0] last[2];
+    bit          wrapped[2];
+
+    watchdog_cycles = longint'(WRAP_BULK_FRAMES + 100) * WRAP_FRAME_CYCLES + 20000;
+    power_on();
+    wait_links_up();
+
+    write_register(0, ADDR_FRAME_LENGTH, {7'b0, 9'd1, 7'b0, 9'd1});
+    write_register(0, ADDR_MASK_A, 32'h1 << model.local_die[0]);
+    write_register(1, ADDR_MASK_B, 32'h1 << model.local_die[1]);
+    config_wait(0);
+    config_wait(1);
+    read_releases("before traffic", value);
+
+    phase($sformatf("%0d one-flit frames for each die, each die its own only source",
+                    WRAP_BULK_FRAMES));
+    own_frames(WRAP_BULK_FRAMES);
+    read_releases("after the bulk frames", last);
+    wrapped = '{0, 0};
+
+    // One frame at a time across the wrap
+    for (int k = 0; k < 6; k++) begin
+      own_frames(1);
+      read_releases($sformatf("after frame %0d", dies[0].frames_seen), value);
+      for (int x = 0; x < 2; x++)
+        if (last[x] == 65535 && value[x] == 0)
+          wrapped[x] = 1;
+      last = value;
+    end
+    for (int x = 0; x < 2; x++)
+      check(wrapped[x], $sformatf("RELEASES_%s was never read at 65535 and then 0", x ? "B" : "A"));
+  endtask
+
+  // Frames for both dies at once, markers queued a few at a time so that the parities follow
+  // the releases
+  task automatic own_frames(int count);
+    int     queued[2];
+    int     parity[2];
+    int     target[2];
+    int     reported;
+    longint start;
+
+    for (int x = 0; x < 2; x++) begin
+      queued[x] = 0;
+      parity[x] = model.next_parity[x];
+      target[x] = dies[x].frames_seen + count;
+    end
+    reported = dies[0].frames_seen;
+    start    = cycle;
+    while (dies[0].frames_seen < target[0] || dies[1].frames_seen < target[1]) begin
+      for (int x = 0; x < 2; x++)
+        while (queued[x] < count && dies[x].queue.size() < 8) begin
+          dies[x].send(marker_flit(model.local_die[x], model.local_die[x], parity[x], 0, 8'hE8 + x));
+          parity[x] = 1 - parity[x];
+          queued[x]++;
+        end
+      if (dies[0].frames_seen - reported >= 8192) begin
+        reported = dies[0].frames_seen;
+        phase($sformatf("%0d and %0d frames on the lanes of dies A and B", dies[0].frames_seen,
+                        dies[1].frames_seen));
+      end
+      if (cycle - start > longint'(count) * WRAP_FRAME_CYCLES + 3000) begin
+        model.error($sformatf("%0d and %0d of %0d frames after %0d cycles", dies[0].frames_seen,
+                              dies[1].frames_seen, count, cycle - start));
+        abort_test();
+      end
+      cycles(16);
+    end
+    wait_quiet(3000, $sformatf("frames up to %0d", target[0]));
+    $display("frames up to %0d: %0d cycles for %0d of each die", target[0], cycle - start, count);
+  endtask
+
+  // Both counters read from both die ports, against the model and the frames on the lanes
+  task automatic read_releases(string what, output logic [31:0] value[2]);
+    longint      answer_cycle;
+    int          lanes[2];
+
+    for (int x = 0; x < 2; x++)
+      lanes[x] = dies[x].frames_seen % 65536;
+    for (int port = 0; port < 2; port++) begin
+      model.collect_answers[port] = 1;
+      read_register(port, ADDR_RELEASES_A);
+      read_register(port, ADDR_RELEASES_B);
+      collected_answer(port, ADDR_RELEASES_A, value[0], answer_cycle);
+      collected_answer(port, ADDR_RELEASES_B, value[1], answer_cycle);
+      model.collect_answers[port] = 0;
+      $display("[%0d] %s: die port %s reads RELEASES_A %0d, RELEASES_B %0d; model %0d and %0d, lanes %0d and %0d",
+               cycle, what, dies[port].name, value[0], value[1], model.release_count[0],
+               model.release_count[1], lanes[0], lanes[1]);
+      for (int x = 0; x < 2; x++)
+        check(value[x] == {16'b0, model.release_count[x]} && value[x] == lanes[x],
+              $sformatf("%s: RELEASES_%s reads %0d on die port %s, expected %0d, the lanes showed %0d",
+                        what, x ? "B" : "A", value[x], dies[port].name, model.release_count[x],
+                        lanes[x]));
+    end
   endtask
 
 endmodule
