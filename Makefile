@@ -108,3 +108,4 @@ include tools/sim.mk
 include scripts/checks.mk
 include tools/equiv.mk
 include model/model.mk
+include scripts/wrap.mk

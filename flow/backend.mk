@@ -2,13 +2,14 @@
 
 cts: build/cts/cts.odb
 route: build/route/route.odb
+spares: build/spares/spares.odb
 eco: build/eco/eco.odb
 final: build/final/final.odb
 lanes: build/views/lanes_slow.rpt build/views/lanes_fast.rpt
 gds: build/gds/$(TOP).gds
 route-picture: build/route/route.png
 
-.PHONY: views lanes gds route-picture clean-backend
+.PHONY: spares spares-plan views lanes gds route-picture clean-backend
 
 # Timer settings of the layout tool that the final stage sources before its reports
 # They reach only the reports, so only the final stages read them.
@@ -18,7 +19,9 @@ export REPORT_HOOK := tools/report.tcl
 BACKEND_SETTINGS := $(SETTINGS) flow/settings/place.tcl flow/settings/cts.tcl flow/corners.tcl
 INPUTS_cts := build/place/place.odb $(BACKEND_SETTINGS) flow/cts.tcl
 INPUTS_route := build/cts/cts.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/route.tcl
-INPUTS_eco := build/route/route.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/eco.tcl
+SPARE_FILES := flow/spares.tcl flow/settings/spares.tcl flow/spare_groups.tcl
+INPUTS_spares := build/route/route.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/settings/final.tcl $(SPARE_FILES)
+INPUTS_eco := build/spares/spares.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/eco.tcl
 INPUTS_final := build/eco/eco.odb $(BACKEND_SETTINGS) flow/settings/route.tcl flow/settings/final.tcl \
   flow/final.tcl $(REPORT_HOOK)
 INPUTS_views := build/final/final.odb $(BACKEND_SETTINGS) flow/settings/final.tcl flow/views.tcl \
@@ -46,7 +49,8 @@ INPUTS_gds := build/final/final.odb flow/gds_merge.py
 
 build/cts/inputs.sha256: build/place/place.odb
 build/route/inputs.sha256: build/cts/cts.odb
-build/eco/inputs.sha256: build/route/route.odb
+build/spares/inputs.sha256: build/route/route.odb
+build/eco/inputs.sha256: build/spares/spares.odb
 build/final/inputs.sha256: build/eco/eco.odb
 build/views/inputs.sha256: build/final/final.odb
 build/gds/inputs.sha256: build/final/final.odb
@@ -60,6 +64,20 @@ build/cts/cts.odb: build/cts/inputs.sha256
 build/route/route.odb: build/route/inputs.sha256
 	$(TIME) $(PNR_RUN) flow/route.tcl > build/route/route.log 2>&1
 	@cat build/route/runtime.txt
+
+# Spare cell groups in free sites, their tie nets routed
+build/spares/spares.odb: build/spares/inputs.sha256
+	$(TIME) $(PNR_RUN) flow/spares.tcl > build/spares/spares.log 2>&1
+	@cat build/spares/runtime.txt
+
+# Plan of the spare groups from the routed layout
+# Commit the written flow/spare_groups.tcl whenever the layout before the spares or the plan's settings change.
+spares-plan: build/route/route.odb flow/plan_spares.py flow/settings/spares.tcl
+	@mkdir -p build/spares_plan
+	python3 flow/plan_spares.py --def build/route/route.def --lef $(CELL_LEFS) \
+	  --area-per-group $$(sed -n 's/^set spare_area_per_group //p' flow/settings/spares.tcl) \
+	  --least-area $$(sed -n 's/^set spare_least_area //p' flow/settings/spares.tcl) \
+	  --out flow/spare_groups.tcl --report build/spares_plan/groups.rpt
 
 # Last timing repair on the extracted routes, a copy where nothing misses
 # A round that leaves ends short after routing again is followed by another, up to ECO_ROUNDS
@@ -127,4 +145,4 @@ build/route/route.png: build/route/route.odb flow/route_picture.tcl
 	PICTURE_DEF=build/route/route.def PICTURE_PNG=$@ $(VIEW_RUN) flow/route_picture.tcl > build/route/picture.log 2>&1
 
 clean-backend:
-	rm -rf build/cts build/route build/eco build/final build/views build/gds
+	rm -rf build/cts build/route build/spares build/eco build/final build/views build/gds

@@ -5,14 +5,14 @@ source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/common.tcl
 source flow/corners.tcl
-set in_dir $backend_dir/route
+set in_dir $backend_dir/spares
 set out_dir $backend_dir/eco
 file mkdir $out_dir
 
 # Take the routed design in the first round, and the previous round's result after it
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 read_corners
-read_db [expr {$round == 1 ? "$in_dir/route.odb" : "$out_dir/eco.odb"}]
+read_db [expr {$round == 1 ? "$in_dir/spares.odb" : "$out_dir/eco.odb"}]
 puts "eco: round $round"
 set_tree_timing
 cut_transmit_lanes
@@ -38,8 +38,8 @@ puts "eco: [dict get $misses max] setup and [dict get $misses min] hold ends, $s
 # Leave the routed design as it is when nothing misses
 if {[dict get $misses max] + [dict get $misses min] + $slews + $loads == 0} {
   if {$round == 1} {
-    file copy -force $in_dir/route.odb $out_dir/eco.odb
-    file copy -force $in_dir/route.def $out_dir/eco.def
+    file copy -force $in_dir/spares.odb $out_dir/eco.odb
+    file copy -force $in_dir/spares.def $out_dir/eco.def
   }
   report_stage eco $out_dir
   puts "eco: nothing to fix, design kept"

@@ -20,6 +20,7 @@ set_propagated_clock [all_clocks]
 # Report the worst lane of each port and side
 set report [open $out_dir/lanes_$corner.rpt w]
 set missed 0
+set windows 0
 foreach {clock lanes} {
   txa_clk {txa_data[*] txa_frame} txb_clk {txb_data[*] txb_frame}
   rxa_clk {rxa_data[*] rxa_frame} rxb_clk {rxb_data[*] rxb_frame}
@@ -36,6 +37,7 @@ foreach {clock lanes} {
     set name [get_full_name [expr {[string match tx* $clock] ? [get_property $path endpoint] : [get_property $path startpoint]}]]
     set check [expr {$side eq "max" ? "setup" : "hold"}]
     puts $report [format "%-4s %-7s lanes %-5s: worst slack %6.1f ps at %s" $corner $clock $check $slack $name]
+    incr windows
     if {$slack < 0} { incr missed }
   }
 }
@@ -43,7 +45,7 @@ close $report
 puts [read [set channel [open $out_dir/lanes_$corner.rpt]]][close $channel]
 report_checks -to [get_ports {txa_data[*] txa_frame txb_data[*] txb_frame}] -path_delay min_max \
   -format full_clock_expanded > $out_dir/lanes_${corner}_paths.rpt
-if {$missed} {
-  puts "lanes: $missed lane windows missed at the $corner corner"
-  exit 1
-}
+
+# Close the log with the count, so that a miss can be told from a session that stopped
+puts "lanes: $missed of $windows lane windows missed at the $corner corner"
+if {$missed} { exit 1 }

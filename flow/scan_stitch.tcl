@@ -25,23 +25,23 @@ foreach pin [get_pins */CLK] {
   dict set flop_domain $inst $clocks
 }
 
-# Find the flop that a net reaches through at most one buffer or inverter
-proc next_flop {net} {
+# Find the flop that a net reaches through buffers and inverters only
+# Placement repair can add a buffer behind the inverter between two synchronizer stages, so the
+# search goes a few levels deep.
+proc next_flop {net {depth 0}} {
   global scan_flops
-  if {$net eq "NULL"} { return "" }
+  if {$net eq "NULL" || $depth > 4} { return "" }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match $scan_flops [$master getName]] && [[$iterm getMTerm] getName] eq "D"} { return $inst }
-    if {[regexp {^(INV|BUF)} [$master getName]] && [$iterm isInputSignal]} {
-      foreach out [$inst getITerms] {
-        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
-        foreach load [[$out getNet] getITerms] {
-          if {[string match $scan_flops [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
-            return [$load getInst]
-          }
-        }
-      }
+    if {[string match $scan_flops [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} { return $inst }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]] || ![$iterm isInputSignal]} continue
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal]} continue
+      set found [next_flop [$out getNet] [expr {$depth + 1}]]
+      if {$found ne ""} { return $found }
     }
   }
   return ""

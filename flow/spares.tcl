@@ -1,4 +1,4 @@
-# Spare cell ECO on the routed layout
+# Spare cell groups on the routed layout
 
 source flow/settings.tcl
 source flow/settings/cts.tcl
@@ -6,10 +6,10 @@ source flow/settings/route.tcl
 source flow/settings/final.tcl
 source flow/common.tcl
 source flow/corners.tcl
-source eco/spare_cells.tcl
-source eco/spare_groups.tcl
-set start_db $::env(ECO_START_DB)
-set out_dir $backend_dir/eco
+source flow/settings/spares.tcl
+source flow/spare_groups.tcl
+set start_db $backend_dir/route/route.odb
+set out_dir $backend_dir/spares
 file mkdir $out_dir
 
 read_corners
@@ -23,8 +23,8 @@ foreach {layers adjustment} $route_adjustments {
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set log [report_file $out_dir/eco_changes.rpt]
-puts $log "Spare cell ECO on $start_db"
+set log [report_file $out_dir/spare_changes.rpt]
+puts $log "Spare cells on $start_db"
 
 # Take out the fillers
 # The final stage fills the rows again.
@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
     incr fillers
   }
 }
-puts "eco spares: $fillers fillers taken out"
+puts "spares: $fillers fillers taken out"
 
 # Note each net's pins and each cell's place and master before the edit
 set before_nets {}
@@ -69,7 +69,7 @@ foreach group $spare_groups {
   foreach kind $spare_mix {
     lassign $kind kind_name master_name count
     set master [$db findMaster $master_name]
-    if {$master eq "NULL"} { error "eco spares: no master $master_name" }
+    if {$master eq "NULL"} { error "spares: no master $master_name" }
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master "spare_${group_name}_$kind_name$index"]
       foreach iterm [$inst getITerms] {
@@ -106,7 +106,7 @@ foreach group $spare_groups {
   lappend new_cells {*}$group_cells
   puts $log [format "Group %s at %.2f %.2f: %d inputs on %d tie cells" $group_name $x $y [llength $inputs] $spare_ties]
 }
-puts "eco spares: [llength $spare_groups] groups, [llength $new_cells] cells added"
+puts "spares: [llength $spare_groups] groups, [llength $new_cells] cells added"
 
 # Legalize the spares with every start cell locked
 set locked {}
@@ -161,7 +161,7 @@ foreach net [$block getNets] {
     lappend touched $name
   }
 }
-puts "eco spares: [llength $touched] nets to route"
+puts "spares: [llength $touched] nets to route"
 puts $log "\nNets routed ([llength $touched])"
 foreach name [lsort $touched] { puts $log "  $name" }
 
@@ -179,11 +179,11 @@ foreach {name before} $before_cells {
   if {$master ne [[$inst getMaster] getName]} { incr resized }
   if {$location ne [$inst getLocation]} { incr moved }
 }
-puts "eco spares: $moved start cells moved, $resized resized, $removed removed"
+puts "spares: $moved start cells moved, $resized resized, $removed removed"
 puts $log "\nStart cells moved $moved, resized $resized, removed $removed"
 puts $log "New cells [llength $new_cells]"
 close $log
-if {$moved || $resized || $removed} { error "eco spares: start cells changed" }
+if {$moved || $resized || $removed} { error "spares: start cells changed" }
 
 # Route the tie nets
 # Overflow is counted as the routing stage counts it.
@@ -203,23 +203,23 @@ if {[file exists $out_dir/congestion.rpt]} {
   }
   close $channel
 }
-puts "eco spares: $overflow overflowing gcells after global route, $reserve_overflow more within the held-back share"
+puts "spares: $overflow overflowing gcells after global route, $reserve_overflow more within the held-back share"
 if {$overflow > $overflow_allowed} {
   write_db $out_dir/groute_failed.odb
-  error "eco spares: global route left $overflow overflow, see $out_dir/congestion.rpt"
+  error "spares: global route left $overflow overflow, see $out_dir/congestion.rpt"
 }
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_iterations -verbose 1
 set violations [drt::detailed_route_num_drvs]
-puts "eco spares: $violations router violations"
+puts "spares: $violations router violations"
 
 # Save the stage
 # Extraction drops the router's patches, so the database is written first.
 global_connect
-write_db $out_dir/eco.odb
-write_def $out_dir/eco.def
+write_db $out_dir/spares.odb
+write_def $out_dir/spares.def
 write_verilog $out_dir/$top_design.v
 extract_for_timing $extraction_rules $out_dir/$top_design.spef
-report_stage route $out_dir
+report_stage spares $out_dir
 set summary [open $out_dir/timing.rpt a]
 puts $summary "route gcells over the held-back share $reserve_overflow, over the full tracks $overflow"
 puts $summary "route router violations $violations"

@@ -4,8 +4,8 @@ source scripts/check_views.tcl
 source flow/settings/floorplan.tcl
 set started [clock milliseconds]
 set database [setting SPARE_DB build/eco2/final/final.odb]
-set plan_file [setting SPARE_GROUPS eco/spare_groups.tcl]
-set cells_file [setting SPARE_CELLS eco/spare_cells.tcl]
+set plan_file [setting SPARE_GROUPS flow/spare_groups.tcl]
+set cells_file [setting SPARE_CELLS flow/settings/spares.tcl]
 set failures 0
 
 # Record one result

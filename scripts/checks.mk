@@ -39,9 +39,9 @@ LANE_WINDOWS = --receive-window 70 --transmit-window 60
 LAYOUT_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ", with uncommitted changes")
 
 CHECKS = check-utilization check-vt-mix check-scan-shift check-reset-x check-clock-tree check-receive-clocks \
-  check-lane-skew
+  check-lane-skew check-spares
 
-.PHONY: checks checks-list checks-bad checks-bad-inputs clock-tables flow-gate check-handoff handoff-tables $(CHECKS)
+.PHONY: checks checks-list checks-bad checks-bad-inputs clock-tables flow-gate lane-gate check-handoff handoff-tables $(CHECKS)
 
 # Every check, then the misses for the pending list
 checks:
@@ -67,6 +67,7 @@ checks-list:
 	@echo "check-clock-tree      core_clk skew and insertion delay at SS and FF"
 	@echo "check-receive-clocks  rxa_clk and rxb_clk insertion delay against 200 ps"
 	@echo "check-lane-skew       per-lane skew of both die ports at SS and FF (hand-off report)"
+	@echo "check-spares          spare groups of the final layout against their plan, tied and unused"
 	@echo "check-handoff         hand-off views: pins, names and port slacks against the flat block (make signoff)"
 	@echo "flat timing across a hierarchy: not applicable, skardu_elf is one flat level with no hardened block"
 
@@ -193,6 +194,15 @@ flow-gate:
 	@$(PYTHON) scripts/flow_gate.py $(if $(FLOW_REPORT),--report $(FLOW_REPORT)) \
 	  --route-report $(FLOW_ROUTE_REPORT) --pending $(FLOW_PENDING) $(if $(FLOW_OWN_KEY),--own-key $(FLOW_OWN_KEY))
 
+# Lane windows of the final layout against the open items
+LANE_LOGS = build/views
+LANE_LAYOUT = build/final/final.odb
+LANE_PENDING = signoff/pending
+
+lane-gate:
+	@$(PYTHON) scripts/lane_gate.py --logs $(LANE_LOGS) $(if $(LANE_LAYOUT),--layout $(LANE_LAYOUT)) \
+	  --pending $(LANE_PENDING)
+
 # Bad inputs
 # Each check must be seen to fail on an input that breaks its target, and the timing judges to pass
 # on a good case. The scan inputs are made from the current chain report and netlist.
@@ -250,12 +260,17 @@ checks-bad: checks-bad-inputs
 	$(call expect,fail,handoff-sdc-name,check-handoff HANDOFF_VIEWS=$(BAD_DIR)/views_sdc); \
 	$(call expect,pass,flow-gate-case,flow-gate FLOW_REPORT=tests/cases/flow/timing.rpt FLOW_ROUTE_REPORT=tests/cases/flow/timing.rpt FLOW_PENDING=/dev/null); \
 	$(call expect,fail,flow-gate-rounded,flow-gate FLOW_REPORT=tests/cases/bad/flow_rounded/timing.rpt FLOW_ROUTE_REPORT=tests/cases/bad/flow_rounded/timing.rpt FLOW_PENDING=/dev/null); \
+	$(call expect,pass,lane-gate-case,lane-gate LANE_LOGS=tests/cases/lanes LANE_LAYOUT= LANE_PENDING=/dev/null); \
+	$(call expect,fail,lane-gate-missed,lane-gate LANE_LOGS=tests/cases/bad/lanes_missed LANE_LAYOUT= LANE_PENDING=/dev/null); \
+	$(call expect,pass,lane-gate-listed,lane-gate LANE_LOGS=tests/cases/bad/lanes_missed LANE_LAYOUT= LANE_PENDING=tests/cases/bad/lanes_missed/pending); \
+	$(call expect,fail,lane-gate-stopped,lane-gate LANE_LOGS=tests/cases/bad/lanes_stopped LANE_LAYOUT= LANE_PENDING=/dev/null); \
+	$(call expect,fail,lane-gate-missing,lane-gate LANE_LOGS=tests/cases/bad/missing LANE_LAYOUT= LANE_PENDING=/dev/null); \
 	if [ $$wrong -ne 0 ]; then echo "checks-bad: $$wrong runs did not end as expected"; exit 1; fi; \
 	echo "checks-bad: every check failed on its bad input"
 
-# Spare cell groups of release 1.2 on its final layout
-SPARE_DB = build/eco2/final/final.odb
-SPARE_GROUPS = eco/spare_groups.tcl
+# Spare cell groups on the final layout
+SPARE_DB = build/final/final.odb
+SPARE_GROUPS = flow/spare_groups.tcl
 SPARE_USED =
 
 .PHONY: check-spares checks-bad-spares checks-bad-used-spares

@@ -19,7 +19,7 @@ set spare_mix {
 set spare_tie_master TIELOx1_ASAP7_75t_R
 set spare_ties 2
 
-# Plan of the groups (make eco2-plan writes eco/spare_groups.tcl)
+# Plan of the groups (make spares-plan writes flow/spare_groups.tcl)
 set spare_area_per_group 500
 set spare_least_area 40
 
