@@ -46,6 +46,14 @@ module die_port_model
   always @(negedge rx_clk) begin
     if (link != null) begin
       link.rx_cycles++;
+
+      // Act on a restart word once the die's delay has run out
+      if (link.act_waiting && cycle >= link.act_due) begin
+        link.act(link.act_step);
+        $display("[%0d] die port %s: acts on the restart word of step %0d, %0d flits completed since it",
+                 cycle, link.name, link.ack_step, link.flits_before_act[link.ack_step]);
+      end
+
       if (word_index > 0 && (link.ack_pending || link.halted)) begin
         // A restart or a reset cuts the flit, which is sent again in full unless the test drops it
         if (link.requeue_cut)
@@ -53,7 +61,8 @@ module die_port_model
         link.cut_flits++;
         $display("[%0d] die port %s: %s cut after %0d of its 5 words", cycle, link.name,
                  describe(current[HEADER_BITS-1:0]), word_index);
-        link.last_cut_words = word_index;
+        link.last_cut_words  = word_index;
+        link.last_cut_header = current[HEADER_BITS-1:0];
 
         // A padding die fills the cut flit's five words with idle words before it acknowledges
         // a restart, so that the acknowledgment falls after the slice's payload count
@@ -213,6 +222,8 @@ module die_port_model
 
     if (core_in_reset && cycle - core_reset_start > 3)
       model.error($sformatf("die port %s: word %h sent during a core reset", link.name, data));
+    if (!core_in_reset && link.first_word_after_core < 0)
+      link.first_word_after_core = cycle;
 
     // After a core reset the first word that is not idle must be the restart word, after the gap
     if (link.restart_after_core && data[63:60] != TX_WORD_RESTART && !core_in_reset)

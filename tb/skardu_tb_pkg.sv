@@ -113,6 +113,17 @@ package skardu_tb_pkg;
     bit       rate_open;
     longint   header_log[$];
 
+    // Core cycles from sampling a restart word to acting on it, 0 to act at once. A late die goes on
+    // sending whole flits until it acts.
+    int       act_delay_cycles;
+    bit       act_waiting;
+    bit       act_step;
+    longint   act_due;
+    int       flits_at_restart;
+    int       flits_before_act[2];
+    longint   act_cycle[2];
+    header_t  last_cut_header;
+
     // Receive side
     bit       in_frame;
     int       frame_words_left;
@@ -136,6 +147,9 @@ package skardu_tb_pkg;
     longint   last_answer_cycle;
     int       drain_cycles_max;
     int       full_frames;
+    longint   first_word_after_core;
+    longint   restart_log[$];
+    bit       restart_log_step[$];
 
     function new(int port);
       this.port = port;
@@ -175,9 +189,31 @@ package skardu_tb_pkg;
                                 name, cycle - ack0_core_cycle));
         step0_seen = 0;
       end
+      expect_restart = 0;
+      restart_log.push_back(cycle);
+      restart_log_step.push_back(step);
+
+      // Act on an earlier word still waiting first, which the spacing of restart words rules out
+      if (act_waiting)
+        act(act_step);
+      flits_at_restart = flits_completed;
+      if (act_delay_cycles == 0)
+        act(step);
+      else begin
+        act_waiting = 1;
+        act_step    = step;
+        act_due     = cycle + act_delay_cycles;
+      end
+    endfunction
+
+    // Act on a restart word: stop sending flits, which cuts the one in progress, set the link
+    // credits anew and owe one acknowledgment
+    function void act(bit step);
+      act_waiting            = 0;
+      act_cycle[step]        = cycle;
+      flits_before_act[step] = flits_completed - flits_at_restart;
       if (ack_pending)
         acks_superseded++;
-      expect_restart = 0;
       credits        = LINK_CREDITS;
       link_up        = 0;
       ack_pending    = 1;
@@ -210,6 +246,7 @@ package skardu_tb_pkg;
     function void core_reset_begin();
       if (in_frame)
         frame_cut = 1;
+      first_word_after_core = -1;
       expect_restart     = 1;
       restart_after_core = 1;
     endfunction
@@ -226,6 +263,11 @@ package skardu_tb_pkg;
     endfunction
 
     function void credit_returned(int amount);
+      // The slice discards the link credits still out when it sends a restart word, and a late die
+      // has not yet set its own anew
+      if (act_waiting)
+        model.error($sformatf("die port %s: %0d link credits returned after a restart word, before the link came up",
+                              name, amount));
       for (int i = 0; i < amount; i++)
         if (outstanding.size() > 0)
           void'(outstanding.pop_front());

@@ -698,6 +698,101 @@ module skardu_tests
       wait_link_up(port, 3000);
     end
     wait_frames(8000, "traffic around the receive resets");
+    late_die_receive_reset(0, 16);
+    late_die_receive_reset(1, 17);
+  endtask
+
+  // Core cycles that a late die takes from sampling a restart word to acting on it, within the 32
+  // that the interface allows
+  localparam int LATE_ACT_CYCLES = 30;
+
+  // A receive reset that a late die does not see. It streams into the reset and goes on sending
+  // whole flits for 30 cycles after it samples the step-0 word, all of which the slice must drop.
+  // It then cuts the flit in progress, which it sends first once the link is up. A try whose act
+  // fell between flits is repeated with the stream one receive edge later.
+  task automatic late_die_receive_reset(int port, int dest);
+    string       what;
+    bit          cut;
+    int          cuts;
+    longint      start;
+    logic [31:0] value;
+
+    cut = 0;
+    dies[port].act_delay_cycles = LATE_ACT_CYCLES;
+    for (int offset = 0; offset < 5 && !cut; offset++) begin
+      what = $sformatf("die %s acting %0d cycles late, try %0d", dies[port].name, LATE_ACT_CYCLES,
+                       offset + 1);
+      wait_quiet(3000, $sformatf("%s: before it", what));
+      phase($sformatf("%s: receive reset that the die does not see, stream %0d edges after it",
+                      what, offset));
+      cuts  = dies[port].cut_flits;
+      start = cycle;
+
+      // Assert the reset, and stream into it with no regard to link credits
+      rx_edge(port);
+      #0.1;
+      if (port == 0)
+        rxa_rst_n = 1'b0;
+      else
+        rxb_rst_n = 1'b0;
+      dies[port].mark_outstanding_optional();
+      dies[port].loose          = 1;
+      dies[port].link_up        = 0;
+      dies[port].expect_restart = 1;
+      queue_stream(port, dest, 6 * LINK_CREDITS);
+      repeat (offset) rx_edge(port);
+      dies[port].stream_blind = 1;
+      dies[port].link_up      = 1;
+      repeat (6 - offset) rx_edge(port);
+      #0.1;
+      if (port == 0)
+        rxa_rst_n = 1'b1;
+      else
+        rxb_rst_n = 1'b1;
+
+      // The die still counts as up until it acts on the step-0 word
+      wait_restart_word(port, start);
+      while (dies[port].act_waiting)
+        cycles(1);
+      wait_link_up(port, 3000);
+      phase($sformatf("%s: step-0 word sampled at %0d, acted on at %0d after %0d whole flits; %0d flits dropped in all",
+                      what, dies[port].last_restart0_cycle, dies[port].act_cycle[0],
+                      dies[port].flits_before_act[0], dies[port].dropped_flits));
+      phase($sformatf("%s: die %s link up with %0d link credits", what, dies[port].name,
+                      dies[port].credits_at_link_up));
+      check(dies[port].credits_at_link_up == LINK_CREDITS,
+            $sformatf("%s: die %s holds %0d link credits when its link comes up, expected %0d",
+                      what, dies[port].name, dies[port].credits_at_link_up, LINK_CREDITS));
+      check(dies[port].act_cycle[0] - dies[port].last_restart0_cycle <= 32,
+            $sformatf("%s: the die model acted %0d cycles after the restart word, more than 32", what,
+                      dies[port].act_cycle[0] - dies[port].last_restart0_cycle));
+      check(dies[port].flits_before_act[0] >= LATE_ACT_CYCLES / 5 - 1,
+            $sformatf("%s: die %s completed %0d flits between the step-0 word and its act, expected %0d or more",
+                      what, dies[port].name, dies[port].flits_before_act[0],
+                      LATE_ACT_CYCLES / 5 - 1));
+      wait_quiet(3000, $sformatf("%s: flits of die %s", what, dies[port].name));
+      cut = dies[port].cut_flits > cuts;
+      if (cut) begin
+        phase($sformatf("%s: act cut %s after %0d of its 5 words, sent again first", what,
+                        describe(dies[port].last_cut_header), dies[port].last_cut_words));
+        check(dies[port].first_header == dies[port].last_cut_header,
+              $sformatf("%s: die %s sent %s first after its acknowledgment, not the cut flit %s", what,
+                        dies[port].name, describe(dies[port].first_header),
+                        describe(dies[port].last_cut_header)));
+      end
+      else
+        phase($sformatf("%s: act fell between flits, no flit cut", what));
+      first_word_taken(port, what);
+      cycles(40);
+      check(dies[port].credits == LINK_CREDITS,
+            $sformatf("%s: die %s holds %0d link credits once its flits are delivered, expected %0d",
+                      what, dies[port].name, dies[port].credits, LINK_CREDITS));
+      show_status(1 - port, $sformatf("%s, read by die %s", what, dies[1 - port].name), value);
+      check(value[4:0] == 0, $sformatf("%s: STATUS reads %02h, expected 00", what, value[4:0]));
+      clear_status(1 - port, value);
+    end
+    dies[port].act_delay_cycles = 0;
+    check(cut, $sformatf("no late act of die %s cut a flit in 5 tries", dies[port].name));
   endtask
 
   // Wait until the flits a reset may lose are all data, so that no marker is lost
@@ -2006,6 +2101,9 @@ module skardu_tests
     held_ready_frames(0);
     stale_ack_receive_reset(1, 11, 2);
     held_ready_frames(1);
+    receive_reset_across_core_reset(0, 1, 20);
+    receive_reset_across_core_reset(1, 0, 21);
+    receive_resets_in_gap(22);
 
     for (int p = 0; p < 2; p++) begin
       phase($sformatf("die %s holds %0d link credits at the end", dies[p].name, dies[p].credits));
@@ -2013,6 +2111,179 @@ module skardu_tests
             $sformatf("die %s holds %0d link credits at the end, expected %0d", dies[p].name,
                       dies[p].credits, LINK_CREDITS));
     end
+  endtask
+
+  // Core cycles that a long receive reset stays asserted after the idle gap of a core reset would end
+  localparam int LONG_RESET_EXTRA = 1500;
+
+  // Flits that a die queues for after its link comes up
+  localparam int AFTER_FLITS = 8;
+
+  // Restart words that a die port saw since the core reset, and the fewest cycles between two
+  function automatic string restart_words(int port, output int spacing);
+    string text;
+    text    = "";
+    spacing = -1;
+    foreach (dies[port].restart_log[i]) begin
+      text = {text, $sformatf(" step %0d at %0d", dies[port].restart_log_step[i],
+                              dies[port].restart_log[i] - core_reset_end)};
+      if (i > 0 && (spacing < 0 || dies[port].restart_log[i] - dies[port].restart_log[i - 1] < spacing))
+        spacing = int'(dies[port].restart_log[i] - dies[port].restart_log[i - 1]);
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  // A receive reset held from before a core reset until 1,500 cycles after the idle gap would end.
+  // The step-0 word at the end of the gap may go out while the receive FIFO is still closed, so its
+  // acknowledgment is lost, and the slice must start again with step 0 once the FIFO reopens. A
+  // halted die sends nothing while the reset is asserted and acknowledges on the first word after
+  // it. The other acknowledges each restart word at once, the first into the closed FIFO.
+  task automatic receive_reset_across_core_reset(int port, bit halt, int dest);
+    string  what;
+    string  words;
+    longint release_cycle;
+    int     spacing;
+    int     cuts;
+    bit     cut;
+
+    what = $sformatf("die %s receive reset across a core reset", dies[port].name);
+    wait_quiet(3000, $sformatf("%s: before it", what));
+
+    // Assert the receive reset ahead of the core reset
+    rx_edge(port);
+    #0.1;
+    if (port == 0)
+      rxa_rst_n = 1'b0;
+    else
+      rxb_rst_n = 1'b0;
+    dies[port].halted = halt;
+    dies[port].mark_outstanding_optional();
+    dies[port].loose          = 1;
+    dies[port].link_up        = 0;
+    dies[port].expect_restart = 1;
+    phase($sformatf("%s: receive reset asserted, die %s %s", what, dies[port].name,
+                    halt ? "halted while it lasts" : "acknowledging each restart word at once"));
+    cycles(20);
+    for (int p = 0; p < 2; p++) begin
+      dies[p].restart_log.delete();
+      dies[p].restart_log_step.delete();
+    end
+    plain_core_reset(4);
+    release_cycle = core_reset_end + RESTART_IDLE_CYCLES + LONG_RESET_EXTRA;
+    for (int k = 0; k < AFTER_FLITS; k++)
+      dies[port].send(credit_flit(dest, model.local_die[port], 0, k, 8'hC4 + port));
+    wait_link_up(1 - port, 3000);
+
+    // Only step-0 words may come while the FIFO is closed
+    while (cycle < release_cycle)
+      cycles(1);
+    words = restart_words(port, spacing);
+    phase($sformatf("%s: restart words while the FIFO is closed, cycles after the core reset:%s",
+                    what, words));
+    foreach (dies[port].restart_log_step[i])
+      check(dies[port].restart_log_step[i] == 0,
+            $sformatf("%s: restart word of step 1 while the receive FIFO was closed", what));
+    check(!dies[port].link_up, $sformatf("%s: link of die %s up while its receive FIFO was closed",
+                                         what, dies[port].name));
+
+    // Release the reset, which reopens the FIFO and starts the restart again with step 0
+    rx_edge(port);
+    #0.1;
+    if (port == 0)
+      rxa_rst_n = 1'b1;
+    else
+      rxb_rst_n = 1'b1;
+    dies[port].halted         = 0;
+    dies[port].expect_restart = 1;
+    release_cycle = cycle;
+    phase($sformatf("%s: receive reset released %0d cycles after the core reset", what,
+                    cycle - core_reset_end));
+
+    cuts = dies[port].cut_flits;
+    dies[port].dropped_flits = 0;
+    judge_restart(port, release_cycle, cuts, what, cut);
+    first_word_taken(port, what);
+    words = restart_words(port, spacing);
+    phase($sformatf("%s: restart words, cycles after the core reset:%s; fewest cycles between two %0d",
+                    what, words, spacing));
+    check(dies[port].restart_log.size() > 0 && dies[port].restart_log[$] > release_cycle &&
+          dies[port].restart_log_step[$] == 1,
+          $sformatf("%s: no step-1 word after the FIFO reopened", what));
+    check(spacing < 0 || spacing >= RESTART_SPACING_MIN,
+          $sformatf("%s: restart words %0d cycles apart, expected %0d or more", what, spacing,
+                    RESTART_SPACING_MIN));
+    words = restart_words(1 - port, spacing);
+    phase($sformatf("%s: restart words of die %s, cycles after the core reset:%s", what,
+                    dies[1 - port].name, words));
+
+    // Let the link credit of the STATUS read come back
+    wait_quiet(3000, $sformatf("%s: after it", what));
+    cycles(40);
+  endtask
+
+  // A receive reset of 3 cycles in the idle gap after a core reset, 100 cycles after its end on die
+  // port A and 600 on die port B. Neither reset may shorten the gap: no word that is not idle may
+  // come on either port's transmit lanes before 1,040 cycles after the core reset.
+  task automatic receive_resets_in_gap(int dest);
+    int    reset_at[2];
+    string what;
+    string words;
+    int    spacing;
+    int    cuts[2];
+    bit    cut;
+
+    what     = "receive resets in the gap";
+    reset_at = '{100, 600};
+    wait_quiet(3000, $sformatf("%s: before them", what));
+    for (int p = 0; p < 2; p++) begin
+      dies[p].restart_log.delete();
+      dies[p].restart_log_step.delete();
+    end
+    plain_core_reset(4);
+    for (int p = 0; p < 2; p++) begin
+      cuts[p] = dies[p].cut_flits;
+      for (int k = 0; k < AFTER_FLITS; k++)
+        dies[p].send(credit_flit(dest + p, model.local_die[p], 0, k, 8'hC8 + p));
+    end
+    fork
+      begin
+        while (cycle < core_reset_end + reset_at[0])
+          cycles(1);
+        rx_reset(0, 3, 0);
+      end
+      begin
+        while (cycle < core_reset_end + reset_at[1])
+          cycles(1);
+        rx_reset(1, 3, 0);
+      end
+    join
+    wait_restart_word(0, core_reset_end);
+    wait_restart_word(1, core_reset_end);
+
+    for (int p = 0; p < 2; p++) begin
+      longint first;
+      first = dies[p].first_word_after_core;
+      phase($sformatf("%s: die %s, reset %0d cycles after the core reset, first word that is not idle %0d cycles after it",
+                      what, dies[p].name, reset_at[p], first - core_reset_end));
+      check(first >= core_reset_end + RESTART_IDLE_CYCLES,
+            $sformatf("%s: die port %s saw a word that is not idle %0d cycles after the core reset, before the gap of %0d ended",
+                      what, dies[p].name, first - core_reset_end, RESTART_IDLE_CYCLES));
+      check(dies[p].restart_log.size() > 0 && dies[p].restart_log[0] == first,
+            $sformatf("%s: the first word that is not idle on die port %s is not its restart word",
+                      what, dies[p].name));
+    end
+    for (int p = 0; p < 2; p++) begin
+      dies[p].dropped_flits = 0;
+      judge_restart(p, core_reset_end, cuts[p], $sformatf("%s, die %s", what, dies[p].name), cut);
+      first_word_taken(p, what);
+      words = restart_words(p, spacing);
+      phase($sformatf("%s: die %s restart words, cycles after the core reset:%s; fewest cycles between two %0d",
+                      what, dies[p].name, words, spacing));
+    end
+
+    // Let the link credit of the last STATUS read come back
+    wait_quiet(3000, $sformatf("%s: after them", what));
+    cycles(40);
   endtask
 
   // Core reset with no flit offered after it
