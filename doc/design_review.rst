@@ -1,7 +1,7 @@
 Skardu-ELF design review
 ========================
 
-The plan of Skardu-ELF was reviewed twice by reading, against the customer's requirements. Nothing was run for either review. Each fault below is shown by a concrete failing case. Rows R1 to R12 are from the first review and rows S1 to S6 from the second. The fixes are part of *Skardu-ELF specification* and *Skardu-ELF interface*. A third review, of release 1.3's receive framing change, worked the interface, the RTL with the changed line and the gate change on release 1.2's routed netlist, and gave row T1.
+The plan of Skardu-ELF was reviewed twice by reading, against the customer's requirements. Nothing was run for either review. Each fault below is shown by a concrete failing case. Rows R1 to R12 are from the first review and rows S1 to S6 from the second. The fixes are part of *Skardu-ELF specification* and *Skardu-ELF interface*. A third review, of release 1.3's receive framing change, worked the interface, the RTL with the changed line and the gate change on release 1.2's routed netlist, and gave row T1. A fourth review, of the two-step link restart that mends T1, worked the interface and the specification by reading and gave rows U2 to U9, and the link model (*Protocol models*, section "Link model") gave row U1.
 
 A bench run in the last column is a run of the top-level testbench of that name. Where a row names sign-off, it means the sign-off check of that name on the routed design.
 
@@ -105,7 +105,52 @@ A bench run in the last column is a run of the top-level testbench of that name.
      - A side that enters reset closes and freezes its pointer, and clears it only once it sees the other side closed. Reopening is ordered, write side first. Each side's closed flag and pointer cross through two-flop synchronizers.
      - Bench runs ``reset_rx``, ``reset_core`` and ``link_faults``, with a reset of each domain alone in mid-traffic at random phases and an access in the first cycle after it ends. Bench run ``clock_offset``.
    * - T1
-     - A restart word is still unacknowledged when a core reset closes the port (or a receive reset does), and the die's acknowledgment of it arrives after the receive FIFO reopens. It ends the packer's link wait, as *Skardu-ELF interface*, section "Link restart", allows. The next restart word then cuts a flit, and its acknowledgment finds the link up. The packer drops the cut flit with its link credit, and the flits still in the FIFO or on the lanes when the restart word left return theirs, all after the restart word has set the die's count to 6. The die ends with 7 or more link credits for a 6-flit buffer, so with adapter ready held low a flit is dropped with ``rx_overflow`` and its frame never completes. From release 1.3 the case sets no status bit, where release 1.2 set ``rx_framing``.
+     - A restart word is still unacknowledged when a core reset closes the port (or a receive reset does), and the die's acknowledgment of it arrives after the receive FIFO reopens. With a single restart word it ends the packer's link wait. The next restart word then cuts a flit, and its acknowledgment finds the link up. The packer drops the cut flit with its link credit, and the flits still in the FIFO or on the lanes when the restart word left return theirs, all after the restart word has set the die's count to 6. The die ends with 7 or more link credits for a 6-flit buffer, so with adapter ready held low a flit is dropped with ``rx_overflow`` and its frame never completes.
      - serious
-     - None in the metal-only change, which leaves the packer as it is. In RTL, the packer counts restart words sent since the core reset less acknowledgments taken, keeps the link down until the count is zero and drops an acknowledgment taken with none outstanding. Until then the interface names this case and its extra link credits.
-     - Open in release 1.3, and stated in *Skardu-ELF interface*, section "Link restart". The bench run ``stale_ack`` (``make eco3-stale-ack``, on release 1.3's sources) covers it: the core is reset on die port A and the receive domain on die port B while the die holds its acknowledgment, the acknowledgment follows once the FIFO has reopened, the next restart word cuts a flit, and adapter ready is then held low. It fails on release 1.3 as this row expects, with the die at 8 link credits, ``rx_overflow`` set and a frame that never completes on each port.
+     - The restart takes two steps, each a restart word that names its step in ``data[0]`` and an acknowledgment that returns it. Only the acknowledgment of step 1, taken for the restart word sent last, brings the link up, and the die sends no flit after acknowledging step 0 (*Skardu-ELF interface*, section "Link restart").
+     - Bench run ``stale_ack``: an acknowledgment held across a core reset (die A) and across a receive reset and a core reset (die B, the case above with its timings), of a step-0 and of a step-1 word, then adapter ready held low. The die holds 6 link credits at link-up, ``rx_overflow`` stays clear and every frame completes. Link model runs ``link`` and ``link_one_step``.
+   * - U1
+     - Two resets in quick succession. The slice sends A0, a core reset follows, and B0 goes out while A0 is still on its way to a die that takes its words late. The die acknowledges A0, which ends the step-0 wait after the first reset, and B1 goes out. After a second reset the acknowledgments of B0 and B1 end both waits. The die holds 3 link credits for a 2-flit buffer in the model.
+     - serious
+     - Two restart words are at least 64 cycles apart (``die_tx``), and the die acts on a restart word within 32 cycles of sampling it. With 16 cycles from the die's pins to the packer, every acknowledgment sent before the die acted on the last restart word has been taken and dropped before the next one goes out.
+     - Link model runs ``link`` and ``link_large`` (pass) and ``link_no_spacing`` (shows the case). The die model of the testbench checks the 64-cycle spacing in every run.
+   * - U2
+     - A receive reset long enough to outlast the idle gap after a core reset. The step-0 word goes out while the receive FIFO is still closed, and the die's only acknowledgment of it is dropped. Read as written, nothing sends the restart word again.
+     - serious
+     - None in the RTL, which starts the restart again with step 0 at every reopening of the FIFO. The interface and the specification now say so.
+     - Bench run ``stale_ack``: a receive reset from before a core reset until 1,500 cycles after the gap ends, on both die ports, one die acknowledging each restart word at once. A step-0 word goes out into the closed FIFO at the end of the gap, another follows the reopening, and the link comes up with 6 link credits.
+   * - U3
+     - A receive reset during the idle gap after a core reset, read as "step 0 as soon as the buffer is empty", sends the restart word inside the payload count of a frame that the core reset cut. The die takes it as payload and never acknowledges.
+     - serious
+     - None in the RTL, which sends no restart word before the gap ends. The interface now says that a receive reset does not shorten the gap.
+     - Bench run ``stale_ack``: receive resets 100 and 600 cycles into the gap on the two die ports. The first word that is not idle is the step-0 word, 1,045 cycles after the core reset ends.
+   * - U4
+     - The interface let flits dropped before the first restart word return a link credit. A streaming die would then keep the FIFO from emptying, so the restart word never went out.
+     - minor
+     - None in the RTL, which returns no link credit from the reset until the acknowledgment of step 1. The interface's "Link credits" now says so.
+     - Bench run ``stale_ack``, whose die counts its credits throughout.
+   * - U5
+     - The handshake as written let the write side of a receive FIFO reopen during a long core reset, store words and set ``rx_overflow``.
+     - minor
+     - None in the RTL, whose write side stays closed while it sees the core reset through its synchronizer. The specification's handshake now says so.
+     - Bench runs ``reset_core`` and ``link_faults``.
+   * - U6
+     - A die that takes most of its 32 cycles to act loses the flits that it completes meanwhile, which the interface did not say, and the rule to drop "any frame it was receiving" could drop a valid frame.
+     - minor
+     - The interface now says that a restart word never falls inside a frame, that flits sent before the die acts are dropped and that only the flit it is sending when it acts is sent again.
+     - Bench run ``reset_rx``: a die that does not see a receive reset, streams into it and acts 30 cycles after sampling the step-0 word. Its 6 flits completed meanwhile are dropped, the cut flit is delivered once, and the link comes up with 6 link credits.
+   * - U7
+     - Nothing said what happens to configuration flits and answers across a restart.
+     - minor
+     - The interface and the integration notes now say that a flit complete in the packer at a receive reset is answered, a dropped one never is, and a core reset drops the waiting answers.
+     - None by a bench run. Reasoned from the reset's outcome table.
+   * - U8
+     - The die cannot tell a core reset from a receive reset by the restart words, yet it must write ``CONTROL.load_credit`` and its configuration again only after a core reset.
+     - minor
+     - The integration notes say to read ``MASK_A`` or ``MASK_B`` after the link is up, since a core reset clears them.
+     - None. Integration rule.
+   * - U9
+     - Which complete flits in the receive FIFO survive a receive reset depends on the phase of the two clocks, and no document bounds it in cycles.
+     - minor
+     - None. The interface keeps that flits complete in the packer keep going and that words still in the FIFO are lost; a bound in cycles is not given.
+     - Bench run ``reset_rx``, whose scoreboard takes every flit whose link credit is still out at the reset as one that may be lost or delivered once.

@@ -1,36 +1,21 @@
 Skardu-ELF integration notes
 ============================
 
-Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is a rectangle about 183 um wide and 227 um tall (the LEF gives the exact outline), with signal pins on M4 to M7 and supply pins on M9. Eight of these slices sit on the emulation interconnect die. Each slice connects two local emulation dies on its west edge to SerDes link adapter A on its north edge and adapter B on its south edge. The block is built with ``NUM_DIES`` = 32 tracked dies. The signals at the pins, the flit format and the register map are given in *Skardu-ELF interface*, and the structure and budgets behind them in *Skardu-ELF specification*. These notes give what you need to place, clock, reset, power and connect the block.
+Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is a rectangle 182.52 um wide and 227.07 um tall, with signal pins on M4 to M7 and supply pins on M9. Eight of these slices sit on the emulation interconnect die. Each slice connects two local emulation dies on its west edge to SerDes link adapter A on its north edge and adapter B on its south edge. The block is built with ``NUM_DIES`` = 32 tracked dies. The signals at the pins, the flit format and the register map are given in *Skardu-ELF interface*, and the structure and budgets behind them in *Skardu-ELF specification*. These notes give what you need to place, clock, reset, power and connect the block.
 
-Each measured figure below names the run it comes from, as listed in *Runs* and *Sign-off records*. The current release is 1.3, built on release 1.0's layout by three ECOs (below). Release 1.1 added the release counters, release 1.2 added spare cells and release 1.3 changed the receive fronts' framing in the metal layers. Release 1.0's layout is that of run 13, which the current commit builds. Run 13 is ``make signoff`` with ``--record`` from a clean checkout of commit 70b4411, on the RTL in which a core reset sends the restart word before any frame (*Link restart* below). It placed 90,751 cells. Its whole sign-off printed ``SIGNOFF PASS skardu_elf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. The project's own checks (utilization, SLVT share, scan shift, four-state reset, core clock tree, receive clocks and lane skew) and the check of the hand-off views passed on the same layout.
+The current release is 2.0. Every measured figure in these notes is from its sign-off at commit ed31cf7, on the layout of run 14 with its 90,757 placed cells, as listed in *Runs* and *Sign-off records*. ``make signoff SIGNOFF_FLAGS=--record`` on a clone of that commit printed ``SIGNOFF PASS skardu_elf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and the project's own checks (utilization, SLVT share, scan shift, four-state reset, core clock tree, receive clocks, lane skew and spare groups) passed on the same layout. The check of the hand-off views failed on one port, ``core_rst_n``, whose setup the ``func`` models time more pessimistically than that check allows (*Known weaknesses*). Every other port passed it.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 is release 1.0 with two more configuration registers, ``RELEASES_A`` and ``RELEASES_B`` at addresses 0x007 and 0x008, which count the frames released to each local die (*Skardu-ELF interface*, section "Registers"). They were added as a functional ECO on release 1.0's routed layout (ECO E1 in *Runs*), so the pins, ports, clocks, modes, outline and pin order are release 1.0's, and no start cell moved or changed size. ``make eco1-views`` builds release 1.1's views into ``build/eco1/views/``, the same kinds as the table below, and ``make eco1-check-handoff`` reads them back. ``make views`` still builds release 1.0's.
+Release 2.0 replaces releases 1.0 to 1.3 with one layout that the flow builds from the repository's RTL. It keeps what the ECOs of releases 1.1 to 1.3 added: the release counters ``RELEASES_A`` and ``RELEASES_B`` at addresses 0x007 and 0x008, the receive fronts' framing decode of release 1.3 and the 42 groups of spare cells (*Spare cells* below). The ports, pins, pin order, outline, clocks, modes and the block's constraints are those of release 1.3. Releases 1.0 to 1.3 still build at commit 226fac8.
 
-What changes for you:
+What changes for you against release 1.3:
 
-- Chains 4 and 5 hold the 32 counter registers: they are 23 and 9 flip-flops longer (1,376 and 1,363). Chain 4 is now the longest, and loading it takes 1,376 cycles. Chain 4 returns its input unchanged and chain 5 inverted, the opposite of release 1.0.
-- Sign-off's worst setup slack is +1.25 ps at SS on ``adpb_in_flit[173]``, 1.05 ps less than release 1.0's. No new cell lies on that path, but the 32 new registers moved the mean ``core_clk`` arrival that the adapter budgets count from. The transmit lanes' hold (+1.0 ps at SS on ``txa_data[34]``) is unchanged, the hold inside the block at FF is +4.9 ps, and the power on the workload is 124.5 mW.
-- The clock tree, the lane windows, the receive clocks and the views check give release 1.0's figures within 0.1 ps (``runs/eco1_lane_skew.rpt``).
-
-Release 1.2
------------
-
-Release 1.2 is release 1.1 with 42 groups of spare cells for a later fix in the metal layers alone (*Spare cells* below). They were added to release 1.1's routed layout as ECO E2 (*Runs*), so the pins, ports, clocks, modes, outline, pin order and scan chains are release 1.1's, and every start cell is release 1.1's, in the same place and of the same size. Every spare input is tied low and every spare output is open, and the netlist was proved equal to release 1.1's patched RTL. ``make eco2-views`` builds release 1.2's views into ``build/eco2/views/``, the same kinds as the table below, and ``make eco2-check-handoff`` reads them back.
-
-The only sign-off figure that moved is the worst setup slack, +2.1 ps at SS on ``adpb_in_flit[173]`` against release 1.1's +1.25 ps. No path changed. The router moved five ``core_clk`` leaf nets around the new cells, which shifted the mean arrival at SS by 0.003 ps, and sign-off then chose another register nearest the mean to count the adapter budgets from (*Spare cell ECO (release 1.2)*). The other sign-off figures are release 1.1's within 0.1 ps, among them the transmit lanes' hold, the static drop and the power on the workload.
-
-Release 1.3
------------
-
-Release 1.3 is release 1.2 with one change of behaviour. A link acknowledgment among a flit's payload words no longer sets ``STATUS.rx_framing`` (*Skardu-ELF interface*, section "Receive lanes"), so your die may acknowledge a restart on the word after a cut flit (*Link restart* below). The change was made on release 1.2's routed layout in the metal layers alone (ECO E3 in *Runs*). Every cell, its place and the fill are release 1.2's, and so are the pins, ports, clocks, modes, outline, pin order, clock trees and scan chains. The spare ``AO22x1`` and ``BUFx4f`` of the ``rxa`` and ``rxb`` groups now carry the change (``spare_rxa_mux0``, ``spare_rxa_buf0``, ``spare_rxb_mux0`` and ``spare_rxb_buf0``), and the netlist was proved equal to release 1.3's patched RTL. ``make eco3-views`` builds release 1.3's views into ``build/eco3/views/``, the same kinds as the table below, and ``make eco3-check-handoff`` reads them back.
-
-The flow's worst slacks, the clock trees, the lane windows and the chains are release 1.2's. The lane report differs in one arrival by 0.1 ps, and the changed framing paths keep at least 76.5 ps of setup at SS and 103.5 ps of hold at FF (*Receive framing ECO (release 1.3)*).
-
-The other figures in these notes are release 1.0's (run 13) where they do not say otherwise.
+- The link restart takes two steps. Your die must acknowledge a restart word of step 0 and then one of step 1, and act on every restart word within 32 cycles of sampling it (*Link restart* below). A die built for the one-word restart of releases 1.0 to 1.3 does not bring the link up with release 2.0.
+- A configuration flit from an adapter that reaches an adapter output is discarded there and sets ``STATUS.stray_config``. Release 1.3 sent it out unchanged.
+- A frame whose last flit is a data flit is released at cycle 6 (*Skardu-ELF specification*, section "Pipeline and barrier latency"), as one that ends with a marker. Release 1.3 released it a cycle later.
+- The layout is new, so every measured figure below is new: the slacks, the clock arrivals and insertion, the lane windows, the power and the static drop. Use release 2.0's hand-off SDC, because the reference registers of its adapter budgets are registers of the new layout. The scan chains have new lengths, chains 4 and 5 are now the two that return their input unchanged, and loading the longest takes 1,367 cycles (*Scan* below).
 
 Hand-off views
 --------------
@@ -81,7 +66,7 @@ The pins of an edge alternate between its two layers. Each forwarded clock pin s
 Clocks
 ------
 
-Insertion is the delay from the block's clock pin to the clock pins of its registers. The mean arrival is sign-off's, the one that the port budgets count from. The range and skew are from the project's clock checks, over the early and the late bound of the extracted wires and with the macros' clock pins included for ``core_clk``. All figures are from run 13.
+Insertion is the delay from the block's clock pin to the clock pins of its registers. The mean arrival is sign-off's, the one that the port budgets count from. The range and skew are from the project's clock checks, over the early and the late bound of the extracted wires and with the macros' clock pins included for ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -96,21 +81,21 @@ Insertion is the delay from the block's clock pin to the clock pins of its regis
    * - ``core_clk``
      - chip PLL
      - 740.7 ps
-     - 334.5 ps, 202.7 ps
-     - 308.1 to 368.2 ps, 187.7 to 222.7 ps
-     - 39.7 ps, 23.5 ps
+     - 317.7 ps, 190.6 ps
+     - 298.9 to 347.4 ps, 177.7 to 208.8 ps
+     - 31.0 ps, 20.2 ps
    * - ``rxa_clk``
      - forwarded by die A
      - 740.5 ps
-     - 180.5 ps, 106.6 ps
-     - 170.6 to 194.9 ps, 100.5 to 116.1 ps
-     - 12.2 ps, 8.6 ps
+     - 192.8 ps, 114.6 ps
+     - 185.1 to 208.4 ps, 109.1 to 127.7 ps
+     - 9.3 ps, 10.4 ps
    * - ``rxb_clk``
      - forwarded by die B
      - 740.5 ps
-     - 186.4 ps, 110.2 ps
-     - 176.1 to 199.6 ps, 103.9 to 118.4 ps
-     - 9.4 ps, 6.5 ps
+     - 189.4 ps, 112.0 ps
+     - 177.8 to 201.3 ps, 105.2 to 119.4 ps
+     - 9.0 ps, 6.1 ps
    * - ``txa_clk``, ``txb_clk``
      - output, ``core_clk`` inverted
      - 740.7 ps
@@ -120,11 +105,11 @@ Insertion is the delay from the block's clock pin to the clock pins of its regis
    * - ``scan_clk``
      - tester, ``shift`` only
      - 10 ns
-     - 374.7 ps, 229.5 ps
+     - 360.9 ps, 219.7 ps
      -
      -
 
-``core_clk`` is the only clock that your tree must balance. The adapter ports are timed against the mean arrival of ``core_clk`` at the block's registers, so balance the adapters' own registers to that point and not to the ``core_clk`` pin. That point lies 335 ps after the pin at SS, 250 ps at TT and 203 ps at FF, and the hand-off SDC names the register whose arrival is nearest it. The block's adapter edge registers arrive within 16.5 ps (SS) and 8.8 ps (FF) of the mean. Note that the insertion changes by about 130 ps between the corners, so a chip tree that balances the adapters at one corner only spends the difference at the other out of the adapters' 480 ps.
+``core_clk`` is the only clock that your tree must balance. The adapter ports are timed against the mean arrival of ``core_clk`` at the block's registers, so balance the adapters' own registers to that point and not to the ``core_clk`` pin. That point lies 318 ps after the pin at SS, 236 ps at TT and 191 ps at FF, and the hand-off SDC names the register whose arrival is nearest it. The block's adapter edge registers arrive within 16.5 ps (SS) and 15.2 ps (FF) of the mean. Note that the insertion changes by about 127 ps between the corners, so a chip tree that balances the adapters at one corner only spends the difference at the other out of the adapters' 480 ps.
 
 The receive and transmit clocks travel with their lanes and need no balancing against ``core_clk``. The receive clocks are asynchronous to ``core_clk`` and to each other, at 1.35 GHz within 200 ppm. Route each die's forwarded clock and its lanes as a matched group in both directions. Hold ``scan_clk`` low in functional operation.
 
@@ -167,19 +152,19 @@ The budgets assume the following outside the block:
 
 The forwarded clock and the transmit lanes are matched into 10 fF. A different load on the clock or on some lanes moves them apart.
 
-Sign-off on run 13 passed timing in both modes at SS, TT and FF, port budgets included. Its worst slacks are:
+Sign-off passed timing in both modes at SS, TT and FF, port budgets included. Its worst slacks are:
 
 =====================================  ==========  ====================================
 Worst slack                            Value       Where
 =====================================  ==========  ====================================
-setup, ``func``                        +2.3 ps     ``adpb_in_flit[173]``, SS
-hold, ``func``                         +5.1 ps     inside adapter B's output edge, FF
-transmit lanes, setup                  +4.6 ps     ``txb_data[24]``, SS
-transmit lanes, hold                   +1.0 ps     ``txa_data[34]``, SS
-hold, ``shift``                        +5.1 ps     inside adapter B's output edge, FF
+setup, ``func``                        +3.45 ps    ``adpa_in_flit[47]``, SS
+hold, ``func``                         +7.5 ps     ``adpa_in_flit[52]``, FF
+transmit lanes, setup                  +20.5 ps    ``txb_data[58]``, SS
+transmit lanes, hold                   +10.6 ps    ``txa_data[33]``, SS
+hold, ``shift``                        +10.6 ps    inside adapter B's output edge, FF
 =====================================  ==========  ====================================
 
-Run 13's lane skew report puts all 130 receive lanes within 26.6 ps of their capture clock (window ±70 ps), between -26.6 and +24.4 ps, and all 130 transmit lanes within 23.4 ps of the forwarded clock's falling edge (window ±60 ps), at SS and FF.
+The lane skew report puts all 130 receive lanes within 44.3 ps of their capture clock (window ±70 ps), between -28.9 and +44.3 ps, and all 130 transmit lanes within 20.8 ps of the forwarded clock's falling edge (window ±60 ps), at SS and FF.
 
 Adapter handshake
 -----------------
@@ -209,7 +194,7 @@ Counting the first rising edge after a reset input falls as edge 1, the adapter 
    * - ``rxb_rst_n``
      - As for ``rxa_rst_n``, for die port B.
 
-In a four-state simulation from unknown state, ``adp*_out_flit`` stays unknown after a reset while ``adp*_out_valid`` is low (run 13's reset check), so qualify the flit with valid.
+In a four-state simulation from unknown state, ``adp*_out_flit`` stays unknown after a reset while ``adp*_out_valid`` is low (release 2.0's reset check), so qualify the flit with valid.
 
 The first access after a reset is as follows. On an adapter, transfer the first flit at an edge at which ``adp*_in_ready`` is high. Ready rises one edge after the logic behind it leaves reset, so wait for it rather than counting edges. On a die port, the first flit that counts is the one after your acknowledgment of the restart word with step 1 (*Link restart* below). The slice drops every word until that acknowledgment, and the receive FIFO reopens within 24 cycles of the slower clock after the later of its two resets ends. After a core reset the registers hold their reset values, and ``MASK_A`` and ``MASK_B`` are zero, so no frame is released until you configure the slice through configuration flits from the die ports. Write ``CONTROL.load_credit`` only after a core reset and before the die sends its first data or marker flit.
 
@@ -246,49 +231,47 @@ Pads                  16 um square, each feeding only the M9 straps of its own r
 A 16 um pad covers straps of both rails, so each bump must connect only to the straps of its own rail. The drop assumes exactly that.
 
 ==========================  =====================
-Figure                      Run 13
+Figure                      Release 2.0
 ==========================  =====================
-Power on the workload, TT   124.4 mW
+Power on the workload, TT   124.8 mW
 of which the macros         60.4 mW
-Static drop, VDD            0.91% (6.38 mV)
-Static drop, VSS            1.14% (8.00 mV)
+Static drop, VDD            0.93% (6.48 mV)
+Static drop, VSS            0.95% (6.66 mV)
 ==========================  =====================
 
-The figures come from run 13's whole sign-off, at the typical corner (0.7 V). The workload is the testbench run ``workload``, 5.4 us long. It streams flits through both adapters back to back, then runs four emulated cycles with both local dies and both adapters busy, 256-flit frames and adapter transit at 80% of the cycles, and ends with the barrier latency measurement. The 16 macros' clocks are not gated, so they draw nearly half of the total. The largest drop on VDD lies in the lower half of the block, in the channel of frame assembler B's second slot. On VSS it lies about 18 um inside the north edge, at the end of the channel of frame assembler A's first slot.
+The figures are sign-off's, at the typical corner (0.7 V). The workload is the testbench run ``workload``, 5.6 us long. It streams flits through both adapters back to back, then runs four emulated cycles with both local dies and both adapters busy, 256-flit frames and adapter transit at 80% of the cycles, and ends with the barrier latency measurement. The 16 macros' clocks are not gated, so they draw nearly half of the total. The largest drop on VDD lies in the east logic, about 18 um inside the south edge. On VSS it lies about 18 um inside the north edge, just east of frame assembler A's macros.
 
-The specification's limit is 2% of the supply on each rail. Drops along a supply path add, so in the die the limit covers the block's own drop and the drop of every level above it together. On run 13 the block's drop from the bumps to its cells and macros uses 0.91% on VDD and 1.14% on VSS. The bumps, the package and the die's grid above the block must therefore stay within the remaining 1.09% (7.6 mV) on VDD and 0.86% (6.0 mV) on VSS, and not the full 2%.
+The specification's limit is 2% of the supply on each rail. Drops along a supply path add, so in the die the limit covers the block's own drop and the drop of every level above it together. The block's drop from the bumps to its cells and macros uses 0.93% on VDD and 0.95% on VSS. The bumps, the package and the die's grid above the block must therefore stay within the remaining 1.07% (7.5 mV) on VDD and 1.05% (7.3 mV) on VSS, and not the full 2%.
 
 Scan
 ----
 
-Every register outside the reset synchronizers is a scan flip-flop. The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. The lengths below are from the chain report of run 13's placement.
+Every register outside the reset synchronizers is a scan flip-flop. The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. The lengths below are from the chain report of the placement, and the scan check traced them in the final netlist.
 
 =========  ============  =================
 Chains     Domain        Flip-flops
 =========  ============  =================
-0 and 1    ``core_clk``  1,353 each
-2          ``core_clk``  1,355
-3          ``core_clk``  1,359
-4          ``core_clk``  1,353
-5          ``core_clk``  1,354
+0 to 2     ``core_clk``  1,357 each
+3          ``core_clk``  1,363
+4          ``core_clk``  1,364
+5          ``core_clk``  1,358
 6          ``core_clk``  1,367
-7          ``core_clk``  1,359
-8 to 12    ``core_clk``  1,353 each
-13         ``core_clk``  1,354
+7          ``core_clk``  1,361
+8 to 13    ``core_clk``  1,357 each
 14         ``rxa_clk``   1,231
 15         ``rxb_clk``   1,231
 =========  ============  =================
 
-The scan flip-flop has a QN output only, so every stage inverts, and a chain of odd length returns its input inverted. Chains 5 and 13 are of even length and return their input unchanged, and the other 14 chains return it inverted. Run 13's scan check traced that polarity for all 16 in the final netlist and flushed a pattern through each. The order of the flip-flops in each chain is in the netlist.
+The scan flip-flop has a QN output only, so every stage inverts, and a chain of odd length returns its input inverted. Chains 4 and 5 are of even length and return their input unchanged, and the other 14 chains return it inverted. The scan check traced that polarity for all 16 in the final netlist and flushed a pattern through each. The order of the flip-flops in each chain is in the netlist.
 
-To shift, hold ``core_clk``, ``rxa_clk`` and ``rxb_clk`` low and every reset high, then set ``scan_mode`` and ``scan_en`` high. ``scan_mode`` switches the clock mux at the root of each of the three register clocks to ``scan_clk``, and ``scan_en`` selects the scan input of every flip-flop and opens every clock gate. Shift at 100 MHz. The tester has 0 to 4 ns on every input and output, counted from the mean ``scan_clk`` arrival at the registers (374.7 ps after the pin at SS in run 13), as the adapter budgets count from the mean ``core_clk`` arrival. Each scan input carries its own port buffer and hold delay, and the functional inputs may change freely while the chains shift. Loading the longest chain takes 1,367 cycles, 13.7 us.
+To shift, hold ``core_clk``, ``rxa_clk`` and ``rxb_clk`` low and every reset high, then set ``scan_mode`` and ``scan_en`` high. ``scan_mode`` switches the clock mux at the root of each of the three register clocks to ``scan_clk``, and ``scan_en`` selects the scan input of every flip-flop and opens every clock gate. Shift at 100 MHz. The tester has 0 to 4 ns on every input and output, counted from the mean ``scan_clk`` arrival at the registers (360.9 ps after the pin at SS), as the adapter budgets count from the mean ``core_clk`` arrival. Each scan input carries its own port buffer and hold delay, and the functional inputs may change freely while the chains shift. Loading the longest chain takes 1,367 cycles, 13.7 us.
 
 The shift constraints time the shift only. A capture with ``scan_en`` low under ``scan_clk`` is not constrained.
 
 Spare cells
 -----------
 
-Release 1.2 holds 42 groups of spare cells for a fix in the metal layers alone (*Skardu-ELF specification*, section "Spare cells"). Each group has two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x1`` and ``BUFx4f``, one ``SDFHx1`` scan flop and two ``TIELOx1`` tie cells, all regular Vt. Every input is tied low and every output is open.
+Release 2.0 holds 42 groups of spare cells for a later fix in the metal layers alone (*Skardu-ELF specification*, section "Spare cells"). The flow places them after routing (``make spares``, ``flow/spares.tcl``) at the points of its plan in ``flow/spare_groups.tcl``. Each group has two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x1`` and ``BUFx4f``, one ``SDFHx1`` scan flop and two ``TIELOx1`` tie cells, all regular Vt. Every input is tied low and every output is open. The flop's clock, data and scan pins are tied as well, so the spare flops are on no clock tree and in no scan chain. None of the spares is used, and the final layout holds all 42 groups complete, 588 cells.
 
 =========================  ======  =================================================================
 Where                      Groups  Names
@@ -302,18 +285,16 @@ band between the arrays    4       ``middle_1_0`` to ``middle_2_1``, beside the 
 east logic                 18      ``core_3_1_0`` to ``core_4_5_1``, crossbar, barrier and configuration
 =========================  ======  =================================================================
 
-``eco/spare_groups.tcl`` gives each group's point, and no logic cell is farther than 50 um (x plus y) from a group. Cells are named ``spare_<group>_<kind><index>`` (``inv0``, ``inv1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi0``, ``oai0``, ``mux0``, ``xor0``, ``buf0``, ``flop0``), the tie cells ``spare_<group>_tie0`` and ``tie1`` and their nets ``spare_<group>_low0`` and ``low1``, so a script finds a group with ``[$block findInst spare_rxa_nand0]`` or by the pattern ``spare_rxa_*``.
+``flow/spare_groups.tcl`` gives each group's point. As placed, no logic cell is farther than 45.4 um (x plus y) from a group, which ``make check-spares`` checks with the rest of each group. Cells are named ``spare_<group>_<kind><index>`` (``inv0``, ``inv1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi0``, ``oai0``, ``mux0``, ``xor0``, ``buf0``, ``flop0``), the tie cells ``spare_<group>_tie0`` and ``tie1`` and their nets ``spare_<group>_low0`` and ``low1``, so a script finds a group with ``[$block findInst spare_rxa_nand0]`` or by the pattern ``spare_rxa_*``.
 
 A metal-only fix takes the nearest group's cells as follows:
 
 - Disconnect the inputs that it needs from their tie net and connect them to the logic, and connect the output to the load. A spare input that the fix does not use stays on its tie net.
 - Use the group's ``BUFx4f`` in front of any wire longer than about 40 um, which a spare gate alone drives too slowly at SS.
 - Clock a spare flop from the nearest leaf of its domain's tree (for a receive front, a leaf of ``rxa_clk`` or ``rxb_clk``), and connect its scan input and scan enable into the chain it joins, or leave them tied and list the flop as outside the chains.
-- Route only the nets that changed, and compare the layout with release 1.2's under sign-off's ``[frozen]`` check with ``base_layers`` kept, so that only metal and via layers differ.
+- Route only the nets that changed, and compare the layout with release 2.0's under sign-off's ``[frozen]`` check with ``base_layers`` kept, so that only metal and via layers differ.
 
 The spare gates, the buffers and the tie cells are marked don't-touch in the database, so the flow's repair leaves them alone. The flops are left free, because a don't-touch flop stops the clock tree builder.
-
-Release 1.3 followed these steps with ``make eco3`` and used four cells: the ``AO22x1`` and ``BUFx4f`` of the ``rxa`` group and of the ``rxb`` group. ``eco/framing_spares.tcl`` lists each used cell with the net on every pin, and ``make check-spares SPARE_USED=eco/framing_spares.tcl`` holds the layout to it. Each receive group keeps its other twelve cells, among them its flop, and the other 40 groups are untouched. The stage kept the layers from V6 up, because the changed nets' old wires reached M6.
 
 Estimates
 ---------
@@ -321,7 +302,7 @@ Estimates
 The ``fakeram_256x64`` macros have a typical-corner Liberty view only. Sign-off derates its timing by 10%, and its clock power of 1.345 pJ per edge stands for the specified 3.5 mW per active macro. Every figure that rests on the macros is therefore an estimate:
 
 - timing of the macro read paths (the macro's 218 ps clock-to-output into the read data registers in its channel, and the write data, address and enable paths into it), and the block's Liberty arcs through those paths,
-- the macros' share of the power on the workload, 60.4 mW of 124.4 mW in run 13,
+- the macros' share of the power on the workload, 60.4 mW of 124.8 mW,
 - the static drop on both rails, which includes that current.
 
 Check those paths and figures again if a characterized macro replaces this model.
@@ -329,13 +310,12 @@ Check those paths and figures again if a characterized macro replaces this model
 Known weaknesses
 ----------------
 
-- The match of the receive lanes to their clock depended on the clock tree stage. In trials 9 to 9c die B's lanes came out of that stage 40 to 55 ps early at SS, and in two of them nine lanes ended at up to 85 ps against the ±70 ps window. The flow's lane offset had read the receive reset path through each lane's reset gate. The flow now times the offset on the lane's own path and fixes the lane cells at the pins, and run 13's lanes end within 26.6 ps. Read the lane skew report of every new layout.
+- The margins are small. Sign-off's worst setup slack is +3.45 ps at SS on ``adpa_in_flit[47]`` and its worst hold slack +7.5 ps at FF on ``adpa_in_flit[52]``, and the flow's own timer reads +3.9 ps and +9.6 ps on the same layout. Sign-off puts the hold of the transmit lanes at +10.6 ps at SS (``txa_data[33]``), and the latest ``core_clk`` sink arrives 347.4 ps after the pin at SS against the specification's 380 ps. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
+- The two-step restart rests on timing. Your die must act on a restart word within 32 cycles of sampling it, and the slice sends two restart words at least 64 cycles apart. That spacing lets every old acknowledgment reach the packer and be dropped only if a word takes at most 16 cycles from the die's pins to the packer while the link is down. The 16 cycles are reasoned from the receive pipeline (*Skardu-ELF specification*, section "Link restart") and were not measured.
+- At a receive reset, complete flits that have reached the packer go on and words still in the receive FIFO are lost. Which complete flits have left the FIFO by then depends on the phase of the two clocks, and no bound in cycles is given (*Skardu-ELF design review*, row U9).
 - The macro model is typical-only, as described above.
-- In releases 1.0 to 1.2 an acknowledgment that follows a cut flit's header word within four words sets ``STATUS.rx_framing``, although a die that acknowledges at once breaks no rule of the link. Padding the cut flit (step 3 of *Link restart*) keeps the bit clear. Release 1.3 removes this in the receive front (``die_rx``). In exchange, from release 1.3 an acknowledgment that no restart asked for sets no status bit when it falls inside a flit. It still drops that partial flit.
-- An acknowledgment of a restart word from before a reset of the slice can end the wait after that reset, and the die can then hold more link credits than the receive buffer has room for (*Link restart* above). Only a change of the packer's RTL removes it, which a metal-only ECO cannot make.
-- The margins are small. Sign-off's worst setup slack at SS is +2.3 ps on ``adpb_in_flit[173]`` in run 13, +1.25 ps in release 1.1 and +2.1 ps in release 1.2. The flow's own timer reads +3.9, +1.4 and +1.4 ps on the same layouts since commit db350c3, whose final stage times the core clock mux as sign-off does (*Release counter ECO (release 1.1)*, section "The flow's adapter slack"). Sign-off puts the hold of the transmit lanes at +1.0 ps at SS (``txa_data[34]``), and the latest ``core_clk`` sink arrives 368.2 ps after the pin at SS against the specification's 380 ps. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
-- In ``shift``, the paths into the flip-flops' D pins and the clock gates' enables are false paths. The scan shift simulation, which drives every functional input with new random values on each shift cycle and still flushes every chain, is the evidence for them.
-- The timing models are pessimistic against the flat block. In run 13's views check a port's slack through the model is lower than on the flat block by up to 58.5 ps in ``func`` at SS (the setup of ``core_rst_n``), 30 to 35 ps on the adapter outputs and ``adp*_in_ready``, 4 to 8 ps on the adapter inputs and 13 to 16 ps on the transmit lanes' setup. In ``shift`` the difference reaches 122.9 ps at SS (``txa_data[32]``). At FF the largest differences are 34.6 ps in ``func`` and 67.5 ps in ``shift``. A top timed through the models therefore sees 25 slacks in ``func`` at SS that are negative through the model and met on the flat block (the setup of 23 adapter inputs, 22 of them on adapter B, the setup of ``txb_data[24]`` and the hold of ``txa_data[34]``), and in ``shift`` the hold of 6 ``scan_in`` ports at SS and 14 at FF. Time these ports on the flat block, with the netlist, the SPEF and the hand-off SDC, before you treat them as misses.
-- The ``shift`` models leave out the exceptions that name inner pins with ``-to`` or ``-through``, among them the false paths to the D pins and clock gate enables above. A top that times the ``shift`` models therefore sees paths that the flat block does not time (2,578 port slacks in run 13's views check), and a miss on them is not a miss of the block.
+- Only the scan shift is constrained for test (*Scan* above). In ``shift``, the paths into the flip-flops' D pins and the clock gates' enables are false paths. The scan shift simulation, which drives every functional input with new random values on each shift cycle and still flushes every chain, is the evidence for them.
+- The timing models are pessimistic against the flat block. In the views check a port's slack through the model is lower than on the flat block by up to 51.8 ps in ``func`` at SS (the setup of ``core_rst_n``), 23.6 to 29.7 ps on the adapter outputs and ``adp*_in_ready``, at most 1.9 ps on the adapter inputs and 14.2 to 15.5 ps on the transmit lanes' setup. In ``shift`` the difference reaches 106.7 ps at SS (``txb_data[32]``). At FF the largest differences are 33.8 ps in ``func`` and 55.1 ps in ``shift``. Only the receive lanes' setup is optimistic through the model, by at most 0.8 ps, within the 2 ps error of the model's tables. The views check allows each port as much pessimism as the spread of its clock's insertion in the model. ``core_rst_n`` exceeds it (51.8 ps against 48.0 ps at SS, 33.8 ps against 30.9 ps at FF), so the check fails on that port. A top timed through the models therefore sees no negative slack in ``func`` that the flat block meets, but in ``shift`` it sees the hold of 10 ``scan_in`` ports at SS and 12 at FF as negative, although the flat block meets them. Time these ports on the flat block, with the netlist, the SPEF and the hand-off SDC, before you treat them as misses.
+- The ``shift`` models leave out the exceptions that name inner pins with ``-to`` or ``-through``, among them the false paths to the D pins and clock gate enables above. A top that times the ``shift`` models therefore sees paths that the flat block does not time (2,576 port slacks at each corner in the views check), and a miss on them is not a miss of the block.
 - The SPEF for FF is the same as the one for SS, because the kit has one set of extraction rules. The FF timing of the views and of sign-off uses the same wire values as SS.
-- The block's constraints bound each reset input by one core period with ``-ignore_clock_latency``, and the models' checks on the reset ports include the clock insertion of the register that they reach. A top that uses the models must therefore shorten that bound on each reset port by the model's late insertion of that port's clock (364.8 ps for ``core_rst_n``, 186.0 ps for ``rxa_rst_n`` and 189.9 ps for ``rxb_rst_n`` at SS, and 221.0, 112.1 and 114.0 ps at FF in run 13's views check).
+- The block's constraints bound each reset input by one core period with ``-ignore_clock_latency``, and the models' checks on the reset ports include the clock insertion of the register that they reach. A top that uses the models must therefore shorten that bound on each reset port by the model's late insertion of that port's clock (344.0 ps for ``core_rst_n``, 199.5 ps for ``rxa_rst_n`` and 192.3 ps for ``rxb_rst_n`` at SS, and 207.0, 123.7 and 115.4 ps at FF).

@@ -1,7 +1,7 @@
 Surviving mutants of the testbench
 ==================================
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and reruns every testbench run on each. With the testbench of commit b59fa98, its default draw left five mutants alive, two of the first draw and three of the second, although both bars passed. Each survivor is answered below, either by a run that now fails on it or by the reason that no test written from *Skardu-ELF specification* and *Skardu-ELF interface* can tell it from the design. Numbers and lines are those of the check's report.
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and reruns every testbench run on each. On release 2.0's sources and testbench (whole sign-off of commit ed31cf7) it caught 28 of 30 over all modules and 19 of 20 in control logic. Mutant 3 is the lane merge below, mutant 26 is the closed write side that earlier draws numbered 27, on the same line, and mutant 110 is the drain term below, which release 2.0's link restart makes equivalent. With the testbench of commit b59fa98, its default draw left five mutants alive, two of the first draw and three of the second, although both bars passed. Each survivor is answered below, either by a run that now fails on it or by the reason that no test written from *Skardu-ELF specification* and *Skardu-ELF interface* can tell it from the design. Numbers and lines are those of the check's report.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ Sign-off's mutant check draws 30 mutants over all modules and 20 more in control
      - ``barrier.sv:92``, ``lane_lead[3]`` held at 1 after its comparison with lane 1
      - Equivalent. Every lane of a merged group carries the group's sums, and the table update ORs the lanes of one entry.
      - Passes every run. Proved equivalent.
-   * - 27
+   * - 26 (27 before release 2.0)
      - ``die_rx.sv:147``, die port B, ``!write_closed`` held at 1 in ``write_open``
      - Equivalent for receive and core clocks within a factor of about 10 of each other. What the closed write side stores or counts is cleared before either side reopens.
      - Passes every run. No difference in 300 random unit comparisons.
@@ -28,9 +28,9 @@ Sign-off's mutant check draws 30 mutants over all modules and 20 more in control
      - Run ``link_faults`` sends 20,000 reserved words back to back on die port B and clears ``rx_framing`` B while only waiting events are left.
      - Fails ``link_faults`` on the RTL of ed526b4 with the mutation applied. ``STATUS`` reads 0 where 0x8 is expected.
    * - 110
-     - ``frame_asm.sv:136``, frame assembler B, ``drain_valid && drain_first`` inverted in ``hold``
-     - Run ``late_ack`` checks that die B's frame header follows the restart word in the next cycle.
-     - Fails ``late_ack`` on the RTL of ed526b4 with the mutation applied. The header comes 3 cycles after the restart word, behind a configuration answer.
+     - ``frame_asm.sv:136`` (139 from release 2.0), frame assembler B, ``drain_valid && drain_first`` inverted in ``hold``
+     - Up to release 1.3, run ``late_ack`` checked that die B's frame header follows the restart word in the next cycle. From release 2.0 equivalent: no frame can be released while ``frame_ready`` is low (below).
+     - Failed ``late_ack`` on the RTL of ed526b4 with the mutation applied. Passes every run of release 2.0.
 
 ``signoff run signoff/skardu_elf.toml --only design,bench,mutants -j 4`` on commit bcb443d took 10.5 minutes on 4 cores and passed all three checks. Mutant 107 is now caught by ``link_faults``, and the other four still survive with the answers below. ``make bench`` passes all ten runs in Verilator, each in at most 0.6 s, and ``make bench-four-state`` passes them in the four-state simulator.
 
@@ -136,6 +136,8 @@ The mutant was applied to a copy of the RTL outside sign-off's draw, and sign-of
 
 Drain in the idle window (mutant 110)
 -------------------------------------
+
+From release 2.0 the mutant is equivalent. ``frame_ready`` is low only after a core reset, until the first restart word has gone out. A release in that time needs a nonzero ``MASK_B``, and only a configuration flit from a die port whose link is up can write it. After a core reset the link comes up only with the acknowledgment of the step-1 restart word, which follows the first restart word, so no frame is released and no drain runs while ``frame_ready`` is low. The case that caught the mutant up to release 1.3, an acknowledgment from before the reset that let a die configure the slice inside the idle window, is the fault that release 2.0 mends, and ``late_ack`` went with it into ``stale_ack``, whose old acknowledgments are now dropped. The account below is release 1.3's.
 
 The mutant inverts the drain term of ``hold`` in frame assembler B, so that while ``frame_ready`` is low the drain pipeline is held whenever no frame header waits in it, and runs on when one does. With ``frame_ready`` high the two are the same.
 

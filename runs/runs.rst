@@ -87,6 +87,20 @@ E3     32          ECO final    +1.4       0           +4.3 FF    0         0   
                                                                                                   receive group, 12 nets routed, every
                                                                                                   other wire held; see *Receive framing
                                                                                                   ECO (release 1.3)*
+14a    32          final        +4.1       0           +10.7 FF   0         0      -              a new run of release 1.3's sources (the
+                                                                                                  ECO patches applied to the tree), no
+                                                                                                  spares; the flow closes unchanged
+14b    32          final        +4.0       0           +11.5 FF   0         0      -              the three mends, spares as a stage after
+                                                                                                  routing (-4.5 ps after them, repaired by
+                                                                                                  the ECO stage); sign-off slack +1.09 ps
+14c    32          placement    -          -           -          -         -      -              with the restart spacing; the scan
+                                                                                                  stitch found no second stage behind a
+                                                                                                  synchronizer: a repair buffer after the
+                                                                                                  inverter; the stitch follows buffers
+14     32          final        +3.9       0           +9.6 FF    0         0      90,757         release 2.0 (ed31cf7): -2.4 ps after the
+                                                                                                  spares, closed by the ECO stage's first
+                                                                                                  round; whole sign-off passes; see
+                                                                                                  *Release 2.0*
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
 
 Placement of the transmit lanes

@@ -1,19 +1,19 @@
 name,figure,value
-skardu_elf,bench_barrier_cycles,10
+skardu_elf,bench_barrier_cycles,11
 skardu_elf,bench_drain_cycles,1024
-skardu_elf,cell_area_um2,14838.3
-skardu_elf,core_area_um2,39706.1
-skardu_elf,die_area_um2,41457.1
-skardu_elf,excepted_endpoints,22734
+skardu_elf,cell_area_um2,14933.4
+skardu_elf,core_area_um2,39694.1
+skardu_elf,die_area_um2,41444.8
+skardu_elf,excepted_endpoints,22796
 skardu_elf,exceptions,17
-skardu_elf,hold_slack_ns,0.001006
+skardu_elf,hold_slack_ns,0.007456
 skardu_elf,max_delays_ns,0.74
 skardu_elf,period_ns,0.74
-skardu_elf,power_mw,124.387
-skardu_elf,setup_slack_ns,0.002298
-skardu_elf,synth_cells,74645
-skardu_elf,timed_endpoints,68112
-skardu_elf,wire_length_um,852670
+skardu_elf,power_mw,124.78
+skardu_elf,setup_slack_ns,0.00345
+skardu_elf,synth_cells,73030
+skardu_elf,timed_endpoints,68274
+skardu_elf,wire_length_um,838553
 skardu_elf_eco1,bench_barrier_cycles,10
 skardu_elf_eco1,bench_drain_cycles,1024
 skardu_elf_eco1,cell_area_um2,14896.4
