@@ -1,4 +1,4 @@
-# Spare cell groups on the routed layout
+# Spare cell groups on the routed layout, and the core reset synchronizer's clock leaf
 
 source flow/settings.tcl
 source flow/settings/cts.tcl
@@ -46,6 +46,57 @@ set before_cells {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+
+# Clock the core reset synchronizer a little after the mean early arrival
+# The hand-off model turns the reset input's recovery check into a setup arc less the synchronizer's
+# early clock arrival, and a budget through the model adds the reference register's late arrival,
+# which sits near the mean. With the synchronizer clocked earlier than that register, the model is
+# pessimistic by more than the insertion spread. The synchronizer takes the nearby leaf whose early
+# arrival on the extracted wires is nearest the median plus sync_early_offset.
+extract_for_timing $extraction_rules $out_dir/route.spef
+set early_arrivals {}
+set leaf_arrival [dict create]
+foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set arrival [get_property $pin arrival_min_rise]
+  lappend early_arrivals $arrival
+  set net_name [[$iterm getNet] getName]
+  if {![dict exists $leaf_arrival $net_name]} {
+    lassign [$iterm getAvgXY] found x y
+    dict set leaf_arrival $net_name [list $arrival $x $y]
+  }
+}
+set early_arrivals [lsort -real $early_arrivals]
+set sync_target [expr {[lindex $early_arrivals [expr {[llength $early_arrivals] / 2}]] + $sync_early_offset}]
+set sync_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match {u_core_reset.u_sync.*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend sync_clocks [$inst findITerm CLK]
+  }
+}
+if {[llength $sync_clocks] != 2} { error "spares: [llength $sync_clocks] core reset synchronizer stages, not 2" }
+lassign [[lindex $sync_clocks 0] getAvgXY] found sync_x sync_y
+set best ""
+set best_error inf
+dict for {net_name leaf} $leaf_arrival {
+  lassign $leaf arrival x y
+  if {abs($x - $sync_x) + abs($y - $sync_y) > $sync_leaf_distance * $dbu} continue
+  if {abs($arrival - $sync_target) < $best_error} {
+    set best_error [expr {abs($arrival - $sync_target)}]
+    set best $net_name
+  }
+}
+if {$best eq ""} { error "spares: no core_clk leaf within $sync_leaf_distance um of the core reset synchronizer" }
+set sync_arrival [get_property [sta::db_to_sta_pin [lindex $sync_clocks 0]] arrival_min_rise]
+foreach iterm $sync_clocks {
+  $iterm disconnect
+  $iterm connect [$block findNet $best]
+}
+set message [format "core reset synchronizer early arrival %.1f ps, moved to leaf %s at %.1f ps for %.1f ps" \
+  $sync_arrival $best [lindex [dict get $leaf_arrival $best] 0] $sync_target]
+puts $log "\n[string toupper [string index $message 0]][string range $message 1 end]"
+puts "spares: $message"
 global_route -start_incremental
 
 # Add the groups

@@ -28,3 +28,10 @@ set spare_least_area 40
 # farther than the distance limit from its nearest group.
 set spare_place_tolerance 8.0
 set spare_distance_limit 50.0
+
+# Clock leaf of the core reset synchronizer
+# The early arrivals that the stage compares are the fast corner's, the earliest of the corners. The
+# synchronizer's is aimed this far after their median, about 8 ps at SS, which keeps the hand-off
+# model of core_rst_n within the insertion spread with a few picoseconds to spare at both corners.
+set sync_early_offset 4.5
+set sync_leaf_distance 60.0
