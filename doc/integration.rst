@@ -3,7 +3,7 @@ Skardu-ELF integration notes
 
 Skardu-ELF is delivered as one flat hard block, ``skardu_elf``, for ASAP7. It is a rectangle 182.52 um wide and 227.07 um tall, with signal pins on M4 to M7 and supply pins on M9. Eight of these slices sit on the emulation interconnect die. Each slice connects two local emulation dies on its west edge to SerDes link adapter A on its north edge and adapter B on its south edge. The block is built with ``NUM_DIES`` = 32 tracked dies. The signals at the pins, the flit format and the register map are given in *Skardu-ELF interface*, and the structure and budgets behind them in *Skardu-ELF specification*. These notes give what you need to place, clock, reset, power and connect the block.
 
-The current release is 2.0. Every measured figure in these notes is from its sign-off at commit ed31cf7, on the layout of run 14 with its 90,757 placed cells, as listed in *Runs* and *Sign-off records*. ``make signoff SIGNOFF_FLAGS=--record`` on a clone of that commit printed ``SIGNOFF PASS skardu_elf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and the project's own checks (utilization, SLVT share, scan shift, four-state reset, core clock tree, receive clocks, lane skew and spare groups) passed on the same layout. The check of the hand-off views failed on one port, ``core_rst_n``, whose setup the ``func`` models time more pessimistically than that check allows (*Known weaknesses*). Every other port passed it.
+The current release is 2.0. Every measured figure in these notes is from its sign-off at commit c1f89cd, on the layout of run 15 with its 90,757 placed cells, as listed in *Runs* and *Sign-off records*, unless it names run 14, the layout before the core reset synchronizer's clock was moved. ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of that commit printed ``SIGNOFF PASS skardu_elf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and the project's own checks (utilization, SLVT share, scan shift, four-state reset, core clock tree, receive clocks, lane skew and spare groups) and the check of the hand-off views passed on the same layout.
 
 Release 2.0
 -----------
@@ -157,8 +157,8 @@ Sign-off passed timing in both modes at SS, TT and FF, port budgets included. It
 =====================================  ==========  ====================================
 Worst slack                            Value       Where
 =====================================  ==========  ====================================
-setup, ``func``                        +3.45 ps    ``adpa_in_flit[47]``, SS
-hold, ``func``                         +7.5 ps     ``adpa_in_flit[52]``, FF
+setup, ``func``                        +3.36 ps    ``adpa_in_flit[47]``, SS
+hold, ``func``                         +8.4 ps     ``adpa_in_flit[52]``, FF
 transmit lanes, setup                  +20.5 ps    ``txb_data[58]``, SS
 transmit lanes, hold                   +10.6 ps    ``txa_data[33]``, SS
 hold, ``shift``                        +10.6 ps    inside adapter B's output edge, FF
@@ -310,12 +310,12 @@ Check those paths and figures again if a characterized macro replaces this model
 Known weaknesses
 ----------------
 
-- The margins are small. Sign-off's worst setup slack is +3.45 ps at SS on ``adpa_in_flit[47]`` and its worst hold slack +7.5 ps at FF on ``adpa_in_flit[52]``, and the flow's own timer reads +3.9 ps and +9.6 ps on the same layout. Sign-off puts the hold of the transmit lanes at +10.6 ps at SS (``txa_data[33]``), and the latest ``core_clk`` sink arrives 347.4 ps after the pin at SS against the specification's 380 ps. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
+- The margins are small. Sign-off's worst setup slack is +3.36 ps at SS on ``adpa_in_flit[47]`` and its worst hold slack +8.4 ps at FF on ``adpa_in_flit[52]``, and the flow's own timer reads +3.9 ps and +9.6 ps on the same layout. Sign-off puts the hold of the transmit lanes at +10.6 ps at SS (``txa_data[33]``), and the latest ``core_clk`` sink arrives 347.4 ps after the pin at SS against the specification's 380 ps. A weaker driver than ``BUFx4``, a heavier load than 10 fF or an adapter clock off the mean arrival can use them up.
 - The two-step restart rests on timing. Your die must act on a restart word within 32 cycles of sampling it, and the slice sends two restart words at least 64 cycles apart. That spacing lets every old acknowledgment reach the packer and be dropped only if a word takes at most 16 cycles from the die's pins to the packer while the link is down. The 16 cycles are reasoned from the receive pipeline (*Skardu-ELF specification*, section "Link restart") and were not measured.
 - At a receive reset, complete flits that have reached the packer go on and words still in the receive FIFO are lost. Which complete flits have left the FIFO by then depends on the phase of the two clocks, and no bound in cycles is given (*Skardu-ELF design review*, row U9).
 - The macro model is typical-only, as described above.
 - Only the scan shift is constrained for test (*Scan* above). In ``shift``, the paths into the flip-flops' D pins and the clock gates' enables are false paths. The scan shift simulation, which drives every functional input with new random values on each shift cycle and still flushes every chain, is the evidence for them.
-- The timing models are pessimistic against the flat block. In the views check a port's slack through the model is lower than on the flat block by up to 51.8 ps in ``func`` at SS (the setup of ``core_rst_n``), 23.6 to 29.7 ps on the adapter outputs and ``adp*_in_ready``, at most 1.9 ps on the adapter inputs and 14.2 to 15.5 ps on the transmit lanes' setup. In ``shift`` the difference reaches 106.7 ps at SS (``txb_data[32]``). At FF the largest differences are 33.8 ps in ``func`` and 55.1 ps in ``shift``. Only the receive lanes' setup is optimistic through the model, by at most 0.8 ps, within the 2 ps error of the model's tables. The views check allows each port as much pessimism as the spread of its clock's insertion in the model. ``core_rst_n`` exceeds it (51.8 ps against 48.0 ps at SS, 33.8 ps against 30.9 ps at FF), so the check fails on that port. A top timed through the models therefore sees no negative slack in ``func`` that the flat block meets, but in ``shift`` it sees the hold of 10 ``scan_in`` ports at SS and 12 at FF as negative, although the flat block meets them. Time these ports on the flat block, with the netlist, the SPEF and the hand-off SDC, before you treat them as misses.
+- The timing models are pessimistic against the flat block. In the views check a port's slack through the model is lower than on the flat block by up to 43.1 ps in ``func`` at SS (the setup of ``core_rst_n``), 23.7 to 29.8 ps on the adapter outputs and ``adp*_in_ready``, at most 1.8 ps on the adapter inputs and 14.2 to 15.5 ps on the transmit lanes' setup. In ``shift`` the difference reaches 106.7 ps at SS (``txb_data[32]``). At FF the largest differences are 25.6 ps in ``func`` and 55.1 ps in ``shift``. Only the receive lanes' setup and the hold of a few adapter B inputs are optimistic through the model, by at most 0.8 ps, within the 2 ps error of the model's tables. The views check allows each port as much pessimism as the spread of its clock's insertion in the model. ``core_rst_n`` comes nearest (43.1 ps against 48.0 ps at SS, 25.6 ps against 30.9 ps at FF), after its synchronizer was clocked from a leaf about 8 ps later than the median for it. Run 14 had it at 51.8 and 33.8 ps, over the bound. A top timed through the models therefore sees no negative slack in ``func`` that the flat block meets, but in ``shift`` it sees the hold of 10 ``scan_in`` ports at SS and 12 at FF as negative, although the flat block meets them. Time these ports on the flat block, with the netlist, the SPEF and the hand-off SDC, before you treat them as misses.
 - The ``shift`` models leave out the exceptions that name inner pins with ``-to`` or ``-through``, among them the false paths to the D pins and clock gate enables above. A top that times the ``shift`` models therefore sees paths that the flat block does not time (2,576 port slacks at each corner in the views check), and a miss on them is not a miss of the block.
 - The SPEF for FF is the same as the one for SS, because the kit has one set of extraction rules. The FF timing of the views and of sign-off uses the same wire values as SS.
 - The block's constraints bound each reset input by one core period with ``-ignore_clock_latency``, and the models' checks on the reset ports include the clock insertion of the register that they reach. A top that uses the models must therefore shorten that bound on each reset port by the model's late insertion of that port's clock (344.0 ps for ``core_rst_n``, 199.5 ps for ``rxa_rst_n`` and 192.3 ps for ``rxb_rst_n`` at SS, and 207.0, 123.7 and 115.4 ps at FF).

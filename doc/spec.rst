@@ -336,7 +336,7 @@ Signals route on M1 to M7. M8 and M9 carry only the power grid.
 Clock tree
 ----------
 
-The ``core_clk`` tree is built from the east edge toward the middle of the core, with at most 60 ps of skew and 380 ps of insertion delay. The macros' clock pins are joined to the register tree after it is built, not to a separate tree.
+The ``core_clk`` tree is built from the east edge toward the middle of the core, with at most 60 ps of skew and 380 ps of insertion delay. The macros' clock pins are joined to the register tree after it is built, not to a separate tree. After routing, the two stages of the core reset synchronizer are moved to the leaf within 60 um whose early arrival is about 8 ps (at SS) after the median. The hand-off model turns the reset input's recovery check into a setup arc less the synchronizer's early arrival, and a budget through the model adds the late arrival of the reference register near the mean, so a synchronizer clocked earlier than that register makes the model of ``core_rst_n`` pessimistic by more than the insertion spread.
 
 Each clock input passes a port buffer (``BUFx6f`` in SLVT, fast so as to add little insertion) and then its ``clock_mux``, both beside the pin. The muxes' test inputs (``scan_clk``, ``scan_mode`` and its inverse) cross the core from the east edge to the receive muxes at the west edge, so each of these nets starts at a ``BUFx12f`` beside its driver and has a repeater halfway to each mux and one beside it.
 
@@ -523,4 +523,4 @@ Every cell is named ``spare_<group>_<kind><index>`` (for example ``spare_core_3_
 How the groups are placed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make spares`` runs ``flow/spares.tcl`` on the routed database. It adds each group at its planned point with its ties, joins the cells to the unit region that holds the point (the legalizer keeps other cells out of a region), and legalizes them into free sites with every other cell locked. It stops if any other cell moved, changed size or was removed. Only the 84 tie nets and the nets whose pins moved are routed again. The flow's ECO stage then repairs timing on the extracted wires, because the router's detours around the new cells can cost a few picoseconds on the tightest paths, and the final stage fills the rows.
+``make spares`` runs ``flow/spares.tcl`` on the routed database. It first moves the core reset synchronizer's clock pins to their leaf (section "Clock tree"). It adds each group at its planned point with its ties, joins the cells to the unit region that holds the point (the legalizer keeps other cells out of a region), and legalizes them into free sites with every other cell locked. It stops if any other cell moved, changed size or was removed. Only the 84 tie nets, the two clock leaves and the nets whose pins moved are routed again. The flow's ECO stage then repairs timing on the extracted wires, because the router's detours around the new cells can cost a few picoseconds on the tightest paths, and the final stage fills the rows.

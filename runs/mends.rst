@@ -1,7 +1,7 @@
 Release 2.0: three RTL faults mended in a new layout
 ====================================================
 
-Release 1.3 was release 1.0's layout with three ECOs on it, the last in the metal layers alone. Three faults needed RTL changes that no ECO of that kind could make: configuration flits left through the adapter outputs, a frame whose last flit was a data flit was released a cycle late, and an acknowledgment of a restart word from before a reset could end the link wait after it. Release 2.0 mends all three in one new layout, built by the flow from release 1.3's sources with the mends (run 14). The ECOs' patches were applied to the tree first, so run 14a is the same flow on release 1.3's RTL.
+Release 1.3 was release 1.0's layout with three ECOs on it, the last in the metal layers alone. Three faults needed RTL changes that no ECO of that kind could make: configuration flits left through the adapter outputs, a frame whose last flit was a data flit was released a cycle late, and an acknowledgment of a restart word from before a reset could end the link wait after it. Release 2.0 mends all three in one new layout, built by the flow from release 1.3's sources with the mends (run 14, and run 15 with the reset synchronizer's clock moved, which is the release). The ECOs' patches were applied to the tree first, so run 14a is the same flow on release 1.3's RTL.
 
 Stray configuration flits at the adapter outputs
 ------------------------------------------------
@@ -83,13 +83,30 @@ The project's own checks passed on the same layout (``checks: all passed``: util
    handoff: FAIL model wrapper, func SS: core_rst_n setup 694.12 ps, flat 745.93 ps, pessimistic by 51.81 ps, over the 48.04 ps insertion spread
    handoff: FAIL model wrapper, func FF: core_rst_n setup 705.93 ps, flat 739.73 ps, pessimistic by 33.80 ps, over the 30.85 ps insertion spread
 
-The timing model puts the reset inputs' ``set_max_delay -ignore_clock_latency`` into a setup arc against ``core_clk`` that holds the capture register's own clock arrival. The core reset synchronizer's clock arrives at 343.8 ps at SS, at the late end of the tree (295.9 to 344.0 ps in the model), so the model is pessimistic by about the whole insertion spread, and the recovery time of the model's arc adds about 4 ps. The tree of release 2.0 is tighter than release 1.0's (skew 31.0 ps against 39.7), which narrowed the bound, while the synchronizer stayed at the late end. The model is safe: it gives core_rst_n 694 ps of slack where the flat block has 746. The miss stands in ``signoff/pending`` (key ``handoff``) and no attempt to move the synchronizer's clock arrival was made.
+The model is safe, since it gives core_rst_n 694 ps of slack where the flat block has 746, but it is over the check's bound. Run 15 below removes the miss.
+
+Run 15: the reset synchronizer's clock
+--------------------------------------
+
+The timing model puts the reset inputs' ``set_max_delay -ignore_clock_latency`` into a setup arc against ``core_clk``. The arc is the reset's data delay and the recovery time less the synchronizer's early clock arrival, and a budget through the model then adds the model's late insertion, that of the reference register near the mean. The model of ``core_rst_n`` is therefore pessimistic by the reference register's late arrival less the synchronizer's early arrival, plus what the arc's recovery time differs by. With the derates the synchronizer's arrivals at SS were 294.5 ps early and 343.8 ps late, at the median of the tree (283.6 to 313.0 ps early, 333.0 to 361.8 ps late). Its early arrival was 1.4 ps before the reference register's (295.9 ps) and the recovery time added 2.4 ps, which put the model 3.8 ps over the bound at SS.
+
+A first try moved both stages to the nearby leaf whose late arrival on the extracted wires is nearest the mean. It changed the synchronizer's arrival by 1.4 ps only, because it already sat at the mean, and it was dropped. The spares stage, which routes changed nets of the routed layout anyway, now moves both stages' clock pins to the leaf within 60 um whose early arrival at FF is nearest the median plus 4.5 ps (about 8 ps at SS): from 174.7 to 178.4 ps at FF. No other cell or clock pin changed, and the flow's slacks stayed as they were (setup +3.9 ps at SS, hold +9.6 ps at FF).
+
+======================================  =====================  =====================
+Views check, model of ``core_rst_n``     Run 14                 Run 15
+======================================  =====================  =====================
+pessimism at SS (bound 48.0 ps)         51.8 ps                43.1 ps
+pessimism at FF (bound 30.9 ps)         33.8 ps                25.6 ps
+``make check-handoff``                  FAIL                   PASS
+======================================  =====================  =====================
+
+Run 15 is release 2.0. ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit c1f89cd with an empty build folder rebuilt the development layout byte for byte (final DEF 42b588b8...) and printed ``SIGNOFF PASS skardu_elf: 28 passed``, with ``make checks`` and ``make check-handoff`` passing and exit status 0 after 52 minutes (*Sign-off records*, section "Release 2.0, clean checkout of c1f89cd (recorded)"). Sign-off's setup slack is +3.36 ps at SS on ``adpa_in_flit[47]`` and its hold slack +8.4 ps at FF on ``adpa_in_flit[52]``. The own checks gave run 14's figures.
 
 =============================  =====================  =====================
 Figure                         Release 1.3            Release 2.0
 =============================  =====================  =====================
-worst setup, sign-off          +2.1 ps (SS)           +3.45 ps (SS)
-worst hold, sign-off           +1.0 ps (lanes, SS)    +7.5 ps (adapter, FF)
+worst setup, sign-off          +2.1 ps (SS)           +3.36 ps (SS)
+worst hold, sign-off           +1.0 ps (lanes, SS)    +8.4 ps (adapter, FF)
 transmit lanes' hold, SS       +1.0 ps                +10.6 ps
 core_clk skew, insertion, SS   39.7 ps, 368.3 ps      31.0 ps, 347.4 ps
 receive lane skew, largest     26.6 ps                44.3 ps
@@ -102,8 +119,7 @@ coverage, lines and branches   99.7%, 99.1%           99.7%, 98.2%
 What was not run
 ----------------
 
-- The views check fails on core_rst_n's model, as above, and stands open.
-- Sign-off ran on commit ed31cf7. Commit ed895ba adds three restart cases to the testbench (a receive reset across the idle gap, receive resets inside it and a die that acts late), which pass in ``make bench``; sign-off's bench, coverage and mutants on them ran only in CI.
+- The whole sign-off of run 15 ran the testbench of commit ed895ba and later, with its three restart cases (a receive reset across the idle gap, receive resets inside it and a die that acts late). The recorded run 14 ran the testbench without them.
 - The 16 cycles from the die's pins to the packer are reasoned from the receive pipeline, not measured. Only one cut position of a late die was covered.
 - Release 1.3's columns of the barrier and stray configuration cases come from the new bench with a die model that takes the link up on any acknowledgment, in a scratch copy, since the bench of this release cannot bring release 1.3's link up.
 - Releases 1.0 to 1.3 were not built or signed off again.

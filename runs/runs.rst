@@ -97,10 +97,13 @@ E3     32          ECO final    +1.4       0           +4.3 FF    0         0   
                                                                                                   stitch found no second stage behind a
                                                                                                   synchronizer: a repair buffer after the
                                                                                                   inverter; the stitch follows buffers
-14     32          final        +3.9       0           +9.6 FF    0         0      90,757         release 2.0 (ed31cf7): -2.4 ps after the
-                                                                                                  spares, closed by the ECO stage's first
-                                                                                                  round; whole sign-off passes; see
-                                                                                                  *Release 2.0*
+14     32          final        +3.9       0           +9.6 FF    0         0      90,757         ed31cf7: -2.4 ps after the spares, closed
+                                                                                                  by the ECO stage's first round; sign-off
+                                                                                                  passes, views check misses on core_rst_n
+15     32          final        +3.9       0           +9.6 FF    0         0      90,757         release 2.0 (c1f89cd): the core reset
+                                                                                                  synchronizer on a leaf 8 ps later; whole
+                                                                                                  make signoff passes from a clean checkout;
+                                                                                                  see *Release 2.0*
 =====  ==========  ===========  =========  ==========  =========  ========  =====  =============  ==========================================
 
 Placement of the transmit lanes

@@ -6,14 +6,14 @@ skardu_elf,core_area_um2,39694.1
 skardu_elf,die_area_um2,41444.8
 skardu_elf,excepted_endpoints,22796
 skardu_elf,exceptions,17
-skardu_elf,hold_slack_ns,0.007456
+skardu_elf,hold_slack_ns,0.008354
 skardu_elf,max_delays_ns,0.74
 skardu_elf,period_ns,0.74
-skardu_elf,power_mw,124.78
-skardu_elf,setup_slack_ns,0.00345
+skardu_elf,power_mw,124.784
+skardu_elf,setup_slack_ns,0.003356
 skardu_elf,synth_cells,73030
 skardu_elf,timed_endpoints,68274
-skardu_elf,wire_length_um,838553
+skardu_elf,wire_length_um,838604
 skardu_elf_eco1,bench_barrier_cycles,10
 skardu_elf_eco1,bench_drain_cycles,1024
 skardu_elf_eco1,cell_area_um2,14896.4

@@ -1,12 +1,12 @@
 Release status
 ==============
 
-Release 2.0 of Skardu-ELF passes sign-off and the project's own checks, and is **not signed off in full**: the views check fails on the timing model of ``core_rst_n`` (below). It is one layout that the flow builds from the repository's RTL (run 14 in *Runs*), with the three RTL faults of release 1.3 mended (*Release 2.0*). ``make signoff SIGNOFF_FLAGS=--record`` on a clone of commit ed31cf7, with the layout built from that commit, printed ``SIGNOFF PASS skardu_elf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and the project's own checks passed on the same layout (*Sign-off records*, section "Release 2.0, commit ed31cf7 (recorded)"). The later commits change the testbench (three more restart cases) and the documents only, and the flow rebuilds the same final DEF from them.
+Release 2.0 of Skardu-ELF is **signed off**. It is one layout that the flow builds from the repository's RTL (run 15 in *Runs*), with the three RTL faults of release 1.3 mended (*Release 2.0*). ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit c1f89cd, with an empty build folder, rebuilt the layout from synthesis, printed ``SIGNOFF PASS skardu_elf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, passed the project's own checks and the views check, and ended with exit status 0 after 52 minutes (*Sign-off records*, section "Release 2.0, clean checkout of c1f89cd (recorded)"). The later commits change the documents only.
 
 Targets and results
 -------------------
 
-The table of targets is in the README. Its figures come from the recorded sign-off run above and, for the flow's own timing, from the final stage of run 14:
+The table of targets is in the README. Its figures come from the recorded sign-off run above and, for the flow's own timing, from the final stage of run 15:
 
 .. list-table::
    :header-rows: 1
@@ -18,11 +18,11 @@ The table of targets is in the README. Its figures come from the recorded sign-o
      - Source
    * - Setup and hold by sign-off
      - no negative slack, both modes, SS, TT and FF
-     - setup +3.45 ps at SS (``adpa_in_flit[47]``); hold +7.5 ps at FF (``adpa_in_flit[52]``), +44.3 ps inside the block at SS; transmit lanes' output hold +10.6 ps at SS (``txa_data[33]``); shift hold +10.6 ps at FF
+     - setup +3.36 ps at SS (``adpa_in_flit[47]``); hold +8.4 ps at FF (``adpa_in_flit[52]``), +42.3 ps inside the block at SS; transmit lanes' output hold +10.6 ps at SS (``txa_data[33]``); shift hold +10.6 ps at FF
      - sign-off ``slack``
    * - Core clock in the flow
      - 740 ps at SS
-     - +3.9 ps at SS, +115.0 ps at FF; hold +44.8 ps and +9.6 ps
+     - +3.9 ps at SS, +115.0 ps at FF; hold +43.1 ps and +9.6 ps
      - flow, final stage
    * - Barrier decision
      - at most 11 core cycles
@@ -56,12 +56,12 @@ The table of targets is in the README. Its figures come from the recorded sign-o
 Open items
 ----------
 
-``signoff/pending`` holds one row, ``handoff``. The views check finds the timing model of ``core_rst_n`` pessimistic by 51.8 ps at SS and 33.8 ps at FF against the flat block, over its bound of the core_clk insertion spread (48.0 and 30.9 ps). The model turns the reset inputs' ``set_max_delay -ignore_clock_latency`` into a setup arc that holds the capture register's own clock arrival, and the wrapper then adds the model's late insertion. The core reset synchronizer's clock arrives at 343.8 ps at SS in the late analysis, at the late end of the model's insertion range (295.9 to 344.0 ps). Every other port of the models is within its bound (at most 0.79 ps optimistic), and the hand-off SDC is within 0.11 ps of the flat block. The model is safe, since it gives the port less slack than the flat block (*Release 2.0*, section "Run 14"). No attempt to move the synchronizer's clock arrival has been made.
+``signoff/pending`` is empty. Its one row of this release, ``handoff``, was closed by run 15: the views check had found the timing model of ``core_rst_n`` 51.8 ps pessimistic at SS against its bound of 48.0 ps, and with the core reset synchronizer clocked from a leaf about 8 ps later the model is 43.1 ps pessimistic at SS and 25.6 ps at FF, within 48.0 and 30.9 ps (*Release 2.0*, section "Run 15").
 
 Known weaknesses
 ----------------
 
-- The margins are small: +3.45 ps of setup at SS on an adapter input and +7.5 ps of hold at FF. The adapter budgets count from the mean core_clk arrival, so a change that adds or moves clock sinks moves them.
+- The margins are small: +3.36 ps of setup at SS on an adapter input and +8.4 ps of hold at FF, and the hand-off model of ``core_rst_n`` keeps 4.9 ps to its bound at SS. The adapter budgets count from the mean core_clk arrival, so a change that adds or moves clock sinks moves them.
 - The two-step restart rests on timing that the die must keep: it acts on a restart word within 32 cycles of sampling it, restart words are 64 cycles apart, and a word takes at most 16 cycles from the die's pins to the packer while the link is down. The 16 cycles are reasoned from the receive pipeline, not measured. The link model keeps the timing as an ordering (*Protocol models*, section "What the models leave out"). A die built for the one-word restart of releases 1.0 to 1.3 does not bring the link up with release 2.0.
 - Which complete flits in the receive FIFO survive a receive reset depends on the phase of the two clocks, and no document bounds it in cycles (*Skardu-ELF design review*, row U9).
 - Mutants 3 and 26 are argued equivalent, and mutant 110 is equivalent since the two-step restart (*Surviving mutants of the testbench*). The check of ``late_ack`` that caught mutant 110 up to release 1.3 went with that run into ``stale_ack``, where its case no longer arises.

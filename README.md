@@ -6,15 +6,15 @@ The current design is release 2.0, one layout built by the flow from the RTL in 
 
 <img src="runs/place.png" alt="Placed layout of skardu_elf" width="300">
 
-*Release 2.0's placed block. Frame assembler A's macros are in the upper half and B's in the lower half, the die ports on the west edge and the adapter pins on the north and south edges.*
+*Release 2.0's placed block (run 15). Frame assembler A's macros are in the upper half and B's in the lower half, the die ports on the west edge and the adapter pins on the north and south edges.*
 
 ## Targets and results
 
-The figures come from release 2.0's whole sign-off, `make signoff SIGNOFF_FLAGS=--record` on a clone of commit ed31cf7 (`SIGNOFF PASS skardu_elf: 28 passed`, with the project's own checks and the views check), and from the flow of the same commit (run 14 in [*Runs*](runs/runs.rst)). Later commits change the testbench and the documents only. "Open" means not met, and every open item is listed in `signoff/pending`.
+The figures come from release 2.0's whole sign-off, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit c1f89cd (`SIGNOFF PASS skardu_elf: 28 passed`, with the project's own checks and the views check passing), and from the flow of the same commit (run 15 in [*Runs*](runs/runs.rst)). Later commits change the documents only. "Open" means not met, and every open item is listed in `signoff/pending`.
 
 | Target | Specification | Release 2.0 | State |
 |---|---|---|---|
-| Setup and hold by sign-off | no negative slack, both modes, SS, TT and FF, 8 ps hold uncertainty | setup +3.45 ps (SS, `adpa_in_flit[47]`), hold +7.5 ps (FF, `adpa_in_flit[52]`), transmit lanes' hold +10.6 ps (SS) | met |
+| Setup and hold by sign-off | no negative slack, both modes, SS, TT and FF, 8 ps hold uncertainty | setup +3.36 ps (SS, `adpa_in_flit[47]`), hold +8.4 ps (FF, `adpa_in_flit[52]`), transmit lanes' hold +10.6 ps (SS) | met |
 | Core clock in the flow | 740 ps at SS, 5% OCV, 22 ps setup uncertainty | +3.9 ps at SS, +115.0 ps at FF | met |
 | Placed cells | about 80,000 | 90,757 (73,030 after synthesis) | as planned |
 | SRAM macros | 16 | 16 `fakeram_256x64` | met |
@@ -32,15 +32,15 @@ The figures come from release 2.0's whole sign-off, `make signoff SIGNOFF_FLAGS=
 | Spare groups | in every unit's region and die port strip, within 50 um of every logic cell | 42 groups, farthest logic cell 45.4 um from its group as placed | met |
 | Testbench, coverage, mutants | sign-off bars | 12 of 12 runs (17 of 17 bench items), lines 99.7%, branches 98.2%, mutants 28 of 30 and 19 of 20 | met |
 | Equivalence | routed netlist equal to the RTL | proved | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, per-lane report | hand-off SDC within 0.11 ps of the flat block; models at most 0.79 ps optimistic, but core_rst_n's 51.8 ps pessimistic at SS against its 48.0 ps bound (`make check-handoff`) | open |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, per-lane report | hand-off SDC within 0.11 ps of the flat block, models at most 0.79 ps optimistic and within the insertion spread on the pessimistic side (`make check-handoff`) | met |
 
 ## What is open
 
-Release 2.0 passes sign-off, `SIGNOFF PASS skardu_elf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` on commit ed31cf7, and `make checks` passes on the same layout. It is not signed off in full, because the project's views check fails on one port: the timing model of `core_rst_n` is 51.8 ps pessimistic at SS and 33.8 ps at FF against the flat block, over its bound of the core_clk insertion spread (48.0 and 30.9 ps). The model holds the core reset synchronizer's clock arrival, which is at the late end of the tree, and its recovery arc adds about 4 ps. The model is safe, and every other port is within its bound. This is the one row of `signoff/pending` (key `handoff`); no attempt to move the synchronizer's clock has been made.
+Release 2.0 is signed off. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of c1f89cd rebuilt the layout from synthesis, printed `SIGNOFF PASS skardu_elf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, passed the project's own checks and the views check, and ended with exit status 0 after 52 minutes. No row is open in `signoff/pending`. CI from a clean clone of ed895ba with an empty HOME passed 10 of 10 steps in 23 minutes.
 
 The known weaknesses are these:
 
-- The margins are small: +3.45 ps of setup on an adapter input and +7.5 ps of hold at FF.
+- The margins are small: +3.36 ps of setup on an adapter input and +8.4 ps of hold at FF. The hand-off model of `core_rst_n` keeps 4.9 ps to its bound at SS, after the reset synchronizer's clock was moved for it.
 - The link restart rests on timing that the die must keep: it acts on a restart word within 32 cycles of sampling it, against restart words 64 cycles apart and at most 16 cycles from its pins to the packer. The 16 cycles are reasoned from the receive pipeline, not measured, and the link model keeps the timing as an ordering. A die built for the one-word restart of releases 1.0 to 1.3 does not work with release 2.0.
 - Which flits in the receive FIFO survive a receive reset depends on the phase of the two clocks, and no document bounds it in cycles.
 - Mutants 3 and 26 are argued equivalent, and mutant 110 is equivalent since the two-step restart ([runs/mutants.rst](runs/mutants.rst)).
@@ -57,7 +57,7 @@ Each is described in [*Release status*](runs/status.rst) and [*Release 2.0*](run
 | 1.1 | a21acc7 (first released from 6522549) | `RELEASES_A` and `RELEASES_B` as a functional ECO on release 1.0's routed layout (ECO E1) | `make release` from a clean checkout of a21acc7, `SIGNOFF PASS skardu_elf_eco1: 30 passed` (first by `make release SIGNOFF_RELEASES=1.1` from a clean checkout of 6522549) |
 | 1.2 | 1b70d2d | 42 groups of spare cells on release 1.1's routed layout (ECO E2) | `make release` from a clean checkout of 1b70d2d, `SIGNOFF PASS skardu_elf_eco2: 30 passed` |
 | 1.3 | 6b89b5d | receive framing fix in the metal layers on release 1.2's routed layout (ECO E3) | `make release` from a clean checkout of 6b89b5d, `SIGNOFF PASS skardu_elf_eco3: 30 passed` |
-| 2.0 | ed31cf7 | a new layout from release 1.3's sources with three RTL faults mended and the two-step link restart; spare groups as a flow stage | `make signoff SIGNOFF_FLAGS=--record` on a clone of ed31cf7, `SIGNOFF PASS skardu_elf: 28 passed`, own checks passed, views check open (`core_rst_n`'s model) |
+| 2.0 | c1f89cd | a new layout from release 1.3's sources with three RTL faults mended and the two-step link restart; spare groups as a flow stage | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of c1f89cd, `SIGNOFF PASS skardu_elf: 28 passed`, own checks and views check passed |
 
 The patches, scripts and sign-off configurations of releases 1.1 to 1.3 stay in `eco/` and `signoff/`, outside the build and CI. They run at commit 226fac8, which builds releases 1.0 to 1.3. Each run is described under its commit in [*Sign-off records*](runs/signoff.rst).
 
