@@ -274,7 +274,7 @@ Link restart
 
 A reset loses the words in a receive buffer and with them their link credits, and without a restart the die port would hang. Both ends therefore restart the link, as given in *Skardu-ELF interface*, section "Link restart". A reset also clears all that the slice knew of its earlier restart words, and the die may hold an acknowledgment for any length of time, so an acknowledgment that arrives after a reset can answer a restart word from before it. A single restart word cannot be told apart from such an old one without state that outlives the reset. The restart therefore takes two steps, 0 and 1, each a restart word that names its step and an acknowledgment that returns it, and only the acknowledgment of step 1 brings the link up.
 
-``die_tx`` keeps two restart words at least ``RESTART_SPACING_CYCLES`` = 64 cycles apart, and the die acts on a restart word within 32 cycles of its arrival. A word crosses from the transmit register to the die's pins within a cycle, and a word from the die's pins to the packer's decision in at most 16 cycles while the link is down, because the packer then takes every word at once (2 receive cycles into the FIFO, the pointer synchronizer and the read side). So when the first restart word after a reset goes out, the die has acted on every earlier one, and every acknowledgment that it sent before acting on the latest has already reached the packer and been dropped. The die acknowledges only its latest restart word, so after a reset it holds at most one old acknowledgment, and its acknowledgments arrive in the order of the restart words. An old acknowledgment of step 1 is dropped while the slice waits for step 0. An old acknowledgment of step 0 can end that wait early, but the die sends no flit after acknowledging step 0, and the first acknowledgment of step 1 after the slice's step-1 word can only answer that word. The die then holds exactly 6 link credits for an empty buffer. Flits that the die sends after a reset and before the restart word that the reset causes are dropped with the words that the reset finds in the receive FIFO.
+``die_tx`` keeps two restart words at least ``RESTART_SPACING_CYCLES`` = 64 cycles apart, and the die acts on a restart word within 32 cycles of its arrival. A word crosses from the transmit register to the die's pins within a cycle, and a word from the die's pins to the packer's decision in at most 16 cycles while the link is down, because the packer then takes every word at once. By the table of section "Receive buffer and link credits" a word reaches the packer's flit register 6 cycles after it is at the pins and the packer's decision a cycle later, so 16 leaves more than half for the clock phase and margin. So when the first restart word after a reset goes out, the die has acted on every earlier one, and every acknowledgment that it sent before acting on the latest has already reached the packer and been dropped. The die acknowledges only its latest restart word, so after a reset it holds at most one old acknowledgment, and its acknowledgments arrive in the order of the restart words. An old acknowledgment of step 1 is dropped while the slice waits for step 0. An old acknowledgment of step 0 can end that wait early, but the die sends no flit after acknowledging step 0, and the first acknowledgment of step 1 after the slice's step-1 word can only answer that word. The die then holds exactly 6 link credits for an empty buffer. Flits that the die sends after a reset and before the restart word that the reset causes are dropped with the words that the reset finds in the receive FIFO.
 
 The packer keeps the link state. It drops every word from a reset of the core or of the port's receive domain until the acknowledgment of step 1, without returning a link credit, and accepts flits from the next word on. It takes an acknowledgment only for the restart word that ``die_tx`` sent last and only with that word's step. ``die_tx`` sends step 0 after the reset and step 1 once the packer has taken the acknowledgment of step 0. Link credits not yet returned when a restart word goes out are discarded. The receive front tracks flit framing in the receive domain and does not see the restart. It counts the four payload words of a flit that the restart cut, and an acknowledgment inside that count ends the cut flit and sets no status bit.
 
@@ -408,12 +408,12 @@ That leaves the die 16 cycles from sampling a returned credit to putting its nex
 Restart gap
 ~~~~~~~~~~~
 
-The longest frame has a payload of 4 x 256 = 1,024 words. The last frame header word that can leave before a core reset takes effect leaves at most two edges after the reset is asserted, and the die then counts at most 1,024 payload words. The gap of 1,040 idle cycles is counted from the end of the reset, which lasts at least 3 cycles and takes another 4 edges to release through the reset pipeline. The restart word therefore arrives at least 16 cycles after any count has ended, which leaves that margin for the die's own receive pipeline.
+The longest frame has a payload of 4 x 256 = 1,024 words. The last frame header word that can leave before a core reset takes effect leaves at most two edges after the reset is asserted, and the die then counts at most 1,024 payload words. The gap of 1,040 idle cycles is counted from the end of the reset, which lasts at least 3 cycles and takes another 4 edges to release through the reset pipeline. The step-0 restart word therefore arrives at least 16 cycles after any count has ended, which leaves that margin for the die's own receive pipeline.
 
 Barrier budget
 ~~~~~~~~~~~~~~
 
-The budget is 11 core cycles and the pipeline above takes 10. The crossbar part (cycles 1 and 2) and the transmit and adapter output registers (cycle 10) are fixed by the register-at-the-edge rule. The barrier's read-modify-write takes one whole cycle (cycle 3) because up to four lanes update one entry, and the completion reduce over up to 96 mask bits gets its own cycle (cycle 5). The spare cycle is kept for a repeater stage on the release path, because the barrier sits in the east of the block and the frame assemblers about 100 um west of it.
+The budget is 11 core cycles and the pipeline above takes 10. The crossbar part (cycles 1 and 2) and the transmit and adapter output registers (cycle 10) are fixed by the register-at-the-edge rule. The barrier's read-modify-write takes one whole cycle (cycle 3) because up to four lanes update one entry, and the completion reduce over up to 96 mask bits gets its own cycle (cycle 5). The spare cycle is kept for a repeater stage on the release path, because the barrier sits in the east of the block and the frame assemblers about 100 um west of it. A second data flit of the frame that reaches the same frame assembler in the last cycle leaves the crossbar a cycle after the first and takes the spare cycle, so the decision then takes 11.
 
 Reset pulse and reopening
 ~~~~~~~~~~~~~~~~~~~~~~~~~

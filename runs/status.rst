@@ -81,3 +81,5 @@ Continuous integration
 CI (``make ci``, called by ``.ci/run``) runs the design, bench, mutant and coverage checks through ``signoff`` beside the flow, which runs at full size through detailed routing and the final netlist. It then runs the floorplan and scan check, early sign-off on the placed block, the flow's slack and the router violations of every routing stage against ``signoff/pending``, the lane windows at SS and FF against ``signoff/pending``, the per-lane skew and spare checks, equivalence and the counters' wrap.
 
 A run from a clean clone of commit ed895ba with an empty HOME passed all 10 steps in 23 minutes, with a sign-off run sharing the machine for its first half. The function checks (1,387 s) were the longest step, then the early sign-off (513 s), the counters' wrap (415 s), the flow (281 s) and the lane windows (134 s). Its mutant draw gave the same survivors as the recorded sign-off (3, 26 and 110).
+
+A run from a clean clone of commit b969898, the signed-off layout of c1f89cd with its documents, with an empty HOME and alone on the machine, passed all 10 steps in 20 minutes. The function checks (1,179 s) were again the longest step, then the early sign-off (420 s), the flow (220 s) and the lane windows (126 s).

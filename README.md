@@ -36,7 +36,7 @@ The figures come from release 2.0's whole sign-off, `make signoff SIGNOFF_FLAGS=
 
 ## What is open
 
-Release 2.0 is signed off. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of c1f89cd rebuilt the layout from synthesis, printed `SIGNOFF PASS skardu_elf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, passed the project's own checks and the views check, and ended with exit status 0 after 52 minutes. No row is open in `signoff/pending`. CI from a clean clone of ed895ba with an empty HOME passed 10 of 10 steps in 23 minutes.
+Release 2.0 is signed off. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of c1f89cd rebuilt the layout from synthesis, printed `SIGNOFF PASS skardu_elf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, passed the project's own checks and the views check, and ended with exit status 0 after 52 minutes. No row is open in `signoff/pending`. CI from a clean clone of b969898 with an empty HOME passed 10 of 10 steps in 20 minutes.
 
 The known weaknesses are these:
 
